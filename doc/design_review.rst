@@ -1,0 +1,206 @@
+Design review
+=============
+
+The plan of Giluwe-DWE was reviewed against its requirements before design
+work, by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. Each finding below was shown with a
+failing case, and the plan was changed as the fix column states. Findings
+DR-1 to DR-18 come from the first review. SR-1 to SR-5 come from a second
+review of the changed plan, and they supersede the earlier fixes where the two
+meet (SR-1 on DR-1, SR-5 on DR-17). The specification and the interface
+specification hold the fixed plan.
+
+The status column names the run that covers each finding. "Covered by" names
+a test, not a result. Results are recorded in runs/ when the runs are made.
+Testbench runs are named by their ``+test=`` argument, and ``+test=random``
+runs with seeds 1 and 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Status
+   * - DR-1
+     - ``fab_rst_n`` falls while ``s_axis_tvalid`` is 1. A synchronously reset
+       ``tready`` stays 1 to the next edge, and the fabric counts a beat that
+       is dropped. After ``core_rst_n`` alone up to three beats are admitted.
+     - serious
+     - ``port_gate`` closes the ports through a flag with an asynchronous
+       clear and reopens them after the FIFO handshake. The core-only case is
+       changed by SR-1.
+     - covered by ``+test=reset_fab``, ``+test=reset_core``,
+       ``+test=reset_both`` (random start, on RTL and netlist),
+       ``+test=reset_phase``
+   * - DR-2
+     - At K = 8 a bank of four-row column words needs 1.0 reads and 0.25
+       writes a cycle, which caps the rate at 12.8 against 15.2.
+     - serious
+     - A reorder word holds two rows by two columns by four channels, with a
+       one-column holding register (0.25 writes and at most 0.70 reads a
+       cycle). ``B`` is capped at 16.
+     - covered by ``+test=workload`` (K = 8 figure), ``+test=errors``
+       (``B`` above 16 rejected)
+   * - DR-3
+     - At K = 31 one word a read makes a column take 34 or 35 cycles instead
+       of 32, 3.66 to 3.76 against 3.8.
+     - serious
+     - A vertical lane reads two words a cycle from consecutive banks and
+       fetches the next column ahead.
+     - covered by ``+test=workload`` (K = 31, B = 8, S = 16)
+   * - DR-4
+     - The crossing bound of 0.704 ns exceeds the 680 ps period of the
+       1.47 GHz bin, and an ECO left at the base period would pass the base
+       limits.
+     - serious
+     - Crossing bound locked at 0.6 ns. The ECO configuration adds the 680 ps
+       clock, the 4% goal and a ``[frozen]`` table.
+     - covered by the sdc check of sign-off (bound). ECO fault case: not run
+       yet, the design has not reached the ECO
+   * - DR-5
+     - Layer L+1's descriptor reaches the slices while layer L still drains,
+       so L's last band takes L+1's requantization and L+1's kernels
+       overwrite L's.
+     - serious
+     - ``cfg_decoder`` holds a descriptor and its kernel beats until every
+       slice (``st_idle``) and the reorder buffer have drained.
+     - covered by ``+test=backtoback``, ``+test=errors``
+   * - DR-6
+     - At K = 31, strips of 16, 16 and 4 on a 36 x 64 image stall the
+       horizontal pass 1,072 cycles a group (89.6%).
+     - serious
+     - Strips of nearly equal even width.
+     - covered by ``+test=strips``
+   * - DR-7
+     - The rate count credited the first band without its fill time and read
+       16.3 on a stall-free layer and 3.88 on the case of DR-6.
+     - serious
+     - Count after the first band, from the first egress beat to the last, on
+       layers of eight bands or more, with the model's stall-free figure.
+     - covered by ``+test=workload``
+   * - DR-8
+     - A slice of 225 x 114 um at 63% leaves 7,991 um2 for about 10,200 um2
+       of cells (72%).
+     - serious
+     - Slice of about 29,200 um2 (250 x 118 um). The top is resized again by
+       SR-5.
+     - covered by ``make check-floorplan`` (utilization) on the placement
+       run
+   * - DR-9
+     - Macros turned R90 need 530 um of edge, and unrotated ones with their
+       pin edges inward leave 1.8 um channels.
+     - serious
+     - Macros R0 or MY, kernel memories at the short ends facing inward,
+       back-to-back pairs with 7 um pin channels, about 250 um in all.
+     - covered by ``make check-floorplan`` (orientation) and the global route
+       run (overflow at the pin edges)
+   * - DR-10
+     - The cell ceiling of twice the estimate lets a slice reach 216,000
+       cells, while sign-off fits about 110,000.
+     - serious
+     - No change to the limit, because synthesis settings alone move the count
+       by half. A slice above 110,000 synthesized cells lowers ``LANES``.
+     - covered by the synthesis run (cell count of each level)
+   * - DR-11
+     - The slice was fed along its whole M6 straps and the top at the M7
+       vias. With M7 straps 27 um apart about 0.8% of drop (3.1% at 54 um)
+       was seen by neither.
+     - serious
+     - Fixed M7 pitch, symmetric about each slice's centre lines. The slice
+       is fed only at the crossing points.
+     - IR-drop run of the slice: planned, not run yet
+   * - DR-12
+     - A third of 4266.5 MHz is 703.1 ps, and the period had been rounded up.
+     - minor
+     - Period locked at 0.703 ns.
+     - covered by the sdc check of sign-off
+   * - DR-13
+     - Kernel validity after a fabric-only reset was undefined.
+     - minor
+     - Every reset resets the whole engine and marks the kernels not loaded.
+     - covered by ``+test=reset_fab``, ``+test=reset_core`` (descriptor
+       without kernel beats after the reset)
+   * - DR-14
+     - The top's supply layer M9 was missing from its limits.
+     - minor
+     - ``top_supply_layer = "M9"`` added.
+     - IR-drop run of the top: planned, not run yet
+   * - DR-15
+     - At K = 8 and S = 40 a strip row has 47 pixels, an odd count.
+     - minor
+     - Each row starts on a beat boundary, and an odd row ends with one
+       ignored pixel.
+     - covered by ``+test=strips``
+   * - DR-16
+     - With ``LANES`` below 4 the channel map and the throughput goals no
+       longer hold.
+     - minor
+     - None. Map and goals are written for four lanes, and a smaller
+       ``LANES`` would leave the goals as listed misses.
+     - covered by the synthesis run (``LANES`` stays 4 below 110,000 cells)
+   * - DR-17
+     - The reorder banks do not fit upright in an 85 um spine, and R90 turns
+       their M4 supply stripes parallel to M5.
+     - minor
+     - Superseded by SR-5. The banks stand upright in a 100 um spine, and
+       the top grid's vertical straps cross and join their M4 stripes.
+     - covered by ``make check-floorplan`` (orientation). Grid: IR-drop run
+       of the top, planned, not run yet
+   * - DR-18
+     - The plan's wording barred M8 and M9 over the keep-out.
+     - minor
+     - Reworded. Only cells and M1 to M4 are barred.
+     - covered by ``make check-floorplan`` (keep-out)
+   * - SR-1
+     - ``core_rst_n`` falls alone with an egress beat offered.
+       ``m_axis_tvalid`` and ``s_axis_tready`` drop between ``fab_clk``
+       edges, so a valid beat is withdrawn and the fabric's registers can see
+       a changing input.
+     - serious
+     - A core-only reset closes the ingress port on a ``fab_clk`` edge, and
+       only then resets the core. An offered egress beat stays until it is
+       taken.
+     - covered by ``+test=reset_core``, ``+test=reset_phase``
+   * - SR-2
+     - The top's IR check leaves out the slices' current, so the top's drop
+       is understated.
+     - serious
+     - The top's analysis loads each slice with its full workload power at
+       its M6-M7 crossings. The locked limits list no slice power, so this is
+       an open item until a check of the project covers it.
+     - IR-drop run of the top: planned, not run yet
+   * - SR-3
+     - After a layer ended by a reset or a rejected descriptor, its remaining
+       kernel and pixel beats are taken as the next layer's, and the fabric
+       cannot tell where a layer's output starts.
+     - serious
+     - Kernel and pixel beats with no accepted layer waiting are discarded.
+       Each layer's first egress beat is flagged in ``m_axis_tuser[0]``. A
+       rejected descriptor is answered with one error beat.
+     - covered by ``+test=errors``, ``+test=reset_core``,
+       ``+test=reset_fab``
+   * - SR-4
+     - An input with a non-zero zero point is padded with the code 0 instead
+       of the real zero, so border outputs are wrong.
+     - serious
+     - The descriptor carries ``IN_ZP``, subtracted from every real pixel
+       before the horizontal multiply (nine-bit operand). Padding stays real
+       zero.
+     - covered by ``+test=zeropoint``
+   * - SR-5
+     - The reorder banks stand R90, which this FinFET process forbids because
+       all fins run one way.
+     - serious
+     - Banks R0, MX, MY or R180, side by side at the spine's ends under the
+       slices that fill them. Spine about 100 um, outline about 540 x 360 um.
+     - covered by ``make check-floorplan`` (orientation, keep-out) on the
+       placement run
+
+``+test=pressure`` (egress back-pressure and ingress bubbles) and
+``+test=random`` (random layers, K from 3 to 31) are not tied to one finding.
+Routing, IR drop and the ECO have not been reached yet, so no finding that
+depends on them has a result.

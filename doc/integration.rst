@@ -1,0 +1,223 @@
+Integration notes
+=================
+
+Giluwe-DWE is delivered as the block ``dwe_top``, which contains four
+instances of the hardened ``dwe_slice`` and the four reorder memories. It
+connects to the NPU fabric through one 256-bit AXI4-Stream ingress port and
+one 256-bit AXI4-Stream egress port on ``fab_clk``, and computes on
+``core_clk``. All its pins are on the south edge of a 3:2 outline of about
+540 x 360 um, an estimate from the plan until the top is placed.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Relation
+   * - ``core_clk``
+     - 1422.2 MHz
+     - 703 ps
+     - a third of the LPDDR5X-8533 write clock (4266.5 MHz), so the DMA keeps
+       a fixed ratio to memory
+   * - ``fab_clk``
+     - 1.0 GHz
+     - 1000 ps
+     - asynchronous to ``core_clk``
+
+The two clocks may have any phase relation. The only crossings
+are inside ``dwe_top``. The block is signed off with 21 ps of setup
+uncertainty on ``core_clk``, 30 ps on ``fab_clk`` and 8 ps of hold
+uncertainty on both, and the jitter of the delivered clocks must fit within
+these. In scan shift both clocks run at 10 ns.
+
+The 1.47 GHz bin pairs ``core_clk`` with LPDDR5X-8800 (4400 MHz / 3) and is
+signed off at 680 ps. ``fab_clk`` stays at 1.0 GHz.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Assertion
+     - Release
+     - Minimum low time
+   * - ``core_rst_n``
+     - ``core_clk``
+     - asynchronous, active low
+     - synchronized inside
+     - 16 ns, with both clocks running
+   * - ``fab_rst_n``
+     - ``fab_clk``
+     - asynchronous, active low
+     - synchronized inside
+     - 16 ns, with both clocks running
+
+Either reset resets the whole engine. The layer in progress ends, and every
+kernel must be loaded again before the next layer that uses it. While a reset
+is in effect the ports are closed, which the fabric sees as back-pressure, and
+they reopen within 64 ``fab_clk`` cycles after the later release. A reset by
+``core_rst_n`` alone leaves an egress beat that was already offered in place
+until it is taken. The interface specification, section Resets, gives the
+exact port behaviour. With ``test_mode`` at 1 the reset ports act directly and
+the internal reset synchronizers are bypassed.
+
+Port timing
+-----------
+
+The AXI4-Stream ports are timed at ``fab_clk`` from the mean clock arrival at
+the block's port registers. The fabric's share of each path is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Fabric's share
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser``
+     - in
+     - arrive within 500 ps of the edge
+   * - ``s_axis_tready``
+     - out
+     - 450 ps from the pin to the fabric's register
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``
+     - out
+     - 450 ps from the pin to the fabric's register
+   * - ``m_axis_tready``
+     - in
+     - arrive within 500 ps of the edge
+
+Each input is modelled as driven by a ``BUFx2_ASAP7_75t_R`` and each output as
+loaded by 4 fF, so the fabric must buffer the ports close to the pins. The
+minimum input delay is 0, so inputs must hold until after the edge. Every port
+is registered inside the block. In ``shift`` mode the fabric's share of every
+port is half the 10 ns period.
+
+AXI4-Stream usage
+-----------------
+
+Only ``tdata``, ``tvalid``, ``tready``, ``tlast`` and ``tuser`` are used.
+There is no ``tkeep``, ``tstrb``, ``tid`` or ``tdest``.
+
+- Ingress: ``s_axis_tuser[1:0]`` gives the beat kind (pixel, layer descriptor
+  or kernel), and on kernel beats ``s_axis_tuser[10:2]`` selects the kernel and
+  channel. ``s_axis_tlast`` marks the last pixel beat of a layer.
+- Egress: ``m_axis_tuser[0]`` flags the first beat of each layer and each error
+  beat, and ``m_axis_tlast`` marks the last beat of a layer or an error beat.
+  ``m_axis_tuser[1]`` on that beat is the layer's error flag.
+- ``m_axis_tvalid`` stays 1, with the beat unchanged, until the beat is taken.
+  Only ``fab_rst_n`` clears it earlier.
+- A descriptor waits at the ingress until the previous layer has left the
+  engine, so the DMA may send layers back to back.
+
+The beat formats, the descriptor, the ordering of pixels and results, and the
+error cases are given in the interface specification.
+
+Power
+-----
+
+The block has one supply pair (``VDD`` and ``VSS``), always on, at the kit's
+nominal 0.7 V and signed off for timing at 0.63 V. Its grid is built in
+levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Share of the 3% static drop
+   * - ``dwe_top``
+     - M8 and M9 mesh fed at the bump sites, M7 straps down to the slices,
+       M1 and M2 rails for its own cells
+     - 2%
+   * - ``dwe_slice``
+     - M1 and M2 rails, M5 and M6 straps, supply pins on its M6 straps
+     - 1%
+
+The 3% per rail counts from the bump sites, and any drop ahead of them belongs
+to the chip. The macros draw about 82 mW at their estimated powers. The
+cells' power comes from the workload run on the final netlists, which has not
+been made yet.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Use
+   * - ``scan_en``
+     - 1
+     - shift enable, also the test enable of every clock gate
+   * - ``test_mode``
+     - 1
+     - selects the reset ports in place of the reset synchronizers
+   * - ``scan_in``
+     - 38
+     - chain inputs
+   * - ``scan_out``
+     - 38
+     - chain outputs
+
+Chains 0 to 31 run through the slices on ``core_clk``, chain ``8s + c`` being
+chain ``c`` of ``u_slice<s>``. Chains 32 to 35 hold the top's ``core_clk``
+flip-flops and chains 36 and 37 its ``fab_clk`` flip-flops. For shift,
+``scan_en`` and ``test_mode`` are held at 1 and both clocks run at 10 ns. In
+functional use both are held at 0. The chain lengths will be known once the
+chains are stitched in the layout flow.
+
+Hand-off views
+--------------
+
+Each level is handed over with the views below, built by ``make views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``dwe_slice``
+     - ``dwe_top``
+   * - GDS
+     - yes
+     - yes, slices included
+   * - LEF (abstract)
+     - yes
+     - yes
+   * - Liberty, SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C)
+     - yes
+     - yes
+   * - netlist (Verilog)
+     - yes
+     - yes
+   * - SPEF
+     - yes
+     - yes
+   * - SDC, ``func`` and ``shift``
+     - yes
+     - yes
+
+The corner-turn memory (``fakeregfile_128x64``) has no GDS in the kit, so the
+GDS holds an empty cell in its place. The memories have typical-corner
+Liberty only, so every timing view that contains them is an estimate at SS
+and FF.
+
+Not yet available
+-----------------
+
+No view has been built and no level has been placed, routed or signed off.
+The following will come from the runs recorded in runs/:
+
+- the outlines and pin positions from the placed slice and top
+- the views of both levels, from ``make views``
+- timing, power and IR-drop figures, and the sustained throughput from the
+  workload run
+- the scan chain lengths
+- the 1.47 GHz ECO and its sign-off
