@@ -265,10 +265,11 @@ Event                            Port behaviour
 ================================ ==========================================================
 ``fab_rst_n`` falls              both ports close at once, without waiting for ``fab_clk``
 ``core_rst_n`` falls alone       ``s_axis_tready`` falls at a ``fab_clk`` edge within
-                                 4 cycles of ``fab_clk``. An egress beat already offered
-                                 stays offered until it is taken, and ``m_axis_tvalid``
-                                 then stays 0. The core logic is reset only after the
-                                 ingress port has closed.
+                                 4 cycles of ``fab_clk``. Until that edge both ports work
+                                 as before. An egress beat offered at that edge stays
+                                 offered until it is taken, and ``m_axis_tvalid`` then
+                                 stays 0. The core logic is reset only after the ingress
+                                 port has closed.
 both resets released             the ports reopen within 64 cycles of ``fab_clk`` after the
                                  later release
 ================================ ==========================================================
@@ -277,7 +278,9 @@ The fabric sees a closed port as back-pressure, and any AXI4-Stream handshake
 stays legal. Only ``fab_rst_n`` changes the ports between ``fab_clk`` edges,
 because it resets the fabric side as well.
 
-Each reset must be held low for at least 16 ns while both clocks run. This
+Both resets must be asserted together at power-up, because the reset
+handshake itself starts from an unknown state. Each reset must be held low for
+at least 16 ns while both clocks run. This
 covers the crossing of the reset request into the other domain (three edges
 of the slower clock), the closing of the ports, the return of the
 acknowledgement and two edges of ``core_clk`` with the core logic in reset.
