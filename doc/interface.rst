@@ -317,8 +317,11 @@ Slice interface
 ---------------
 
 ``dwe_slice`` holds lanes ``l`` = 0 to 3. In slice ``s`` lane ``l`` computes
-channel ``16g + 4s + l`` of each group ``g``. Every port is registered inside
-the slice.
+channel ``16g + 4s + l`` of each group ``g``. Every input is captured by a
+register inside the slice and every output comes from one, with one
+exception: ``out_ready`` also steers the load of the output register, so
+that a word leaves in the same cycle as it is taken. The top drives
+``out_ready`` from a register next to the slice.
 
 ================== ===== ======= ===============================================
 Port               Dir   Width   Description
@@ -361,7 +364,9 @@ header     horizontal, 1 vertical), then four data words ``s_axis_tdata[63:0]`` 
 The top sends a slice the two descriptor words of every accepted descriptor,
 the kernel beats of the channels that the slice owns, and the slice's share of
 every pixel beat of the layer. Bits of a header word that the table does not
-list are 0.
+list are 0. The slice does not check descriptors and drops pixel words that
+arrive with no layer in progress. ``in_ready`` can stay low for about 50
+cycles after a descriptor while the strip split is computed.
 
 Output words
 ~~~~~~~~~~~~

@@ -1,0 +1,208 @@
+module slice_ctrl #(
+  parameter int LANES = 4
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic                 desc_seen,
+  input  logic                 desc_done,
+  input  logic [11:0]          width,
+  input  logic [4:0]           kernel,
+  input  logic [4:0]           band,
+  input  logic [8:0]           strip_max,
+
+  output logic                 layer_go,
+  output logic [10:0]          strip_count,
+  output logic [7:0]           pairs_low,
+  output logic [10:0]          strips_wide,
+  output logic [3:0]           reach,
+  output logic [1:0]           last_phase,
+  output logic [6:0]           ring_rows,
+  output logic [5:0]           ring_words,
+
+  input  logic [LANES-1:0]     row_done,
+  output logic [11:0]          rows_done,
+
+  input  logic                 layer_done,
+  output logic                 st_idle,
+
+  input  logic [127:0]         kern_loaded,
+  input  logic [LANES-1:0]     htap_request,
+  input  logic [4*LANES-1:0]   htap_group,
+  output logic                 hkern_read,
+  output logic [5:0]           hkern_addr,
+  output logic [LANES-1:0]     htap_load,
+  output logic [31:0]          htap_mask,
+  input  logic                 vtap_request,
+  input  logic [3:0]           vtap_group,
+  output logic                 vkern_read,
+  output logic [5:0]           vkern_addr,
+  output logic [LANES-1:0]     vtap_load,
+  output logic [31:0]          vtap_mask,
+  output logic                 vtap_done
+);
+
+  // strip split, then the layer starts
+  logic geometry_done;
+  logic derive;
+  logic busy;
+  logic [31:0] kernel_mask;
+
+  strip_geometry u_geometry (
+    .core_clk    (clk),
+    .rst_n       (rst_n),
+    .start       (desc_done),
+    .width       (width),
+    .strip_max   (strip_max),
+    .done        (geometry_done),
+    .strip_count (strip_count),
+    .pairs_low   (pairs_low),
+    .strips_wide (strips_wide)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      derive <= 1'b0;
+      layer_go <= 1'b0;
+      busy <= 1'b0;
+      st_idle <= 1'b1;
+    end else begin
+      derive <= geometry_done;
+      layer_go <= derive;
+      if (desc_seen) begin
+        busy <= 1'b1;
+      end else if (layer_done) begin
+        busy <= 1'b0;
+      end
+      st_idle <= !(busy || desc_seen) || layer_done;
+    end
+    if (geometry_done) begin
+      reach <= 4'((kernel - 5'd1) >> 1);
+      last_phase <= 2'((kernel - 5'd1) >> 3);
+      ring_words <= 6'(({1'b0, band, 1'b0} + {2'd0, kernel} + 7'd2) >> 2);
+      for (int t = 0; t < 32; t++) begin
+        kernel_mask[t] <= 5'(t) < kernel;
+      end
+    end
+    if (derive) begin
+      ring_rows <= {ring_words[4:0], 2'b00};
+    end
+  end
+
+  // rows finished by every lane
+  logic [6:0] pending [LANES];
+  logic       all_done;
+
+  always_comb begin
+    all_done = 1'b1;
+    for (int l = 0; l < LANES; l++) begin
+      if (pending[l] == 7'd0 && !row_done[l]) begin
+        all_done = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || layer_go) begin
+      rows_done <= '0;
+      for (int l = 0; l < LANES; l++) begin
+        pending[l] <= '0;
+      end
+    end else begin
+      if (all_done) begin
+        rows_done <= rows_done + 12'd1;
+      end
+      for (int l = 0; l < LANES; l++) begin
+        pending[l] <= pending[l] + {6'd0, row_done[l]} - {6'd0, all_done};
+      end
+    end
+  end
+
+  // horizontal taps, one lane at a time
+  logic [1:0] hstate;
+  logic [1:0] hlane;
+  logic [1:0] hpick;
+  logic       hany;
+
+  always_comb begin
+    hany = 1'b0;
+    hpick = '0;
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (htap_request[l]) begin
+        hany = 1'b1;
+        hpick = 2'(l);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hstate <= '0;
+      hkern_read <= 1'b0;
+      htap_load <= '0;
+    end else begin
+      hkern_read <= 1'b0;
+      htap_load <= '0;
+      case (hstate)
+        2'd0: begin
+          if (hany) begin
+            hstate <= 2'd1;
+            hlane <= hpick;
+            hkern_read <= 1'b1;
+            hkern_addr <= {htap_group[4*hpick +: 4], hpick};
+          end
+        end
+        2'd1: begin
+          hstate <= 2'd2;
+          htap_load[hlane] <= 1'b1;
+          htap_mask <= kernel_mask & {32{kern_loaded[{1'b0, hkern_addr}]}};
+        end
+        default: hstate <= 2'd0;
+      endcase
+    end
+  end
+
+  // vertical taps, every lane in turn
+  logic [2:0] vstate;
+  logic [2:0] vlane;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vstate <= '0;
+      vkern_read <= 1'b0;
+      vtap_load <= '0;
+      vtap_done <= 1'b0;
+    end else begin
+      vkern_read <= 1'b0;
+      vtap_load <= '0;
+      vtap_done <= 1'b0;
+      case (vstate)
+        3'd0: begin
+          if (vtap_request) begin
+            vstate <= 3'd1;
+            vlane <= '0;
+            vkern_read <= 1'b1;
+            vkern_addr <= {vtap_group, 2'd0};
+          end
+        end
+        3'd1: begin
+          vtap_load[vlane[1:0]] <= 1'b1;
+          vtap_mask <= kernel_mask & {32{kern_loaded[{1'b1, vkern_addr}]}};
+          if (vlane == 3'(LANES - 1)) begin
+            vstate <= 3'd2;
+          end else begin
+            vlane <= vlane + 3'd1;
+            vkern_read <= 1'b1;
+            vkern_addr <= {vtap_group, 2'(vlane + 3'd1)};
+          end
+        end
+        3'd2: begin
+          vstate <= 3'd3;
+          vtap_done <= 1'b1;
+        end
+        default: vstate <= 3'd0;
+      endcase
+    end
+  end
+
+endmodule
