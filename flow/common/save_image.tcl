@@ -1,0 +1,25 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(BUILD)
+set level $::env(LEVEL)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x64 fakeregfile_128x64 fakeram7_64x256 fakeram_256x128} {
+  read_lef $platform/lef/$macro.lef
+}
+if {$level eq "dwe_top"} {
+  read_lef $build/dwe_slice/views/dwe_slice.lef
+}
+read_def $build/$level/place.def
+
+# the supply straps would hide the cells, so this session drops them before drawing
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+  }
+}
+save_image -resolution 0.25 $build/$level/place.png

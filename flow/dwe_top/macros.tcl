@@ -1,0 +1,118 @@
+# From south to north: a strip for the port registers, slices 2 and 3, the
+# spine with the reorder banks at its ends, slices 0 and 1. Every slice turns
+# its pin edge to the spine and its input end to the die's centre line.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+
+proc master_of {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "top macros: no instance $name"
+  }
+  return [$inst getMaster]
+}
+
+proc put {name x y orient} {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+
+# slices
+set slice_master [master_of u_slice0]
+set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
+set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+set channel $::env(SLICE_CHANNEL)
+set east_x [expr {$core_lx + $slice_width + $channel}]
+set south_y [expr {$core_ly + $::env(SOUTH_STRIP)}]
+set north_y [expr {$core_uy - $slice_height}]
+
+put u_slice0 $core_lx $north_y R0
+put u_slice1 $east_x $north_y MY
+put u_slice2 $core_lx $south_y MX
+put u_slice3 $east_x $south_y R180
+
+set spine_ly [expr {$south_y + $slice_height}]
+set spine_uy $north_y
+puts [format "top floorplan: spine from %.2f to %.2f um, %.2f um high; slice channel %.2f um" \
+  $spine_ly $spine_uy [expr {$spine_uy - $spine_ly}] $channel]
+
+# reorder banks at the spine's ends, pins toward the centre, bank s under slice s
+set bank_master [master_of u_reorder_buffer.g_bank\[0\].u_bank.u_macro]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set bank_y [expr {($spine_ly + $spine_uy - $bank_height) / 2}]
+set bank_gap 7.56
+
+proc bank {s} {
+  return u_reorder_buffer.g_bank\[$s\].u_bank.u_macro
+}
+put [bank 0] $core_lx $bank_y MY
+put [bank 2] [expr {$core_lx + $bank_width + $bank_gap}] $bank_y MY
+put [bank 1] [expr {$core_ux - $bank_width}] $bank_y R0
+put [bank 3] [expr {$core_ux - 2 * $bank_width - $bank_gap}] $bank_y R0
+
+# thermal keep-out: no cells and no M1 to M4
+set keepout 25.0
+set keepout_x [expr {0.40 * $die_width - $keepout / 2}]
+set keepout_y [expr {0.55 * $die_height - $keepout / 2}]
+set keepout_ux [expr {$keepout_x + $keepout}]
+set keepout_uy [expr {$keepout_y + $keepout}]
+puts [format "top floorplan: keep-out from (%.2f, %.2f) to (%.2f, %.2f) um" $keepout_x $keepout_y $keepout_ux $keepout_uy]
+create_blockage -region [list $keepout_x $keepout_y $keepout_ux $keepout_uy]
+foreach layer {M1 M2 M3 M4} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [expr {round($keepout_x * $dbu)}] [expr {round($keepout_y * $dbu)}] \
+    [expr {round($keepout_ux * $dbu)}] [expr {round($keepout_uy * $dbu)}]
+}
+
+# the tap cells would stand in the keep-out, so the rows stop at its edges
+set keepout_lx [expr {round($keepout_x * $dbu)}]
+set keepout_ux [expr {round($keepout_ux * $dbu)}]
+set keepout_ly [expr {round($keepout_y * $dbu)}]
+set keepout_uy [expr {round($keepout_uy * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $keepout_ly || [$box yMin] >= $keepout_uy} continue
+  if {[$box xMax] <= $keepout_lx || [$box xMin] >= $keepout_ux} continue
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  lassign [$row getOrigin] row_x row_y
+  set name [$row getName]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  set left_sites [expr {($keepout_lx - $row_x) / $spacing}]
+  set right_x [expr {$row_x + int(ceil(double($keepout_ux - $row_x) / $spacing)) * $spacing}]
+  set right_sites [expr {([$box xMax] - $right_x) / $spacing}]
+  odb::dbRow_destroy $row
+  if {$left_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $left_sites $spacing
+  }
+  if {$right_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $right_x $row_y $orient HORIZONTAL $right_sites $spacing
+  }
+}
+
+# the port register slices and the port gate stay in the south strip, next to
+# the pins, so that fab_rst_n reaches s_axis_tready and m_axis_tvalid in a few
+# gates and short wires
+set strip [odb::dbRegion_create $block south_strip]
+odb::dbBox_create $strip [expr {round($core_lx * $dbu)}] [expr {round($core_ly * $dbu)}] \
+  [expr {round($core_ux * $dbu)}] [expr {round($south_y * $dbu)}]
+$strip setRegionType INCLUSIVE
+set members 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(fab_port_in|fab_port_out|port_gate)\.} [$inst getName]]} {
+    $strip addInst $inst
+    incr members
+  }
+}
+puts "top floorplan: $members cells of the port register slices in the south strip"
