@@ -1,0 +1,240 @@
+Layout
+======
+
+Both levels of Giluwe-DWE are laid out on OpenROAD-flow-scripts (ORFS) with
+the ASAP7 platform, at full size and at the 703 ps clock from the first run.
+``dwe_slice`` is built once, placed, and turned into an abstract LEF and one
+Liberty view per corner. ``dwe_top`` places four copies of it as hard macros.
+The tools that run each step are listed in the folder ``tools/``. The flow
+reaches detailed placement at both levels. Clock tree, routing and the
+sign-off views after routing are not part of it yet.
+
+Make targets
+------------
+
+Every target builds from a clean checkout into ``build/``. A stage runs again
+only when the hash of its inputs changes: the RTL, scripts and settings of
+the stage, and the key of the stage before it (``flow/stage.sh``). Each stage
+saves its database and a DEF beside it.
+
+==================== ==================================================== ==========================================
+Target               Work                                                 Results in ``build/LEVEL/``
+==================== ==================================================== ==========================================
+``synth-slice``      synthesis of ``dwe_slice`` at SS                     ``synth.v``, ``synth/``
+``floorplan-slice``  outline, memories, scan swap, taps, grid             ``floorplan.odb``, ``floorplan.def``
+``place-slice``      pins, global placement, scan chains, repair,         ``place.odb``, ``place.def``, ``reports/``
+                     detailed placement, setup repair
+``views-slice``      abstract LEF, timing views at SS, TT and FF          ``views/dwe_slice.lef``, ``dwe_slice_SS.lib``
+``synth-top``        synthesis of ``dwe_top`` against the slice view      ``synth.v``
+``floorplan-top``    as for the slice, with four slices and the keep-out  ``floorplan.odb``, ``floorplan.def``
+``place-top``        as for the slice                                     ``place.odb``, ``place.def``, ``reports/``
+``images``           pictures of the placed levels                        ``place.png``
+``check-floorplan``  floorplan and scan targets on both placed levels
+==================== ==================================================== ==========================================
+
+``reports/place_summary.txt`` holds the figures of the run table (slack at SS
+with ideal clocks, cells, SLVT share, utilization), ``place_endpoints.txt``
+every failing endpoint with its start point, and ``place_paths.txt`` the
+worst paths in full.
+
+Constraints
+-----------
+
+The constraints of each level and mode are in ``constraints/``, in ps and fF.
+The layout flow reads the ``func`` file. ``scan_en`` and ``test_mode`` are
+held at 0 by case analysis in ``func`` and at 1 in ``shift``, where both
+resets are also held released. The ``func`` files time the scan ports,
+because the chains exist in the layout, but nothing samples them, so the top
+leaves only 35 ps outside for them.
+
+Every slice port is registered inside the slice, and the top drives or
+captures it with a register next to the slice's pin edge. Outside the slice,
+a port path is that register's clock-to-output (about 55 ps at SS with the
+derate) or setup (about 25 ps), up to 20 um of wire and one buffer (about
+35 ps), and 30 ps for the skew between the two clock trees, about 120 ps in
+all. The slice constraints leave 140 ps (20% of the period) outside for every
+port. The timing views are written from the same file with
+``SLICE_TIMING_VIEWS`` set, which drops the driving cell, because
+``write_timing_model`` would add its delay to every arc.
+
+Slice
+-----
+
+Outline
+~~~~~~~
+
+The outline follows from the netlist of the first synthesis (run s01 in
+``runs/``) and was set again when the RTL shrank (run s07):
+
+===================================================== =========== ===========
+Item                                                  s01         s07
+===================================================== =========== ===========
+synthesized cells                                     108,233     103,264
+registers                                             22,633      21,542
+standard cells after scan swap and repair (um2)       17,727      16,930
+memories (um2)                                        8,168       8,168
+core at 63% (um2)                                     41,100      39,840
+core chosen, 294.84 um wide (um2)                     41,555      39,883
+utilization after placement                           62.3%       62.9%
+===================================================== =========== ===========
+
+The macro row along the north edge needs 200.26 um of memories and five pin
+channels of 7.56 um between the pairs, 238.1 um. The width of 297 um is set
+by the top's 3:2 outline (below), and the rest goes to the two channels at
+the kernel memories, 28.39 um each, whose 523 pins need room for their
+drivers and hold buffers. The height then follows from the core area: 135.27
+um of core, or 501 rows, and a die of 297.0 x 137.43 um with a 1.08 um
+margin.
+
+Memories
+~~~~~~~~
+
+``flow/dwe_slice/macros.tcl`` finds the memories by their masters and places
+them against the north edge of the core, from east to west:
+
+========================================= ============ ================= ===========
+Instance                                  Master       Orientation       Pins face
+========================================= ============ ================= ===========
+``u_hkernel``                             fakeram7     R0                west
+``g_hpass[0]`` to ``g_hpass[3]``          fakeram      MY, R0 in pairs   east, west
+``g_bank[0]`` to ``g_bank[7]``            fakeregfile  MY, R0 in pairs   east, west
+``u_vkernel``                             fakeram7     MY                east
+========================================= ============ ================= ===========
+
+The pairs stand back to back, so every channel holds the pin edges of the two
+memories beside it. Soft blockages keep global placement out of the 7.56 um
+channels, and repair may still put buffers there.
+
+Pins
+~~~~
+
+Every pin is on M5 on the south edge, which faces the spine at the top:
+
+============================================================ ==================
+Pins                                                         x (um)
+============================================================ ==================
+``out_*``, ``st_idle``                                       5 to 60
+``core_clk``, ``rst_n``, ``scan_*``, ``test_mode``           118.5 to 178.5
+``in_*``                                                     202 to 292
+============================================================ ==================
+
+Grid
+~~~~
+
+M1 and M2 rails follow the rows. M5 straps (0.12 um, pitch 5.4 um) run north
+to south and M6 straps (0.288 um, pitch 10.8 um) east to west, and the M6
+straps are the supply pins. Both sets of pairs are centred on the slice's
+centre lines, so a copy that stands MX, MY or R180 presents the same grid to
+the top. The memories are joined from M5 to their M4 supply pins. Nothing of
+the slice lies on M7 or above.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+Two slices and the corridor between them take 2 x 297 + 11.88 = 605.88 um,
+and with a core margin of 2.16 um the die is 610.2 um wide. The 3:2 ratio
+gives 406.89 um (1,507 rows of 0.27 um). From south to north:
+
+=================== ==================== ==================================================
+Region              y (um)               Contents
+=================== ==================== ==================================================
+margin              0 to 2.16
+port strip          2.16 to 22.68        ``fab_port_in``, ``fab_port_out``, ``port_gate``
+lower slice row     22.68 to 160.11      ``u_slice2`` (MX), ``u_slice3`` (R180)
+spine               160.11 to 267.30     FIFOs, decoder, distributor, reorder banks
+upper slice row     267.30 to 404.73     ``u_slice0`` (R0), ``u_slice1`` (MY)
+margin              404.73 to 406.89
+=================== ==================== ==================================================
+
+The slices of a row stand at x = 2.16 and 311.04 um, 11.88 um apart. The
+corridor between the lower slices carries the fabric buses from the port
+strip to the spine. The port strip is a region that holds the cells of the
+register slices and of ``port_gate``, so that the path from ``fab_rst_n`` to
+``s_axis_tready`` and ``m_axis_tvalid``, which closes the ports without a
+clock edge, stays short.
+
+Reorder banks
+~~~~~~~~~~~~~
+
+The banks are 16.72 x 84 um and stand upright, two side by side at each end
+of the spine, centred in its height (y = 171.705 to 255.705 um). Their pins
+face the centre of the die: ``g_bank[0]`` (x = 2.16) and ``g_bank[2]``
+(x = 26.44) stand MY at the west end, under ``u_slice0`` and over
+``u_slice2``, and ``g_bank[1]`` (x = 591.32) and ``g_bank[3]``
+(x = 567.04) stand R0 at the east end. A channel of 7.56 um lies between the
+two banks of each end. Upright, the banks keep their M4 supply stripes
+horizontal, and the M5 straps of the grid cross them.
+
+Keep-out
+~~~~~~~~
+
+The thermal monitor's 25 x 25 um keep-out is centred at 0.40 x 610.2 =
+244.08 um and 0.55 x 406.89 = 223.79 um, so it spans x = 231.58 to 256.58 um
+and y = 211.29 to 236.29 um. It lies in the spine, 51.2 um above its south
+edge and 31.0 um below its north edge. A placement blockage and M1 to M4
+routing blockages cover it, and the rows stop at its edges so that no tap
+cell stands in it.
+
+Pins
+~~~~
+
+Every pin of the top is on M5 on the south edge. The ingress stream takes the
+230 um west of the middle and the egress stream the 230 um east of it.
+``fab_rst_n``, ``s_axis_tready`` and ``m_axis_tvalid`` stand together in the
+middle 40 um, with the clocks, the other reset and the test ports. The scan
+ports may stand anywhere on the edge.
+
+Grid
+~~~~
+
+The top has M1 and M2 rails and M5 and M6 straps where its own cells stand,
+M7 straps (0.544 um) over the whole die, M8 straps (1.6 um, pitch 27 um) and
+M9 straps (1.6 um, pitch 56.16 um), and its supply pins on M9. The M7 pitch is
+one eleventh of the slice pitch, (297 + 11.88) / 11 = 28.08 um, with a pair
+on the vertical centre line of every slice, so all four copies meet the same
+straps whatever their orientation. The M7 straps join the slices' M6 supply
+pins. The vias from M6 to M7 and from M8 to M9 take a cut pitch of 0.078 and
+0.114 um, since the stock via arrays break ASAP7's via spacing rules there.
+
+Scan
+----
+
+After the floorplan, ``flow/common/scan_swap.tcl`` replaces every
+``DFFHQN`` by the ``SDFH`` of the same drive and threshold under the same
+name, and joins its scan enable to ``scan_en``. The flops of the
+synchronizers (``*_sync.*``) and the reset synchronizers stay plain and out
+of the chains. After the first global placement, ``scan_stitch.tcl`` cuts each
+clock domain into columns of equal count, one a chain. A chain runs north
+through the west half of its column and back south through the east half,
+so both ends lie near the scan pins, and it ends on a buffer that replaces the
+tie cell of the RTL on ``scan_out``. The chains invert at every flop, since
+``SDFH`` has only ``QN``.
+
+===================== ========== ============ ===========================
+Level                 Chains     Clock        Flops per chain (s09, t09)
+===================== ========== ============ ===========================
+``dwe_slice``         0 to 7     core_clk     2,692 to 2,693
+``dwe_top``           32 to 35   core_clk     2,278
+``dwe_top``           36, 37     fab_clk      1,744 to 1,745
+===================== ========== ============ ===========================
+
+Chains 0 to 31 of the top are the slices' chains, on top ports ``8s + c``.
+
+Checks
+------
+
+``make check-floorplan`` reads each placed DEF and the level's flow settings
+and fails on any miss: utilization of the slice within 3 points of 63%,
+channels between slices of at most 12 um, the keep-out free of cells and
+covered by placement and M1 to M4 blockages, every signal pin on the south
+edge (and on one long edge of the slice, inputs in its east half), memory
+and slice orientations, the reorder banks in the spine and never turned by
+90 degrees, the routing layers (M6 and M7) and supply pin layers, every flop
+a scan flop but the synchronizers, and every chain traced from ``scan_in`` to
+``scan_out``. An input that it cannot read is a miss.
+``make check-floorplan-selftest`` runs it on both placed levels and on
+copies of their DEFs with one planted fault each (``tests/cases/check_floorplan``),
+which must fail.

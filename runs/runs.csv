@@ -1,0 +1,19 @@
+run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,standard cell area (um2),cells
+s01,2026-12-25,dwe_slice,synthesis,+2 (estimate),,,not placed,not placed,15587,108233
+s02,2026-12-25,dwe_slice,placement,-163.1,-71044.5,2.1,not routed,not routed,17744,115411
+s03,2026-12-25,dwe_slice,placement,-145.1,-32591.3,4.9,not routed,not routed,17716,115160
+s04,2026-12-25,dwe_slice,placement,-92.2,-11201.2,8.8,not routed,not routed,17740,115078
+s05,2026-12-25,dwe_slice,placement,-29.9,-923.5,7.0,not routed,not routed,17727,114978
+s06,2026-12-25,dwe_slice,placement,+12.7,0.0,17.1,not routed,not routed,16947,109578
+s07,2026-12-25,dwe_slice,placement,+14.7,0.0,14.8,not routed,not routed,16930,109308
+s08,2026-12-25,dwe_slice,placement,+15.5,0.0,13.2,not routed,not routed,16926,109347
+s09,2026-12-25,dwe_slice,placement,+12.3,0.0,15.8,not routed,not routed,16947,109237
+t01,2026-12-25,dwe_top,placement,-1107.6,-5984054.0,34.3,not routed,not routed,6858,35045
+t02,2026-12-25,dwe_top,placement,-113.8,-12732.8,14.3,not routed,not routed,6466,32030
+t03,2026-12-25,dwe_top,placement,-94.7,-937.1,15.4,not routed,not routed,6497,32187
+t04,2026-12-25,dwe_top,placement,-72.1,-133.3,15.0,not routed,not routed,6501,32152
+t05,2026-12-25,dwe_top,placement,-144.7,-291.6,44.3,not routed,not routed,6502,31854
+t06,2026-12-25,dwe_top,placement,-138.7,-2835.5,40.6,not routed,not routed,6525,32011
+t07,2026-12-25,dwe_top,placement,-71.7,-466.1,42.2,not routed,not routed,6719,33436
+t08,2026-12-25,dwe_top,placement,-61.0,-962.8,29.9,not routed,not routed,6738,33545
+t09,2026-12-25,dwe_top,placement,-48.4,-404.0,29.4,not routed,not routed,6741,33625
