@@ -26,6 +26,7 @@ module dwe_top (
   logic core_reset_n;
   logic fab_reset_n;
   logic fab_open;
+  logic fab_open_next;
   logic fab_logic_rst_n;
   logic core_logic_rst_n;
 
@@ -49,6 +50,7 @@ module dwe_top (
     .core_clk         (core_clk),
     .core_reset_n     (core_reset_n),
     .fab_open         (fab_open),
+    .fab_open_next    (fab_open_next),
     .fab_logic_rst_n  (fab_logic_rst_n),
     .core_logic_rst_n (core_logic_rst_n)
   );
@@ -79,18 +81,19 @@ module dwe_top (
   logic [267:0] ingress_data;
 
   fab_port_in u_fab_port_in (
-    .fab_clk       (fab_clk),
-    .rst_n         (fab_logic_rst_n),
-    .port_open     (fab_open),
-    .s_axis_tdata  (s_axis_tdata),
-    .s_axis_tvalid (s_axis_tvalid),
-    .s_axis_tready (s_axis_tready),
-    .s_axis_tlast  (s_axis_tlast),
-    .s_axis_tuser  (s_axis_tuser),
-    .beat_valid    (fab_in_valid),
-    .beat_ready    (fab_in_ready),
-    .beat_data     (fab_in_data),
-    .scan_en       (scan_en)
+    .fab_clk        (fab_clk),
+    .rst_n          (fab_logic_rst_n),
+    .port_rst_n     (fab_rst_n),
+    .port_open_next (fab_open_next),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tuser   (s_axis_tuser),
+    .beat_valid     (fab_in_valid),
+    .beat_ready     (fab_in_ready),
+    .beat_data      (fab_in_data),
+    .scan_en        (scan_en)
   );
 
   async_fifo #(
@@ -320,6 +323,7 @@ module dwe_top (
   fab_port_out u_fab_port_out (
     .fab_clk       (fab_clk),
     .rst_n         (fab_reset_n),
+    .port_rst_n    (fab_rst_n),
     .port_open     (fab_open),
     .beat_valid    (egress_valid),
     .beat_ready    (egress_ready),

@@ -1,6 +1,7 @@
 module fab_port_out (
   input  logic         fab_clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         port_open,
   input  logic         beat_valid,
   output logic         beat_ready,
@@ -23,7 +24,8 @@ module fab_port_out (
   assign beat_ready = !spare_valid && port_open;
   assign take_beat = beat_valid && beat_ready;
   assign main_load = !offered || m_axis_tready;
-  assign m_axis_tvalid = offered && rst_n;
+  // the raw port reset closes the port between fab_clk edges
+  assign m_axis_tvalid = offered && port_rst_n;
 
   always_ff @(posedge fab_clk) begin
     if (!rst_n) begin

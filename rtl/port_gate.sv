@@ -4,6 +4,7 @@ module port_gate (
   input  logic core_clk,
   input  logic core_reset_n,
   output logic fab_open,
+  output logic fab_open_next,
   output logic fab_logic_rst_n,
   output logic core_logic_rst_n
 );
@@ -36,6 +37,8 @@ module port_gate (
   );
 
   // fabric side: close, wait for the core to be held, then reopen
+  assign fab_open_next = fab_reset_n && !closed && !core_held_in_fab && !core_request;
+
   always_ff @(posedge fab_clk) begin
     if (!fab_reset_n) begin
       closed <= 1'b1;
@@ -47,7 +50,7 @@ module port_gate (
       end else if (core_held_in_fab) begin
         closed <= 1'b0;
       end
-      open <= !closed && !core_held_in_fab && !core_request;
+      open <= fab_open_next;
       fab_logic_rst_n <= !closed;
     end
   end

@@ -32,6 +32,7 @@ module reorder_buffer (
   logic [1:0]  info_valid;
   logic [4:0]  info_last_row [2];
   logic [8:0]  info_last_col [2];
+  logic [8:0]  info_last_col_next [2];
   logic [3:0]  info_row_pairs [2];
   logic [6:0]  info_last_pair [2];
   logic [1:0]  info_last;
@@ -155,25 +156,28 @@ module reorder_buffer (
   for (genvar h = 0; h < 2; h++) begin : g_half
     assign fill_half[h] = fill && walk_half == h;
     assign free_half[h] = info_valid[h] && &read_done[h];
+    assign info_last_col_next[h] = !rst_n ? 9'd0 : fill_half[h] ? band_cols - 9'd1 : info_last_col[h];
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
         info_valid[h] <= 1'b0;
         info_last_row[h] <= '0;
-        info_last_col[h] <= '0;
         info_row_pairs[h] <= '0;
         info_last_pair[h] <= '0;
         info_last[h] <= 1'b0;
       end else if (fill_half[h]) begin
         info_valid[h] <= 1'b1;
         info_last_row[h] <= band_rows - 5'd1;
-        info_last_col[h] <= band_cols - 9'd1;
         info_row_pairs[h] <= band_rows[4:1] + {3'd0, band_rows[0]};
         info_last_pair[h] <= band_cols[7:1] + {6'd0, band_cols[0]} - 7'd1;
         info_last[h] <= last_band_row && last_strip && last_group;
       end else if (free_half[h]) begin
         info_valid[h] <= 1'b0;
       end
+    end
+
+    always_ff @(posedge core_clk) begin
+      info_last_col[h] <= info_last_col_next[h];
     end
   end
 
@@ -209,7 +213,9 @@ module reorder_buffer (
 
     // write side, column by column
     logic         write_half;
+    logic         write_half_next;
     logic [8:0]   write_col;
+    logic [8:0]   write_col_next;
     logic [4:0]   write_row;
     logic [6:0]   col_base;
     logic [31:0]  hold [16];
@@ -226,7 +232,6 @@ module reorder_buffer (
 
     assign word_ready = info_valid[write_half] && !written[write_half][s];
     assign take_word = word_valid && word_ready;
-    assign last_col = write_col == info_last_col[write_half];
     assign last_row = write_row == info_last_row[write_half];
     assign alone_col = !write_col[0] && last_col;
     assign pair_col = write_col[0] || alone_col;
@@ -287,11 +292,33 @@ module reorder_buffer (
       end
     end
 
+    // the column compare is registered from the next column and half,
+    // because a live compare reaches the 128-bit write select too late
+    always_comb begin
+      write_col_next = write_col;
+      write_half_next = write_half;
+      if (!rst_n || layer_start) begin
+        write_col_next = '0;
+        write_half_next = 1'b0;
+      end else if (take_word && last_row) begin
+        if (last_col) begin
+          write_col_next = '0;
+          write_half_next = !write_half;
+        end else begin
+          write_col_next = write_col + 9'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      write_col <= write_col_next;
+      write_half <= write_half_next;
+      last_col <= write_col_next == info_last_col_next[write_half_next];
+    end
+
     always_ff @(posedge core_clk) begin
       if (!rst_n || layer_start) begin
         write_valid[s] <= 1'b0;
-        write_half <= 1'b0;
-        write_col <= '0;
         write_row <= '0;
         col_base <= '0;
       end else begin
@@ -302,14 +329,9 @@ module reorder_buffer (
           end else begin
             write_row <= '0;
             if (last_col) begin
-              write_col <= '0;
               col_base <= '0;
-              write_half <= !write_half;
-            end else begin
-              write_col <= write_col + 9'd1;
-              if (pair_col) begin
-                col_base <= col_base + {3'd0, info_row_pairs[write_half]};
-              end
+            end else if (pair_col) begin
+              col_base <= col_base + {3'd0, info_row_pairs[write_half]};
             end
           end
         end
