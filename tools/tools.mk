@@ -14,3 +14,6 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* \
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
        DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
+
+# equivalence of a netlist of the layout with the RTL
+EQUIVALENCE = tools/eqcheck.sh

@@ -1,0 +1,11 @@
+# simulator and timer of the project's own checks
+
+# four-state simulation: $(1) file list, $(2) testbench top, $(3) seed, $(4) plusargs
+FOUR_STATE_SIM = poppy sim --threads 4 -f $(1) --top $(2) --seed $(3) $(4)
+
+# Netlists run without their cells' specify blocks, so every cell is a zero
+# delay gate; the scan check gives its flop models their own 10 ps.
+NETLIST_SIM = poppy sim --threads 4 -nospecify -f $(1) --top $(2) --seed $(3) $(4)
+
+# flat timing across the hierarchy, one session a corner and mode
+FLAT_TIMER = laypnr -no_init -no_splash -threads 1 -exit
