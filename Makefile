@@ -7,6 +7,13 @@ BUILD ?= build
 RTL   ?= $(sort $(wildcard rtl/*.sv))
 STAGE := flow/stage.sh
 
+# The slice is keyed on its own sources, so that a change of the top's RTL
+# does not send the hardened slice through the layout again.
+SLICE_MODULES := dwe_slice slice_ingress band_reader hpass_lane turn_arbiter turn_reader vpass_lane \
+                 slice_ctrl slice_egress strip_geometry strip_walker sram_256x64 regfile_128x64 \
+                 sram_64x256 clock_gate
+SLICE_RTL     := $(sort $(addprefix rtl/,$(addsuffix .sv,$(SLICE_MODULES))))
+
 .PHONY: all slice top
 all: place-slice place-top
 slice: place-slice views-slice
@@ -17,7 +24,7 @@ define level_rules
 $(1)_OUT     := $(BUILD)/$(1)
 $(1)_RESULTS := $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 $(1)_FLOW    := $(ORFS) DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) \
-               SLICE_VIEWS=$(abspath $(BUILD)/dwe_slice/views)
+               SLICE_VIEWS=$(abspath $(BUILD)/dwe_slice/views) SLICE_GDS=$(abspath $(BUILD)/dwe_slice/final.gds)
 $(1)_SETUP   := flow/$(1)/config.mk tools/tools.mk constraints/$(1)_func.sdc
 $(1)_SYNTH   := tools/tools.mk constraints/$(1)_func.sdc
 endef
@@ -27,27 +34,34 @@ $(foreach level,dwe_slice dwe_top,$(eval $(call level_rules,$(level))))
 define save_stage
 cp $($(1)_RESULTS)/$(2).odb $($(1)_OUT)/$(3).odb; \
   STAGE_ODB=$(abspath $($(1)_OUT)/$(3).odb) STAGE_DEF=$(abspath $($(1)_OUT)/$(3).def) \
+  STAGE_NETLIST=$(abspath $($(1)_OUT)/$(3).v) \
   $($(1)_FLOW) run RUN_SCRIPT=$(abspath flow/common/write_def.tcl) RUN_LOG_NAME_STEM=write_$(3) > /dev/null; \
-  test -s $($(1)_OUT)/$(3).def
+  test -s $($(1)_OUT)/$(3).def -a -s $($(1)_OUT)/$(3).v
 endef
 
-# synthesis: $(1) level, $(2) extra inputs, $(3) extra words for the script
+# Stages of one level take its lock, so that two make calls never write the
+# same level at once; the second one then finds the stage up to date.
+LOCK = exec 9>>$($(1)_OUT)/.lock; flock 9
+
+# synthesis: $(1) level, $(2) sources, $(3) extra inputs, $(4) extra words for the script
 define synth_stage
 @mkdir -p $($(1)_OUT)/synth $($(1)_RESULTS)
-@if $(STAGE) check $($(1)_OUT)/synth.key $($(1)_OUT)/synth.v - $(RTL) tools/synth.tcl $($(1)_SYNTH) $(2); then \
+@$(LOCK); \
+if $(STAGE) check $($(1)_OUT)/synth.key $($(1)_OUT)/synth.v - $(2) tools/synth.tcl $($(1)_SYNTH) $(3); then \
   echo "$(1): synthesis is up to date"; \
 else \
   echo "$(1): synthesis"; \
   rm -rf $($(1)_OUT)/synth/stages; \
-  $(SYNTHESIS) $(1) $($(1)_OUT)/synth $(if $(3),$(3),-) $(RTL) > $($(1)_OUT)/synth/synth.log 2>&1 || { tail -20 $($(1)_OUT)/synth/synth.log; exit 1; }; \
+  $(SYNTHESIS) $(1) $($(1)_OUT)/synth $(if $(4),$(4),-) $(2) > $($(1)_OUT)/synth/synth.log 2>&1 || { tail -20 $($(1)_OUT)/synth/synth.log; exit 1; }; \
   cp $($(1)_OUT)/synth/synth.v $($(1)_OUT)/synth.v; \
-  $(STAGE) save $($(1)_OUT)/synth.key $($(1)_OUT)/synth.v - $(RTL) tools/synth.tcl $($(1)_SYNTH) $(2); \
+  $(STAGE) save $($(1)_OUT)/synth.key $($(1)_OUT)/synth.v - $(2) tools/synth.tcl $($(1)_SYNTH) $(3); \
 fi
 endef
 
 # floorplan: $(1) level, $(2) the level's own scripts
 define floorplan_stage
-@if $(STAGE) check $($(1)_OUT)/floorplan.key $($(1)_OUT)/floorplan.def $($(1)_OUT)/synth.v $($(1)_SETUP) $(2); then \
+@$(LOCK); \
+if $(STAGE) check $($(1)_OUT)/floorplan.key $($(1)_OUT)/floorplan.def $($(1)_OUT)/synth.v $($(1)_SETUP) $(2); then \
   echo "$(1): floorplan is up to date"; \
 else \
   echo "$(1): floorplan"; \
@@ -63,7 +77,8 @@ endef
 
 # placement: $(1) level, $(2) the level's own scripts
 define place_stage
-@if $(STAGE) check $($(1)_OUT)/place.key $($(1)_OUT)/place.def $($(1)_OUT)/floorplan.key $($(1)_SETUP) $(2); then \
+@$(LOCK); \
+if $(STAGE) check $($(1)_OUT)/place.key $($(1)_OUT)/place.def $($(1)_OUT)/floorplan.key $($(1)_SETUP) $(2); then \
   echo "$(1): placement is up to date"; \
 else \
   echo "$(1): placement"; \
@@ -84,13 +99,96 @@ else \
 fi
 endef
 
-SLICE_SCRIPTS := $(wildcard flow/dwe_slice/*.tcl) $(wildcard flow/common/*.tcl)
-TOP_SCRIPTS   := $(wildcard flow/dwe_top/*.tcl) $(wildcard flow/common/*.tcl)
+# Clock tree, routing and finishing read the level's route.mk as well.
+LATE_SCRIPTS := flow/common/clock_tree_pre.tcl flow/common/clock_tree_post.tcl flow/common/report_stage.tcl \
+                flow/common/write_def.tcl
+
+ROUTE_SCRIPTS := flow/common/pin_edges.tcl
+
+# report on a saved stage: $(1) level, $(2) name, $(3) parasitics
+define report_stage
+mkdir -p $($(1)_OUT)/reports; \
+  STAGE_ODB=$(abspath $($(1)_OUT)/$(2).odb) STAGE_SDC=$(abspath $($(1)_OUT)/$(2).sdc) STAGE_PARASITICS=$(3) \
+  STAGE_SPEF=$(abspath $($(1)_OUT)/$(2).spef) STAGE_NAME=$(2) REPORT_DIR=$(abspath $($(1)_OUT)/reports) \
+  $($(1)_FLOW) ROUTE_STAGES=1 run RUN_SCRIPT=$(abspath flow/common/report_stage.tcl) RUN_LOG_NAME_STEM=report_$(2) > /dev/null; \
+  test -s $($(1)_OUT)/reports/$(2)_summary.txt; \
+  cat $($(1)_OUT)/reports/$(2)_summary.txt
+endef
+
+# clock tree: $(1) level, $(2) extra inputs
+define cts_stage
+@$(LOCK); \
+if $(STAGE) check $($(1)_OUT)/cts.key $($(1)_OUT)/cts.def $($(1)_OUT)/place.key $($(1)_SETUP) flow/$(1)/route.mk $(LATE_SCRIPTS) $(2); then \
+  echo "$(1): clock tree is up to date"; \
+else \
+  echo "$(1): clock tree"; \
+  rm -f $($(1)_RESULTS)/4_* $($(1)_RESULTS)/5_* $($(1)_RESULTS)/6_*; \
+  $($(1)_FLOW) ROUTE_STAGES=1 do-4_1_cts do-4_cts > $($(1)_OUT)/cts.log 2>&1 \
+    || { tail -30 $($(1)_OUT)/cts.log; exit 1; }; \
+  cp $($(1)_RESULTS)/4_cts.sdc $($(1)_OUT)/cts.sdc; \
+  $(call save_stage,$(1),4_cts,cts); \
+  $(call report_stage,$(1),cts,clock_tree); \
+  $(STAGE) save $($(1)_OUT)/cts.key $($(1)_OUT)/cts.def $($(1)_OUT)/place.key $($(1)_SETUP) flow/$(1)/route.mk $(LATE_SCRIPTS) $(2); \
+fi
+endef
+
+# Global and detailed routing. The global route fails on overflow, so the
+# detailed route starts only from a clean one; it must end without DRC
+# violations. $(1) level
+define route_stage
+@$(LOCK); \
+if $(STAGE) check $($(1)_OUT)/route.key $($(1)_OUT)/route.def $($(1)_OUT)/cts.key flow/$(1)/route.mk $(ROUTE_SCRIPTS); then \
+  echo "$(1): routing is up to date"; \
+else \
+  echo "$(1): global route"; \
+  rm -f $($(1)_RESULTS)/5_* $($(1)_RESULTS)/6_*; \
+  $($(1)_FLOW) ROUTE_STAGES=1 do-5_1_grt > $($(1)_OUT)/route.log 2>&1 \
+    || { tail -30 $($(1)_OUT)/route.log; exit 1; }; \
+  cp $($(1)_RESULTS)/5_1_grt.sdc $($(1)_OUT)/grt.sdc; \
+  $(call save_stage,$(1),5_1_grt,grt); \
+  $(call report_stage,$(1),grt,global_route); \
+  echo "$(1): detailed route"; \
+  $($(1)_FLOW) ROUTE_STAGES=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc >> $($(1)_OUT)/route.log 2>&1 \
+    || { tail -30 $($(1)_OUT)/route.log; exit 1; }; \
+  cp $($(1)_RESULTS)/5_route.sdc $($(1)_OUT)/route.sdc; \
+  $(call save_stage,$(1),5_route,route); \
+  violations=$$(grep -c "violation type" $($(1)_OUT)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt || true); \
+  echo "drc_violations $$violations" | tee $($(1)_OUT)/reports/route_drc.txt; \
+  test "$$violations" = 0; \
+  $(STAGE) save $($(1)_OUT)/route.key $($(1)_OUT)/route.def $($(1)_OUT)/cts.key flow/$(1)/route.mk $(ROUTE_SCRIPTS); \
+fi
+endef
+
+# metal fill, final report with extraction, GDS: $(1) level, $(2) extra inputs
+define gds_stage
+@$(LOCK); \
+if $(STAGE) check $($(1)_OUT)/gds.key $($(1)_OUT)/final.gds $($(1)_OUT)/route.key flow/$(1)/route.mk $(2); then \
+  echo "$(1): GDS is up to date"; \
+else \
+  echo "$(1): final report and GDS"; \
+  rm -f $($(1)_RESULTS)/6_*; \
+  $($(1)_FLOW) ROUTE_STAGES=1 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $($(1)_OUT)/gds.log 2>&1 \
+    || { tail -30 $($(1)_OUT)/gds.log; exit 1; }; \
+  for kind in odb def v sdc spef gds; do \
+    cp $($(1)_RESULTS)/6_final.$$kind $($(1)_OUT)/final.$$kind; \
+  done; \
+  $(call report_stage,$(1),final,extracted); \
+  $(STAGE) save $($(1)_OUT)/gds.key $($(1)_OUT)/final.gds $($(1)_OUT)/route.key flow/$(1)/route.mk $(2); \
+fi
+endef
+
+# scripts of each stage, for its key
+FLOORPLAN_SCRIPTS = flow/$(1)/macros.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl flow/common/dont_use.tcl \
+                    flow/common/scan_swap.tcl flow/common/write_def.tcl
+PLACE_SCRIPTS     = flow/$(1)/pins.tcl flow/common/scan_stitch.tcl flow/common/place_repair.tcl \
+                    flow/common/report_place.tcl flow/common/write_def.tcl
+SLICE_SCRIPTS     := $(call FLOORPLAN_SCRIPTS,dwe_slice) $(call PLACE_SCRIPTS,dwe_slice)
+TOP_SCRIPTS       := $(call FLOORPLAN_SCRIPTS,dwe_top) $(call PLACE_SCRIPTS,dwe_top)
 SLICE_VIEWS   := $(BUILD)/dwe_slice/views
 
 .PHONY: synth-slice floorplan-slice place-slice views-slice
 synth-slice:
-	$(call synth_stage,dwe_slice)
+	$(call synth_stage,dwe_slice,$(SLICE_RTL))
 
 floorplan-slice: synth-slice
 	$(call floorplan_stage,dwe_slice,$(SLICE_SCRIPTS))
@@ -98,32 +196,69 @@ floorplan-slice: synth-slice
 place-slice: floorplan-slice
 	$(call place_stage,dwe_slice,$(SLICE_SCRIPTS))
 
-# one session a corner, so that each view keeps its own clock-to-output
-views-slice: place-slice
-	@if $(STAGE) check $(SLICE_VIEWS)/views.key $(SLICE_VIEWS)/dwe_slice_SS.lib $(BUILD)/dwe_slice/place.key \
+# Abstract and timing views of the routed slice, one session a corner, so that
+# each view keeps its own clock-to-output.
+views-slice: gds-slice
+	@exec 9>>$(BUILD)/dwe_slice/.lock; flock 9; \
+	if $(STAGE) check $(SLICE_VIEWS)/views.key $(SLICE_VIEWS)/dwe_slice_SS.lib $(BUILD)/dwe_slice/gds.key \
 	    flow/common/write_views.tcl constraints/dwe_slice_func.sdc; then \
 	  echo "dwe_slice: timing views are up to date"; \
 	else \
 	  echo "dwe_slice: abstract and timing views"; \
 	  mkdir -p $(SLICE_VIEWS); \
 	  for corner in WC TC BC; do \
-	    STAGE_ODB=$(abspath $(BUILD)/dwe_slice/place.odb) VIEW_DIR=$(abspath $(SLICE_VIEWS)) VIEW_CORNER=$$corner SLICE_TIMING_VIEWS=1 \
+	    STAGE_ODB=$(abspath $(BUILD)/dwe_slice/final.odb) STAGE_SPEF=$(abspath $(BUILD)/dwe_slice/final.spef) \
+	      VIEW_DIR=$(abspath $(SLICE_VIEWS)) VIEW_CORNER=$$corner SLICE_TIMING_VIEWS=1 \
 	      $(dwe_slice_FLOW) CORNER=$$corner run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) RUN_LOG_NAME_STEM=views_$$corner > /dev/null; \
 	  done; \
 	  test -s $(SLICE_VIEWS)/dwe_slice_SS.lib -a -s $(SLICE_VIEWS)/dwe_slice_TT.lib -a -s $(SLICE_VIEWS)/dwe_slice_FF.lib -a -s $(SLICE_VIEWS)/dwe_slice.lef; \
-	  $(STAGE) save $(SLICE_VIEWS)/views.key $(SLICE_VIEWS)/dwe_slice_SS.lib $(BUILD)/dwe_slice/place.key \
+	  $(STAGE) save $(SLICE_VIEWS)/views.key $(SLICE_VIEWS)/dwe_slice_SS.lib $(BUILD)/dwe_slice/gds.key \
 	    flow/common/write_views.tcl constraints/dwe_slice_func.sdc; \
 	fi
 
+.PHONY: cts-slice route-slice gds-slice
+cts-slice: place-slice
+	$(call cts_stage,dwe_slice)
+
+route-slice: cts-slice
+	$(call route_stage,dwe_slice)
+
+gds-slice: route-slice
+	$(call gds_stage,dwe_slice)
+
 .PHONY: synth-top floorplan-top place-top
 synth-top: views-slice
-	$(call synth_stage,dwe_top,$(SLICE_VIEWS)/dwe_slice_SS.lib,$(abspath $(SLICE_VIEWS)/dwe_slice_SS.lib))
+	$(call synth_stage,dwe_top,$(RTL),$(SLICE_VIEWS)/dwe_slice_SS.lib,$(abspath $(SLICE_VIEWS)/dwe_slice_SS.lib))
 
 floorplan-top: synth-top
 	$(call floorplan_stage,dwe_top,$(TOP_SCRIPTS) $(SLICE_VIEWS)/dwe_slice.lef $(SLICE_VIEWS)/dwe_slice_SS.lib)
 
 place-top: floorplan-top
 	$(call place_stage,dwe_top,$(TOP_SCRIPTS) $(SLICE_VIEWS)/dwe_slice.lef $(SLICE_VIEWS)/dwe_slice_SS.lib)
+
+.PHONY: cts-top route-top gds-top
+cts-top: place-top
+	$(call cts_stage,dwe_top,$(SLICE_VIEWS)/dwe_slice_SS.lib $(SLICE_VIEWS)/dwe_slice_FF.lib flow/dwe_top/final_rc.tcl)
+
+route-top: cts-top
+	$(call route_stage,dwe_top)
+
+gds-top: route-top views-slice
+	$(call gds_stage,dwe_top,$(BUILD)/dwe_slice/final.gds flow/dwe_top/final_rc.tcl)
+
+# Sign-off of each level, the slice first, since the top takes its views and
+# GDS. It runs outside CI: a whole run takes over 20 minutes and up to 36 GB.
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff signoff-slice signoff-top
+signoff: signoff-slice signoff-top
+	$(MAKE) --no-print-directory own-checks
+
+signoff-slice: gds-slice views-slice
+	signoff run signoff/dwe_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dwe_slice
+
+signoff-top: signoff-slice gds-top
+	signoff run signoff/dwe_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dwe_top
 
 # pictures of the placed levels
 .PHONY: images
@@ -147,6 +282,43 @@ check-floorplan:
 check-floorplan-selftest:
 	@bash tests/cases/check_floorplan/run.sh
 
+# Placement check on each placed level: legal cells, macros inside the die
+# and apart, every supply pin connected, VDD and VSS each in one piece, no
+# unconstrained endpoint. check-place-def runs it on a DEF.
+.PHONY: check-place check-place-def check-place-selftest
+check-place:
+	@for level in dwe_slice dwe_top; do \
+	  CHECK_ODB=$(abspath $(BUILD))/$$level/place.odb CHECK_SDC=$(abspath constraints/$${level}_func.sdc) \
+	    $(ORFS) DESIGN_CONFIG=$(abspath flow)/$$level/config.mk WORK_HOME=$(abspath $(BUILD))/$$level/orfs \
+	    SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) run RUN_SCRIPT=$(abspath flow/common/check_place.tcl) \
+	    RUN_LOG_NAME_STEM=check_place > $(BUILD)/$$level/check_place.log 2>&1 \
+	    || { grep "check-place" $(BUILD)/$$level/check_place.log || tail -5 $(BUILD)/$$level/check_place.log; exit 1; }; \
+	  grep "^check-place $$level" $(BUILD)/$$level/check_place.log; \
+	done
+
+check-place-def:
+	@CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(CHECK_SDC) \
+	  $(ORFS) DESIGN_CONFIG=$(abspath flow/$(LEVEL)/config.mk) WORK_HOME=$(abspath $(BUILD)/check_place_selftest/orfs) \
+	  SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) run RUN_SCRIPT=$(abspath flow/common/check_place.tcl) RUN_LOG_NAME_STEM=$(LEVEL)
+
+check-place-selftest:
+	@bash tests/cases/check_place/run.sh
+
+# Equivalence of the last netlist of the flow at each level with the RTL: the
+# routed slice, the placed top until the top is routed.
+EQCHECK_SLICE ?= route
+EQCHECK_TOP   ?= place
+
+.PHONY: eqcheck-slice eqcheck-top
+eqcheck-slice: $(EQCHECK_SLICE)-slice
+	@$(EQUIVALENCE) dwe_slice $(BUILD)/dwe_slice/$(EQCHECK_SLICE).v $(BUILD)/dwe_slice/synth/stages
+
+eqcheck-top: $(EQCHECK_TOP)-top
+	@$(EQUIVALENCE) dwe_top $(BUILD)/dwe_top/$(EQCHECK_TOP).v $(BUILD)/dwe_top/synth/stages
+
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/dwe_slice $(BUILD)/dwe_top
+
+include ci.mk
+include checks.mk

@@ -22,4 +22,6 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution 0.25 $build/$level/place.png
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.25}]
+set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$build/$level/place.png"}]
+save_image -resolution $resolution $picture

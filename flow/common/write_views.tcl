@@ -3,9 +3,11 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(STAGE_ODB)
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(STAGE_SPEF)
 set_clock_latency -source 0 [all_clocks]
 
 set name [dict get {WC SS TC TT BC FF} $::env(VIEW_CORNER)]

@@ -46,3 +46,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export SCAN_CHAINS = core_clk:0:8
+
+# clock tree, routing and finishing, read from the clock tree on
+ifdef ROUTE_STAGES
+include $(LEVEL_DIR)/route.mk
+endif

@@ -115,4 +115,21 @@ foreach inst [$block getInsts] {
     incr members
   }
 }
-puts "top floorplan: $members cells of the port register slices in the south strip"
+
+# The cells on the stream ports' own nets carry names of the synthesis, not of
+# their module, so they join by their nets. Left out, the inverters behind
+# the egress registers' QN were placed in the spine, and every m_axis_tdata
+# bit crossed the lower slice row twice, which added to the overflow there.
+set port_cells 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(s_axis|m_axis)_} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    $strip addInst $inst
+    incr port_cells
+  }
+}
+puts "top floorplan: $members cells of the port register slices and $port_cells cells on stream port nets in the south strip"

@@ -1,0 +1,2 @@
+# clock wires are estimated on M5, where the tree runs
+set_wire_rc -clock -layer M5
