@@ -1,0 +1,101 @@
+# own checks: scan shift, four-state reset, SLVT share, clock-path slew and
+# flat timing, on the files of the last run of each level
+
+BUILD ?= build
+
+include tools/checks.mk
+
+CHECKS_OUT      ?= $(BUILD)/checks
+CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+CHECK_SEED      ?= 1
+CHECK_THREADS   ?= 4
+SLICE_NETLIST   := $(BUILD)/dwe_slice/final.v
+SLICE_SPEF      := $(BUILD)/dwe_slice/final.spef
+
+# latest layout of a level: $(1) level, $(2) kind (v or def); the placed one until the level is routed
+latest_layout = $(firstword $(wildcard $(BUILD)/$(1)/final.$(2)) $(BUILD)/$(1)/place.$(2))
+
+.PHONY: own-checks scan-shift xcheck slvt-share clock-slew flat-timing
+.PHONY: own-checks-selftest scan-shift-selftest xcheck-selftest slvt-share-selftest clock-slew-selftest \
+        flat-timing-selftest
+
+# Every check runs, and the target fails at the end if any of them failed.
+own-checks:
+	@failed=""; \
+	for check in scan-shift xcheck slvt-share clock-slew flat-timing; do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+own-checks-selftest:
+	@failed=""; \
+	for check in scan-shift xcheck slvt-share clock-slew flat-timing; do \
+	  echo "== $$check-selftest"; \
+	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check-selftest || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "self-tests failed:$$failed"; exit 1; fi; \
+	echo "self-tests passed"
+
+# scan chains of the routed slice, and of the top with the slice's netlist in each slice
+SCAN_SLICE_NETLIST ?= $(SLICE_NETLIST)
+SCAN_TOP_NETLIST   ?= $(call latest_layout,dwe_top,v)
+scan-shift:
+	@python3 scripts/scan_shift.py --slice-netlist $(SCAN_SLICE_NETLIST) \
+	  $(if $(SCAN_TOP_NETLIST),--top-netlist $(SCAN_TOP_NETLIST)) --work $(CHECKS_OUT)/scan_shift --seed $(CHECK_SEED) \
+	  --run "$(call NETLIST_SIM,FILES,scan_shift_tb,$(CHECK_SEED))"
+
+scan-shift-selftest:
+	@bash tests/cases/scan-shift/run.sh
+
+# reset of the top's RTL from all X, then idle ports and one small layer
+XCHECK_PLUSARGS ?=
+XCHECK_REPLACE  ?=
+xcheck:
+	@mkdir -p $(CHECKS_OUT)/xcheck
+	@python3 scripts/xcheck.py --files $(CHECKS_OUT)/xcheck/files.f $(XCHECK_REPLACE) --log $(CHECKS_OUT)/xcheck/sim.log \
+	  --run "$(call FOUR_STATE_SIM,$(CHECKS_OUT)/xcheck/files.f,xcheck_tb,$(CHECK_SEED),$(XCHECK_PLUSARGS))"
+
+xcheck-selftest:
+	@bash tests/cases/xcheck/run.sh
+
+# Vt mix of each level, from its final DEF, else its placed DEF
+slvt-share:
+	@status=0; \
+	for level in dwe_slice dwe_top; do \
+	  def=$(BUILD)/$$level/final.def; \
+	  [ -s $$def ] || def=$(BUILD)/$$level/place.def; \
+	  python3 scripts/slvt_share.py --level $$level --def $$def || status=1; \
+	done; \
+	exit $$status
+
+slvt-share-selftest:
+	@bash tests/cases/slvt-share/run.sh
+
+# clock-path slew of each routed level, with its final parasitics
+CLOCK_SLEW_SDC ?= constraints
+clock-slew:
+	@status=0; \
+	for level in dwe_slice dwe_top; do \
+	  python3 scripts/clock_slew.py --level $$level --netlist $(BUILD)/$$level/final.v --spef $(BUILD)/$$level/final.spef \
+	    --sdc-dir $(CLOCK_SLEW_SDC) --slice-views $(BUILD)/dwe_slice/views --work $(CHECKS_OUT)/clock_slew/$$level \
+	    --jobs $(CHECK_THREADS) || status=1; \
+	done; \
+	exit $$status
+
+clock-slew-selftest:
+	@bash tests/cases/clock-slew/run.sh
+
+# the top with every slice flat, at SS and FF in both modes
+FLAT_SDC         ?= constraints
+FLAT_TOP_NETLIST ?= $(BUILD)/dwe_top/final.v
+FLAT_TOP_SPEF    ?= $(BUILD)/dwe_top/final.spef
+FLAT_ONLY        ?=
+flat-timing:
+	@python3 scripts/flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) --top-spef "$(FLAT_TOP_SPEF)" \
+	  --slice-netlist $(SLICE_NETLIST) --slice-spef $(SLICE_SPEF) --sdc-dir $(FLAT_SDC) --timer "$(FLAT_TIMER)" \
+	  --work $(CHECKS_OUT)/flat_timing --jobs $(CHECK_THREADS) $(if $(FLAT_ONLY),--only $(FLAT_ONLY))
+
+flat-timing-selftest:
+	@bash tests/cases/flat-timing/run.sh
