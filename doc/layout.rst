@@ -5,9 +5,11 @@ Both levels of Giluwe-DWE are laid out on OpenROAD-flow-scripts (ORFS) with
 the ASAP7 platform, at full size and at the 703 ps clock from the first run.
 ``dwe_slice`` is built once, placed, and turned into an abstract LEF and one
 Liberty view per corner. ``dwe_top`` places four copies of it as hard macros.
-The tools that run each step are listed in the folder ``tools/``. The flow
-reaches detailed placement at both levels. Clock tree, routing and the
-sign-off views after routing are not part of it yet.
+The tools that run each step are listed in the folder ``tools/``. The slice
+goes through clock tree, global and detailed routing, filler cells and the
+final report with extraction to a GDS, and its abstract and timing views are
+written from its routed database. The top has the same stages, and reaches
+its clock tree; its global route still overflows (see Routing).
 
 Make targets
 ------------
@@ -24,10 +26,19 @@ Target               Work                                                 Result
 ``floorplan-slice``  outline, memories, scan swap, taps, grid             ``floorplan.odb``, ``floorplan.def``
 ``place-slice``      pins, global placement, scan chains, repair,         ``place.odb``, ``place.def``, ``reports/``
                      detailed placement, setup repair
+``cts-slice``        clock tree, setup and hold repair at SS and FF       ``cts.odb``, ``cts.def``, ``cts.sdc``
+``route-slice``      global route, repair, detailed route, filler cells   ``grt.odb``, ``route.odb``, ``route.def``
+``gds-slice``        final report with extraction, GDS                    ``final.odb``, ``final.def``, ``final.gds``,
+                                                                          ``final.v``, ``final.spef``, ``final.sdc``
 ``views-slice``      abstract LEF, timing views at SS, TT and FF          ``views/dwe_slice.lef``, ``dwe_slice_SS.lib``
 ``synth-top``        synthesis of ``dwe_top`` against the slice view      ``synth.v``
 ``floorplan-top``    as for the slice, with four slices and the keep-out  ``floorplan.odb``, ``floorplan.def``
 ``place-top``        as for the slice                                     ``place.odb``, ``place.def``, ``reports/``
+``cts-top``,         as for the slice, with the slices' views and the     as for the slice
+``route-top``,       slice GDS merged into the top's
+``gds-top``
+``signoff-slice``,   the sign-off of each level, slice first              ``build/signoff/LEVEL``
+``signoff-top``
 ``images``           pictures of the placed levels                        ``place.png``
 ``check-floorplan``  floorplan and scan targets on both placed levels
 ==================== ==================================================== ==========================================
@@ -35,7 +46,14 @@ Target               Work                                                 Result
 ``reports/place_summary.txt`` holds the figures of the run table (slack at SS
 with ideal clocks, cells, SLVT share, utilization), ``place_endpoints.txt``
 every failing endpoint with its start point, and ``place_paths.txt`` the
-worst paths in full.
+worst paths in full. The later stages write ``cts_``, ``grt_`` and
+``final_summary.txt`` with setup and hold at both corners, on estimated wires
+after the clock tree, on global routes and on the extracted final layout,
+with ``_paths.txt`` and ``_clocks.txt`` beside them.
+
+The stages from the clock tree on also read the level's ``route.mk``, which
+the floorplan and placement never see, so that a change there reruns only
+the clock tree and what follows.
 
 Constraints
 -----------
@@ -154,7 +172,9 @@ corridor between the lower slices carries the fabric buses from the port
 strip to the spine. The port strip is a region that holds the cells of the
 register slices and of ``port_gate``, so that the path from ``fab_rst_n`` to
 ``s_axis_tready`` and ``m_axis_tvalid``, which closes the ports without a
-clock edge, stays short.
+clock edge, stays short. Every cell on a stream port's net joins the region
+too, since synthesis names the inverters behind the egress registers apart
+from their module (run t12).
 
 Reorder banks
 ~~~~~~~~~~~~~
@@ -199,6 +219,78 @@ straps whatever their orientation. The M7 straps join the slices' M6 supply
 pins. The vias from M6 to M7 and from M8 to M9 take a cut pitch of 0.078 and
 0.114 um, since the stock via arrays break ASAP7's via spacing rules there.
 
+Clock tree
+----------
+
+Each level builds one tree a clock from its clock ports. The memories stay
+sinks of that tree, and the tree builder balances their clock pins with the
+flops: in run s13 the slice's flops have a mean latency of 311 ps at SS, and
+the memories' clock pins 284 to 361 ps (early to late). The tree's wires are
+estimated on M5, where it runs (``set_wire_rc -clock -layer M5``), at 19 ohm/um
+against the platform's 51 for clock wires.
+
+After the tree, ``flow/common/clock_tree_post.tcl`` reads the level's
+constraints again with ``::clock_tree_built`` set, so that every port budget
+counts from the mean latency of the registers, and then repairs setup and
+hold at both corners (``CORNERS = slow fast``) with a hold margin of 10 ps.
+The memories have a typical view only, which both corners read. Their inputs
+ask 55 ps of hold with the derate, which most of the hold buffers serve.
+
+Routing
+-------
+
+The slice routes its signals on M2 to M6 and the top on M2 to M7, the clock
+from M4 up. The global route fails on overflow, so the detailed route starts
+only from a clean one, and the route stage fails on any violation that the
+detailed router leaves. Before the global route, ``flow/common/pin_edges.tcl``
+puts an M5 obstruction from 0.25 um inside to 0.15 um outside each memory's
+pin edge. The memories' pins sit on M4 at the very edge, 48 nm from the ends
+of their own M4 supply stripes, and a via to M5 dropped on a pin breaks the
+spacing to those stripe ends (run s12). Every pin then leaves on M4 first.
+
+The route stage ends with filler and decap cells in every free site. The GDS
+stage writes the final DEF without routing obstructions, extracts the wires
+and streams the GDS. The memories have no layout, so ``GDS_ALLOW_EMPTY``
+names them. The top's GDS stage merges the slice's own GDS, and has not run yet.
+
+=============================== ============ ============ ============ ============
+Slice, run s13                  clock tree   global route final SS     final FF
+=============================== ============ ============ ============ ============
+setup WNS (ps)                  +12.4        +5.5         +10.7        +271.7
+hold WNS (ps)                   +10.0        +10.1        +15.7        +8.1
+cells                           112,212      113,654      113,654
+standard cell area (um2)        17,339       17,461       17,461
+utilization                     64.0%        64.3%        64.3%
+=============================== ============ ============ ============ ============
+
+The figures are the flow's own, from estimated wires after the tree and from
+the final report's extraction at the end, with the memories' typical views
+at both corners, so they are estimates. The global route of s13 ended with
+no overflow, and the detailed route with no violations. The sign-off's
+timing groups alone (``--only slack,electrical,clocks``) passed on the DEF of
+s13, with +16.1 ps of setup slack and +8.0 ps of hold slack over both modes
+and corners. Its other groups (grid, IR drop, DRC, LVS and the rest) were not
+run with it.
+
+The top reaches its clock tree, and its global route does not close yet: the
+buses between the port strip and the spine overflow the corridor between the
+lower slices (runs t11 and t12). Without rows in the corridors it routed
+globally, but lost over a nanosecond of setup slack (run t13), so the rows
+stay.
+
+Views of the slice
+------------------
+
+``make views-slice`` writes the abstract LEF and one Liberty view for each of
+SS, TT and FF from the final database and its SPEF, each corner in a session
+of its own. With several corners loaded, every view would take the slow
+corner's clock-to-output, which hides hold at the top. The constraints are
+read with ``SLICE_TIMING_VIEWS`` set, which drops the driving cell, since
+``write_timing_model`` would add its delay to every arc. The LEF has the M6
+straps as supply pins and nothing on M7. The views give the slice's clock
+insertion delay (303 to 361 ps at SS, 171 to 197 ps at FF, late), against
+which the top's tree balances its own flops.
+
 Scan
 ----
 
@@ -238,3 +330,28 @@ a scan flop but the synchronizers, and every chain traced from ``scan_in`` to
 ``make check-floorplan-selftest`` runs it on both placed levels and on
 copies of their DEFs with one planted fault each (``tests/cases/check_floorplan``),
 which must fail.
+
+``make check-place`` reads each placed database in a session of the layout
+tool and fails on any of these:
+
+* a cell that is not placed, off its rows or over another (``check_placement``)
+* a macro that is not placed, leaves the die, is off the manufacturing grid,
+  or overlaps another macro or a cell
+* a supply pin on no net, or a supply net (VDD, VSS) that is not in one piece
+  (``check_power_grid``)
+* an unconstrained endpoint, a register clock pin with no clock or several,
+  or a combinational loop (``check_setup``)
+
+It prints one line for each level. ``make check-place-selftest`` runs it on
+the DEFs of both levels and on four planted faults, which must fail
+(``tests/cases/check_place``): a memory moved onto the corner-turn banks, a
+cell moved onto another, the output delays of ``out_data`` taken out of the
+slice's constraints, and one slice of the top moved onto another.
+
+``make eqcheck-slice`` and ``make eqcheck-top`` prove the last netlist of the
+flow equal to the RTL: the routed slice, and the placed top until the top is
+routed (``EQCHECK_SLICE``, ``EQCHECK_TOP``). The netlist is written from the
+database without taps, fillers and decaps. Its scan chains are not in the
+RTL, so ``scan_en`` is held at 0, and ``scan_out`` is taken off the reference
+and off a copy of the netlist. The reset is held for four clocks. Only a
+proof passes: a difference or no answer fails the target.

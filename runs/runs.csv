@@ -8,6 +8,10 @@ s06,2026-12-25,dwe_slice,placement,+12.7,0.0,17.1,not routed,not routed,16947,10
 s07,2026-12-25,dwe_slice,placement,+14.7,0.0,14.8,not routed,not routed,16930,109308
 s08,2026-12-25,dwe_slice,placement,+15.5,0.0,13.2,not routed,not routed,16926,109347
 s09,2026-12-25,dwe_slice,placement,+12.3,0.0,15.8,not routed,not routed,16947,109237
+s10,2026-12-25,dwe_slice,clock tree,+12.4,0.0,+10.0,not routed,not routed,17339,112212
+s11,2026-12-25,dwe_slice,clock tree,+1.4,0.0,+4.4,not routed,not routed,17592,115386
+s12,2026-12-25,dwe_slice,detailed route,+5.5 (global route),0.0,+10.1,0,1293,17461,113654
+s13,2026-12-25,dwe_slice,GDS,+10.7,0.0,+8.1,0,0,17461,113654
 t01,2026-12-25,dwe_top,placement,-1107.6,-5984054.0,34.3,not routed,not routed,6858,35045
 t02,2026-12-25,dwe_top,placement,-113.8,-12732.8,14.3,not routed,not routed,6466,32030
 t03,2026-12-25,dwe_top,placement,-94.7,-937.1,15.4,not routed,not routed,6497,32187
@@ -17,3 +21,6 @@ t06,2026-12-25,dwe_top,placement,-138.7,-2835.5,40.6,not routed,not routed,6525,
 t07,2026-12-25,dwe_top,placement,-71.7,-466.1,42.2,not routed,not routed,6719,33436
 t08,2026-12-25,dwe_top,placement,-61.0,-962.8,29.9,not routed,not routed,6738,33545
 t09,2026-12-25,dwe_top,placement,-48.4,-404.0,29.4,not routed,not routed,6741,33625
+t11,2026-12-25,dwe_top,global route (failed),-49.8 (clock tree),-387.3,-30.2,27030,not routed,7607,43302
+t12,2026-12-25,dwe_top,global route (failed),-38.2 (clock tree),-210.4,+10.0,20022,not routed,7534,42543
+t13,2026-12-25,dwe_top,detailed route (stopped),-1063.4 (global route),-110832.6,-428.0,0,2915 (stopped),9402,57265
