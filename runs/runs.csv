@@ -21,6 +21,8 @@ t06,2026-12-25,dwe_top,placement,-138.7,-2835.5,40.6,not routed,not routed,6525,
 t07,2026-12-25,dwe_top,placement,-71.7,-466.1,42.2,not routed,not routed,6719,33436
 t08,2026-12-25,dwe_top,placement,-61.0,-962.8,29.9,not routed,not routed,6738,33545
 t09,2026-12-25,dwe_top,placement,-48.4,-404.0,29.4,not routed,not routed,6741,33625
+s14,2026-12-25,dwe_slice,sign-off (s13 layout),+16.1,0.0,+8.0,0,0,17461,113654
+t10,2026-12-25,dwe_top,placement,+26.8,0.0,+26.6,not routed,not routed,,33835
 t11,2026-12-25,dwe_top,global route (failed),-49.8 (clock tree),-387.3,-30.2,27030,not routed,7607,43302
 t12,2026-12-25,dwe_top,global route (failed),-38.2 (clock tree),-210.4,+10.0,20022,not routed,7534,42543
 t13,2026-12-25,dwe_top,detailed route (stopped),-1063.4 (global route),-110832.6,-428.0,0,2915 (stopped),9402,57265
