@@ -287,9 +287,16 @@ module slice_ingress #(
 
     assign pair = {head_data[32+8*l +: 8], head_data[8*l +: 8]};
 
+    // constant slices only, because a variable-offset write comes out of synthesis as a
+    // select with a negative base, which the simulator reads as wholly out of range
     always_comb begin
       word = {16'd0, assembly[48*l +: 48]};
-      word[16*beat[1:0] +: 16] = pair;
+      case (beat[1:0])
+        2'd0: word[15:0] = pair;
+        2'd1: word[31:16] = pair;
+        2'd2: word[47:32] = pair;
+        default: word[63:48] = pair;
+      endcase
     end
 
     always_ff @(posedge clk) begin
