@@ -34,9 +34,14 @@ module slice_egress #(
       queue_write <= '0;
       count <= '0;
       out_valid <= 1'b0;
+      out_last <= 1'b0;
+      out_layer_end <= 1'b0;
       layer_done <= 1'b0;
     end else begin
       layer_done <= out_valid && out_ready && out_layer_end;
+      if (load) begin
+        {out_layer_end, out_last} <= queue[queue_read][8*LANES+1:8*LANES];
+      end
       if (push) begin
         queue_write <= queue_write + 4'd1;
       end
@@ -54,7 +59,7 @@ module slice_egress #(
       queue[queue_write] <= {push_layer_end, push_band_end, push_data};
     end
     if (load) begin
-      {out_layer_end, out_last, out_data} <= queue[queue_read];
+      out_data <= queue[queue_read][8*LANES-1:0];
     end
   end
 
