@@ -1,0 +1,114 @@
+# Giluwe-DWE
+
+Giluwe-DWE is the strip-band depthwise convolution engine of the NPU. It
+filters each channel of an INT8 image with a 1xK horizontal kernel and then a
+Kx1 vertical kernel, for any K from 3 to 31, and requantizes the result to
+INT8. It takes layers and returns results over 256-bit AXI4-Stream ports on
+the fabric clock (1.0 GHz) and computes on the main clock (1.42 GHz, 703 ps).
+It is built in ASAP7 as four identical hardened slices (`dwe_slice`, four
+lanes each) under one top level (`dwe_top`), with 60 SRAM macros.
+
+![dwe_top after placement](doc/images/dwe_top_place.png)
+
+The picture is made by `make images` (`RESOLUTION=1.0`) from the placed top
+of run t12: four slices, the spine with the reorder banks at its ends and the
+thermal keep-out, and the south strip with every pin.
+
+## Targets and results
+
+Figures come from the runs named beside them. The layout and sign-off
+figures of the slice are from commit b017f10's RTL; the two RTL fixes made
+after it (see Status) are not yet laid out and signed off. Figures that rest
+on the kit's abstract, typical-only SRAM views are estimates.
+
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| main clock, slice, setup at SS with OCV | 703 ps, slack >= 0 | +16.1 ps | s14 (sign-off) |
+| hold, slice, every corner | >= 0 | +8.0 ps | s14 (sign-off) |
+| main clock, top, setup at SS | 703 ps, slack >= 0 | +26.8 ps placed; -38.2 ps after the clock tree | t10, t12 |
+| K = 8 rate | >= 15.2 channel-pixels a cycle (stall-free 16) | 15.28 | bench `+test=workload`, s14 |
+| K = 31 rate | >= 3.8 (stall-free 4) | 3.95 | bench `+test=workload`, s14 |
+| cells, slice | about 72,000; sign-off fits 110,000 | 103,336 synthesized, 113,654 routed | s14 |
+| cells, top | about 30,000 | 27,834 synthesized, 33,835 placed | t10 |
+| SLVT share | at most 28% per level | slice 9.8%, top 5.3% | s13, t12 (`make slvt-share`) |
+| slice utilization | 63% | 63.0% placed, 64.3% routed | s13 |
+| channel between slices | at most 12 um | 11.88 um | t12 (`make check-floorplan`) |
+| slice routing layers | M1-M6 | M1-M6, supply pins on M6 | s13 |
+| static IR drop, slice share | 1% | VDD 1.93%, VSS 2.09% | s14 (open) |
+| static IR drop, top share | 2% | not run | |
+| testbench | every run passes | 12 of 12 runs | s14 |
+| coverage | 90% of lines and branches | 100% lines, 99.4% branches | s14 |
+| mutants | 26 of 30 and 14 of 20 caught | see Status | |
+| slice power on the workload | (estimate) | 185.9 mW | s14 |
+| 1.47 GHz bin by ECO | 680 ps at both levels | not started | |
+
+## Status
+
+Giluwe-DWE is **not signed off**. The items still open stand in
+`signoff/pending`, each with its figure and cause.
+
+Done:
+- the specification, the interface specification and the review table, with
+  the second review's five cases taken into the plan;
+- the RTL of both levels at full size (LANES = 4), every unit and all 60
+  macros, and the reference model and the top-level testbench, whose twelve
+  runs pass;
+- synthesis, floorplan, grid, scan, placement at both levels; the slice
+  through clock tree, routing and GDS with no router marker, and one whole
+  sign-off of the slice (s14) with 25 checks passed;
+- the own checks (scan shift through all 38 chains, four-state reset
+  simulation, SLVT share, clock slew, flat timing) with their self-tests.
+
+Open:
+- the top's global route overflows the corridor between the lower slices
+  (t12), so the top has no clock-tree timing closure, routing, GDS or
+  sign-off yet;
+- the slice's IR drop (1.93% and 2.09% against 1%);
+- RTL changes after s14, not yet laid out: a variable-offset part-select in
+  `slice_ingress` that Yosys and the simulator read differently (it stopped
+  the mutant check), and the reset of each slice's `out_last`, which the
+  four-state simulation found unknown after reset;
+- flat timing across the hierarchy, the top's clock slew and the top's IR
+  drop with the slices' power, which all need the routed top;
+- RTL freeze has not been declared;
+- the 1.47 GHz ECO.
+
+## Repository
+
+| folder | contents |
+| --- | --- |
+| `rtl/` | RTL, one module per file |
+| `tb/` | reference model, top-level testbench, macro models |
+| `constraints/` | SDC of each level in the `func` and `shift` modes |
+| `flow/` | floorplan, grid, scan, clock tree and routing scripts and settings |
+| `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools, with their versions |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `scripts/` | the project's own checks |
+| `doc/` | specification, interface specification, review table, layout notes, integration notes |
+| `runs/` | run table and run records |
+| `tests/cases/` | inputs of the own checks' self-tests |
+
+The specification is `doc/specification.rst`, everything seen at the ports
+is in `doc/interface.rst`, and `doc/design_review.rst` holds the review
+findings with the run that covers each. `doc/layout.rst` describes the flow
+and its make targets, and `doc/integration.rst` the hand-off.
+
+## Tools
+
+The project needs the sign-off command `signoff` (1.6d), OpenROAD-flow-scripts
+with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys, Verilator and Python
+3. The synthesis, layout, simulation and equivalence tools of the team, their
+versions and the step each one runs are listed in `tools/README.rst`.
+
+## Test
+
+The landing check is
+
+    make ci
+
+which `.ci/run` calls after installing what it uses. It runs the sign-off
+command's `lock`, `design` and `bench` checks at both levels, the flow at
+full size through placement at both levels, sign-off's early constraint
+check on each placed level, the floorplan and scan check with its
+self-test, the placement and supply check, and equivalence of the placed
+netlists with the RTL.
