@@ -13,10 +13,9 @@ Everything that can be observed at the ports of ``dwe_top`` and
 and resets) is specified in the interface specification and is not repeated
 here.
 
-No layout run has produced a figure yet. Every size, power and timing figure
-below is an estimate from the plan until the run named beside it replaces it.
-Figures that rest on the kit's abstract or typical-only SRAM views stay
-estimates after that too.
+The sizes below are the plan's estimates, which the layout notes replace with
+the figures of the first placed slice and top (runs s07 and t09). Figures
+that rest on the kit's abstract or typical-only SRAM views stay estimates.
 
 Names
 -----
@@ -609,8 +608,9 @@ included, in about 10,200 um2. At 63% utilization the core needs
 (8,168 + 10,200) / 0.63 = 29,160 um2. With the macro row setting the length
 at about 250 um, the outline is about 250 x 118 um (29,500 um2, 62.3%). The
 tallest macro (46.8 um) leaves about 71 um of rows on the pin side. This
-outline is an estimate from the plan, and the first placed slice replaces it
-(placement run, utilization from ``make check-floorplan``).
+outline is an estimate from the plan. The synthesized slice came out at
+103,336 cells, so the placed outline is 297.0 x 137.43 um at 63% (layout
+notes, run s07).
 
 Top
 ~~~
@@ -658,7 +658,9 @@ The height is then 20 + 118 + 100 + 118 = 356 um, rounded to 360 um, and the
 take 2 x 250 + 12 = 512 um, which leaves 14 um on each side. The slices stand
 at x = 14 to 264 and 276 to 526, and the corridor of 12 um at x = 264 to 276
 carries the fabric buses from the port strip to the spine. The outline of
-about 540 x 360 um is an estimate that follows the slice outline.
+about 540 x 360 um is an estimate that follows the slice outline. With the
+placed slice the top is 610.2 x 406.89 um, with a 107 um spine and an
+11.88 um corridor (layout notes).
 
 The thermal monitor's keep-out is 25 x 25 um, centred at 40% of the width and
 55% of the height:
