@@ -134,10 +134,10 @@ endef
 
 # Global and detailed routing. The global route fails on overflow, so the
 # detailed route starts only from a clean one; it must end without DRC
-# violations. $(1) level
+# violations. $(1) level, $(2) extra inputs
 define route_stage
 @$(LOCK); \
-if $(STAGE) check $($(1)_OUT)/route.key $($(1)_OUT)/route.def $($(1)_OUT)/cts.key flow/$(1)/route.mk $(ROUTE_SCRIPTS); then \
+if $(STAGE) check $($(1)_OUT)/route.key $($(1)_OUT)/route.def $($(1)_OUT)/cts.key flow/$(1)/route.mk $(ROUTE_SCRIPTS) $(2); then \
   echo "$(1): routing is up to date"; \
 else \
   echo "$(1): global route"; \
@@ -155,7 +155,7 @@ else \
   violations=$$(grep -c "violation type" $($(1)_OUT)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt || true); \
   echo "drc_violations $$violations" | tee $($(1)_OUT)/reports/route_drc.txt; \
   test "$$violations" = 0; \
-  $(STAGE) save $($(1)_OUT)/route.key $($(1)_OUT)/route.def $($(1)_OUT)/cts.key flow/$(1)/route.mk $(ROUTE_SCRIPTS); \
+  $(STAGE) save $($(1)_OUT)/route.key $($(1)_OUT)/route.def $($(1)_OUT)/cts.key flow/$(1)/route.mk $(ROUTE_SCRIPTS) $(2); \
 fi
 endef
 
@@ -183,7 +183,8 @@ FLOORPLAN_SCRIPTS = flow/$(1)/macros.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl fl
 PLACE_SCRIPTS     = flow/$(1)/pins.tcl flow/common/scan_stitch.tcl flow/common/place_repair.tcl \
                     flow/common/report_place.tcl flow/common/write_def.tcl
 SLICE_SCRIPTS     := $(call FLOORPLAN_SCRIPTS,dwe_slice) $(call PLACE_SCRIPTS,dwe_slice)
-TOP_SCRIPTS       := $(call FLOORPLAN_SCRIPTS,dwe_top) $(call PLACE_SCRIPTS,dwe_top)
+TOP_SCRIPTS       := $(call FLOORPLAN_SCRIPTS,dwe_top) $(call PLACE_SCRIPTS,dwe_top) flow/dwe_top/global_place_post.tcl \
+                     flow/dwe_top/crossing_nets.tcl
 SLICE_VIEWS   := $(BUILD)/dwe_slice/views
 
 .PHONY: synth-slice floorplan-slice place-slice views-slice
@@ -241,7 +242,7 @@ cts-top: place-top
 	$(call cts_stage,dwe_top,$(SLICE_VIEWS)/dwe_slice_SS.lib $(SLICE_VIEWS)/dwe_slice_FF.lib flow/dwe_top/final_rc.tcl)
 
 route-top: cts-top
-	$(call route_stage,dwe_top)
+	$(call route_stage,dwe_top,flow/dwe_top/detail_route_pre.tcl)
 
 gds-top: route-top views-slice
 	$(call gds_stage,dwe_top,$(BUILD)/dwe_slice/final.gds flow/dwe_top/final_rc.tcl)

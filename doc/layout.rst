@@ -160,21 +160,41 @@ gives 406.89 um (1,507 rows of 0.27 um). From south to north:
 Region              y (um)               Contents
 =================== ==================== ==================================================
 margin              0 to 2.16
-port strip          2.16 to 22.68        ``fab_port_in``, ``fab_port_out``, ``port_gate``
+port strip          2.16 to 22.68        ports' register slices, ``port_gate``, fab_clk side of the FIFOs
 lower slice row     22.68 to 160.11      ``u_slice2`` (MX), ``u_slice3`` (R180)
-spine               160.11 to 267.30     FIFOs, decoder, distributor, reorder banks
+spine               160.11 to 267.30     core_clk side of the FIFOs, decoder, distributor, reorder banks
 upper slice row     267.30 to 404.73     ``u_slice0`` (R0), ``u_slice1`` (MY)
 margin              404.73 to 406.89
 =================== ==================== ==================================================
 
 The slices of a row stand at x = 2.16 and 311.04 um, 11.88 um apart. The
-corridor between the lower slices carries the fabric buses from the port
-strip to the spine. The port strip is a region that holds the cells of the
-register slices and of ``port_gate``, so that the path from ``fab_rst_n`` to
-``s_axis_tready`` and ``m_axis_tvalid``, which closes the ports without a
+corridor between the lower slices has no rows. A cell there can only be
+reached through the corridor's two ends, since the slices block M1 to M6, and
+the buffers that placement and repair put there drew 2,362 nets into 1,076
+tracks (run t12). The nets between the port strip and the spine cross the
+lower slices on M7 instead, which the slice leaves free apart from the
+supply straps (see Routing).
+
+The port strip is a region during global placement. It holds the cells of
+the register slices and of ``port_gate``, so that the path from ``fab_rst_n``
+to ``s_axis_tready`` and ``m_axis_tvalid``, which closes the ports without a
 clock edge, stays short. Every cell on a stream port's net joins the region
 too, since synthesis names the inverters behind the egress registers apart
-from their module (run t12).
+from their module (run t12). The fab_clk side of both FIFOs joins it as well:
+the storage, write pointer, read select and read mux of the ingress FIFO and
+the read side of the egress FIFO, with the fab_clk reset synchronizer. So
+fab_clk has no sink outside the strip, and the buses that cross the lower
+slice row are the FIFOs' read words (268 and 259 bits) and their pointers.
+The cells of synthesis carry no module name. Each group of them that is
+wired only to region members and ports, over nets of at most 32 pins, joins
+too.
+
+The placer keeps every cell that is no member out of a region. The region
+is therefore dropped right after global placement, when the port buffers are
+also set above their pins. Kept on, it held the buffers of repair and of the
+clock tree at the foot of the spine, 140 um from their loads in the strip,
+and the fab_clk tree came to 271 ps of skew with 378 ps of slew at a register
+(run t16).
 
 Reorder banks
 ~~~~~~~~~~~~~
@@ -251,7 +271,7 @@ spacing to those stripe ends (run s12). Every pin then leaves on M4 first.
 The route stage ends with filler and decap cells in every free site. The GDS
 stage writes the final DEF without routing obstructions, extracts the wires
 and streams the GDS. The memories have no layout, so ``GDS_ALLOW_EMPTY``
-names them. The top's GDS stage merges the slice's own GDS, and has not run yet.
+names them. The top's GDS stage merges the slice's own GDS (run t19).
 
 =============================== ============ ============ ============ ============
 Slice, run s13                  clock tree   global route final SS     final FF
@@ -272,11 +292,33 @@ s13, with +16.1 ps of setup slack and +8.0 ps of hold slack over both modes
 and corners. Its other groups (grid, IR drop, DRC, LVS and the rest) were not
 run with it.
 
-The top reaches its clock tree, and its global route does not close yet: the
-buses between the port strip and the spine overflow the corridor between the
-lower slices (runs t11 and t12). Without rows in the corridors it routed
-globally, but lost over a nanosecond of setup slack (run t13), so the rows
-stay.
+Before repair at placement, every net with a pin in the port strip and one
+above the lower slice row, of at most 16 pins, is held to M6 and M7
+(``set_net_routing``), so that estimates price it there and repair drives it
+from its ends. Over the slices only M7 is open, along the crossing. Buffers
+that repair puts on such a net keep the range. The M7 supply pairs take 1.34
+um of every 28.08 um over the slices, so about 95 % of the M7 tracks there are
+free. The global router derates M2 to M7 by 25 %, as for the slice. The
+range is dropped again before the detailed route, which follows the global
+route's guides. Kept on, it left the detailed router M6 and M7 alone for the
+ways into the pins next to the corridor, and the M7 shorts grew in every
+round (run t17).
+
+========================= ============ ============ ============ ============ ============
+Top, run t19              placement    clock tree   global route final SS     final FF
+========================= ============ ============ ============ ============ ============
+setup WNS (ps)            +27.7        +8.4         +2.5         +9.8         +98.9
+hold WNS (ps)             +22.7        -30.4        -12.6        -5.8         -9.3
+cells                     32,806       43,094       57,441       57,441
+standard cell area (um2)  6,570.5      7,555.5      8,775.7      8,775.7
+========================= ============ ============ ============ ============ ============
+
+The clock tree and global route columns give SS. The global route of t19 left
+no overflow (3 gcell edges over the derated capacity, all with free tracks),
+and the detailed route no violations. The hold misses are at
+``s_axis_tdata`` inputs of ``fab_port_in``. The hold repair after the global
+route stopped at its buffer limit (10,971 buffers, most of them on scan
+shift paths) before it reached them. The top's sign-off has not run.
 
 Views of the slice
 ------------------

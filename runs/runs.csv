@@ -26,3 +26,9 @@ t10,2026-12-25,dwe_top,placement,+26.8,0.0,+26.6,not routed,not routed,,33835
 t11,2026-12-25,dwe_top,global route (failed),-49.8 (clock tree),-387.3,-30.2,27030,not routed,7607,43302
 t12,2026-12-25,dwe_top,global route (failed),-38.2 (clock tree),-210.4,+10.0,20022,not routed,7534,42543
 t13,2026-12-25,dwe_top,detailed route (stopped),-1063.4 (global route),-110832.6,-428.0,0,2915 (stopped),9402,57265
+t14,2026-12-25,dwe_top,clock tree,-458.9 (clock tree),-24935.3,-105.4,not routed,not routed,8183,48643
+t15,2026-12-25,dwe_top,clock tree,-235.6 (clock tree),-30534.4,-27.5,not routed,not routed,8103,46946
+t16,2026-12-25,dwe_top,global route,-537.6 (global route),-191144.7,-183.6,0,not routed,9528,64225
+t17,2026-12-25,dwe_top,detailed route (stopped),+2.5 (global route),0.0,-14.8,0,129568 (stopped),8776,57441
+t18,2026-12-25,dwe_top,GDS,+9.8,0.0,-9.3,0,0,8776,57441
+t19,2026-12-25,dwe_top,GDS,+9.8,0.0,-9.3,0,0,8776,57441

@@ -49,6 +49,8 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export SCAN_CHAINS = core_clk:32:4 fab_clk:36:2
 export SCAN_SKIP   = _sync\.
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place_post.tcl
+export PRE_RESIZE_TCL        = $(LEVEL_DIR)/crossing_nets.tcl
 
 # clock tree, routing and finishing, read from the clock tree on
 ifdef ROUTE_STAGES

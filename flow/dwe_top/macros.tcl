@@ -74,32 +74,42 @@ foreach layer {M1 M2 M3 M4} {
     [expr {round($keepout_ux * $dbu)}] [expr {round($keepout_uy * $dbu)}]
 }
 
-# the tap cells would stand in the keep-out, so the rows stop at its edges
-set keepout_lx [expr {round($keepout_x * $dbu)}]
-set keepout_ux [expr {round($keepout_ux * $dbu)}]
-set keepout_ly [expr {round($keepout_y * $dbu)}]
-set keepout_uy [expr {round($keepout_uy * $dbu)}]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $keepout_ly || [$box yMin] >= $keepout_uy} continue
-  if {[$box xMax] <= $keepout_lx || [$box xMin] >= $keepout_ux} continue
-  set site [$row getSite]
-  set site_width [$site getWidth]
-  lassign [$row getOrigin] row_x row_y
-  set name [$row getName]
-  set orient [$row getOrient]
-  set spacing [$row getSpacing]
-  set left_sites [expr {($keepout_lx - $row_x) / $spacing}]
-  set right_x [expr {$row_x + int(ceil(double($keepout_ux - $row_x) / $spacing)) * $spacing}]
-  set right_sites [expr {([$box xMax] - $right_x) / $spacing}]
-  odb::dbRow_destroy $row
-  if {$left_sites > 0} {
-    odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $left_sites $spacing
-  }
-  if {$right_sites > 0} {
-    odb::dbRow_create $block ${name}_east $site $right_x $row_y $orient HORIZONTAL $right_sites $spacing
+# Rows are taken out of the keep-out, where the tap cells would stand, and out
+# of the corridor between the south slices. Cells in the corridor can only be
+# reached through its ends, so every net of the strip and the spine that met
+# there added to the crowd (2,362 nets over 1,076 tracks in t12). Those nets
+# cross the slices on M7 instead (crossing_nets.tcl).
+proc cut_rows_from {lx ly ux uy} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lx [expr {round($lx * $dbu)}]
+  set ly [expr {round($ly * $dbu)}]
+  set ux [expr {round($ux * $dbu)}]
+  set uy [expr {round($uy * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $ly || [$box yMin] >= $uy} continue
+    if {[$box xMax] <= $lx || [$box xMin] >= $ux} continue
+    set site [$row getSite]
+    lassign [$row getOrigin] row_x row_y
+    set name [$row getName]
+    set orient [$row getOrient]
+    set spacing [$row getSpacing]
+    set left_sites [expr {($lx - $row_x) / $spacing}]
+    set right_x [expr {$row_x + int(ceil(double($ux - $row_x) / $spacing)) * $spacing}]
+    set right_sites [expr {([$box xMax] - $right_x) / $spacing}]
+    odb::dbRow_destroy $row
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $left_sites $spacing
+    }
+    if {$right_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $right_x $row_y $orient HORIZONTAL $right_sites $spacing
+    }
   }
 }
+
+cut_rows_from $keepout_x $keepout_y $keepout_ux $keepout_uy
+cut_rows_from [expr {$core_lx + $slice_width}] $south_y $east_x $spine_ly
 
 # the port register slices and the port gate stay in the south strip, next to
 # the pins, so that fab_rst_n reaches s_axis_tready and m_axis_tvalid in a few
@@ -132,4 +142,97 @@ foreach bterm [$block getBTerms] {
     incr port_cells
   }
 }
-puts "top floorplan: $members cells of the port register slices and $port_cells cells on stream port nets in the south strip"
+
+# The fab_clk side of both FIFOs joins the strip as well: the storage, write
+# pointer and read mux of the ingress FIFO, and the read side of the egress
+# FIFO. fab_clk then stays in the strip, and only the FIFOs' read words and
+# pointers cross the south slices. With the FIFOs in the spine, the fab_clk
+# tree spanned both and came to 269 ps of skew (t14). The ingress FIFO's
+# one-hot read select stands by its mux, so that the select path of core_clk
+# crosses the slices once.
+set fifo_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_ingress_fifo\.(g_entry|write_|u_read_pointer_sync|read_select)} $name] ||
+      [regexp {^u_egress_fifo\.(read_|u_read_gate|u_write_pointer_sync)} $name] ||
+      [regexp {^u_fab_reset_sync\.} $name]} {
+    $strip addInst $inst
+    incr fifo_cells
+  }
+}
+
+# read mux of the ingress FIFO: the cells of synthesis between the read word
+# registers and the storage
+set front {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_ingress_fifo\.read_data} [$inst getName]]} {
+    lappend front $inst
+  }
+}
+while {[llength $front] > 0} {
+  set next {}
+  foreach inst $front {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set source [$driver getInst]
+        if {![regexp {^_[0-9]+_$} [$source getName]] || [$source getRegion] ne "NULL"} continue
+        $strip addInst $source
+        incr fifo_cells
+        lappend next $source
+      }
+    }
+  }
+  set front $next
+}
+
+# Cells outside the region are kept out of the strip, and the cells of
+# synthesis carry no module name. Each group of them that is wired only to
+# the strip's own cells and to ports joins the strip too. High fanout nets
+# (resets, scan enable) do not tie a group together.
+set groups 0
+set joined 0
+set seen [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^_[0-9]+_$} [$inst getName]] || [$inst getRegion] ne "NULL"} continue
+  if {[dict exists $seen [$inst getId]]} continue
+  dict set seen [$inst getId] 1
+  set group [list $inst]
+  set front [list $inst]
+  set inside 1
+  while {[llength $front] > 0} {
+    set next {}
+    foreach cell $front {
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set pins [$net getITerms]
+        if {[llength $pins] > 32} continue
+        foreach pin $pins {
+          set other [$pin getInst]
+          if {[regexp {^_[0-9]+_$} [$other getName]] && [$other getRegion] eq "NULL"} {
+            if {![dict exists $seen [$other getId]]} {
+              dict set seen [$other getId] 1
+              lappend group $other
+              lappend next $other
+            }
+          } elseif {[$other getRegion] eq "NULL"} {
+            set inside 0
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  if {$inside} {
+    foreach cell $group {
+      $strip addInst $cell
+    }
+    incr groups
+    incr joined [llength $group]
+  }
+}
+puts "top floorplan: $members cells of the port register slices, $port_cells cells on stream port nets, $fifo_cells cells of the FIFOs' fab_clk side and $joined cells of synthesis in $groups groups in the south strip"

@@ -18,6 +18,7 @@ export SETUP_SLACK_MARGIN     = 0
 # routing
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL    = $(PROJECT_DIR)/flow/common/pin_edges.tcl
+export PRE_DETAIL_ROUTE_TCL    = $(LEVEL_DIR)/detail_route_pre.tcl
 
 # finishing
 # M8 and M9 have no resistance in the platform, which stops the drop analysis
