@@ -306,9 +306,9 @@ check-place-selftest:
 	@bash tests/cases/check_place/run.sh
 
 # Equivalence of the last netlist of the flow at each level with the RTL: the
-# routed slice, the placed top until the top is routed.
+# routed netlist of each level.
 EQCHECK_SLICE ?= route
-EQCHECK_TOP   ?= place
+EQCHECK_TOP   ?= route
 
 .PHONY: eqcheck-slice eqcheck-top
 eqcheck-slice: $(EQCHECK_SLICE)-slice

@@ -5,7 +5,7 @@
 CI_OUT      := $(BUILD)/ci
 CI_FUNCTION ?= lock,design,bench,mutants
 CI_JOBS     ?= 6
-CI_LEVELS_ROUTED ?= dwe_slice
+CI_LEVELS_ROUTED ?= dwe_slice dwe_top
 
 .PHONY: ci ci-layout ci-function ci-flow ci-early ci-checks ci-layout-gate
 
@@ -26,7 +26,7 @@ ci-function:
 	signoff run signoff/dwe_top.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/dwe_top.function
 
 ci-flow:
-	$(MAKE) --no-print-directory gds-slice views-slice place-top
+	$(MAKE) --no-print-directory gds-slice views-slice gds-top
 
 ci-early: ci-flow
 	signoff run signoff/dwe_slice.toml --early $(BUILD)/dwe_slice/place.def -j $(CI_JOBS) --out $(CI_OUT)/dwe_slice.early

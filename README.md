@@ -10,35 +10,40 @@ lanes each) under one top level (`dwe_top`), with 60 SRAM macros.
 
 ![dwe_top after placement](doc/images/dwe_top_place.png)
 
-The picture is made by `make images` (`RESOLUTION=1.0`) from the placed top
-of run t12: four slices, the spine with the reorder banks at its ends and the
-thermal keep-out, and the south strip with every pin.
+The picture shows the placed top of run t19: four slices, the spine with the
+reorder banks at its ends and the thermal keep-out, and the south strip with
+every pin. It was drawn by `flow/common/save_image.tcl` at 0.25 um a pixel
+and scaled to 900 pixels wide.
 
 ## Targets and results
 
-Figures come from the runs named beside them. The layout and sign-off
-figures of the slice are from commit b017f10's RTL; the two RTL fixes made
-after it (see Status) are not yet laid out and signed off. Figures that rest
+Figures come from the runs named beside them, made at commit d0fc6a1 and
+before. The layouts of both levels (s13, t19) and the slice's sign-off (s14)
+were made from the RTL as it stood before commits 951a18c and 2ce3847; those
+two RTL fixes (see Status) are laid out by every later build but have no
+recorded run yet. Figures that rest
 on the kit's abstract, typical-only SRAM views are estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | main clock, slice, setup at SS with OCV | 703 ps, slack >= 0 | +16.1 ps | s14 (sign-off) |
 | hold, slice, every corner | >= 0 | +8.0 ps | s14 (sign-off) |
-| main clock, top, setup at SS | 703 ps, slack >= 0 | +26.8 ps placed; -38.2 ps after the clock tree | t10, t12 |
+| main clock, top, setup at SS | 703 ps, slack >= 0 | +9.8 ps routed (flow's own report) | t19 |
+| hold, top | >= 0 | -5.8 ps at SS, -9.3 ps at FF (open) | t19 |
+| top routing | no overflow, no router marker | 0 overflow, 0 markers | t19 |
 | K = 8 rate | >= 15.2 channel-pixels a cycle (stall-free 16) | 15.28 | bench `+test=workload`, s14 |
 | K = 31 rate | >= 3.8 (stall-free 4) | 3.95 | bench `+test=workload`, s14 |
 | cells, slice | about 72,000; sign-off fits 110,000 | 103,336 synthesized, 113,654 routed | s14 |
-| cells, top | about 30,000 | 27,834 synthesized, 33,835 placed | t10 |
-| SLVT share | at most 28% per level | slice 9.8%, top 5.3% | s13, t12 (`make slvt-share`) |
+| cells, top | about 30,000 | 27,834 synthesized, 57,441 routed (28,993 buffers, most for hold) | t19 |
+| SLVT share | at most 28% per level | slice 9.8%, top 8.6% | s13, t19 |
 | slice utilization | 63% | 63.0% placed, 64.3% routed | s13 |
-| channel between slices | at most 12 um | 11.88 um | t12 (`make check-floorplan`) |
+| channel between slices | at most 12 um | 11.88 um | t19 (`make check-floorplan`) |
 | slice routing layers | M1-M6 | M1-M6, supply pins on M6 | s13 |
 | static IR drop, slice share | 1% | VDD 1.93%, VSS 2.09% | s14 (open) |
 | static IR drop, top share | 2% | not run | |
 | testbench | every run passes | 12 of 12 runs | s14 |
 | coverage | 90% of lines and branches | 100% lines, 99.4% branches | s14 |
-| mutants | 26 of 30 and 14 of 20 caught | see Status | |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | top, commit 951a18c |
 | slice power on the workload | (estimate) | 185.9 mW | s14 |
 | 1.47 GHz bin by ECO | 680 ps at both levels | not started | |
 
@@ -53,23 +58,26 @@ Done:
 - the RTL of both levels at full size (LANES = 4), every unit and all 60
   macros, and the reference model and the top-level testbench, whose twelve
   runs pass;
-- synthesis, floorplan, grid, scan, placement at both levels; the slice
-  through clock tree, routing and GDS with no router marker, and one whole
-  sign-off of the slice (s14) with 25 checks passed;
+- synthesis, floorplan, grid, scan, clock tree, routing and GDS at both
+  levels with no router marker (s13, t19), and one whole sign-off of the
+  slice (s14) with 25 checks passed;
 - the own checks (scan shift through all 38 chains, four-state reset
   simulation, SLVT share, clock slew, flat timing) with their self-tests.
 
 Open:
-- the top's global route overflows the corridor between the lower slices
-  (t12), so the top has no clock-tree timing closure, routing, GDS or
-  sign-off yet;
+- the top misses hold by 5.8 ps at SS and 9.3 ps at FF on the ingress data
+  inputs (t19), and no whole sign-off of the top has run;
 - the slice's IR drop (1.93% and 2.09% against 1%);
 - RTL changes after s14, not yet laid out: a variable-offset part-select in
   `slice_ingress` that Yosys and the simulator read differently (it stopped
   the mutant check), and the reset of each slice's `out_last`, which the
   four-state simulation found unknown after reset;
 - flat timing across the hierarchy, the top's clock slew and the top's IR
-  drop with the slices' power, which all need the routed top;
+  drop with the slices' power have not run on the routed top;
+- three mutants survive the bench (a slice's idle flag stuck at 1 in the
+  top's drain wait, a vertical window's shadow write enable inverted, and
+  a bank compare of the corner-turn arbiter stuck at 1) and need better
+  tests;
 - RTL freeze has not been declared;
 - the 1.47 GHz ECO.
 
@@ -108,7 +116,8 @@ The landing check is
 
 which `.ci/run` calls after installing what it uses. It runs the sign-off
 command's `lock`, `design` and `bench` checks at both levels, the flow at
-full size through placement at both levels, sign-off's early constraint
-check on each placed level, the floorplan and scan check with its
-self-test, the placement and supply check, and equivalence of the placed
-netlists with the RTL.
+full size through GDS at both levels, sign-off's early constraint check on
+each placed level, the floorplan and scan check, the placement and supply
+check and the routed-layout gate (router markers and negative slack must be
+listed in `signoff/pending`), each with its self-test, and equivalence of
+the routed netlists with the RTL.
