@@ -45,6 +45,10 @@ on the kit's abstract, typical-only SRAM views are estimates.
 | coverage | 90% of lines and branches | 100% lines, 99.4% branches | s14 |
 | mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | top, commit 951a18c |
 | slice power on the workload | (estimate) | 185.9 mW | s14 |
+| scan shift through every chain | no mismatch | 38 chains, 0 mismatches | s13, t12 (`make scan-shift`) |
+| four-state reset run | no unknown control output | none unknown | commit 2ce3847 (`make xcheck`) |
+| clock-path slew at TT | 60 ps (sign-off's ceiling) | slice 53.7 ps, top 53.1 ps | s13, t19 (`make clock-slew`) |
+| flat timing, both levels together | slack >= 0 | setup +9.8 ps at SS; hold -5.3 ps at FF (open) | t19 with s13 (`make flat-timing`) |
 | 1.47 GHz bin by ECO | 680 ps at both levels | not started | |
 
 ## Status
@@ -72,8 +76,9 @@ Open:
   `slice_ingress` that Yosys and the simulator read differently (it stopped
   the mutant check), and the reset of each slice's `out_last`, which the
   four-state simulation found unknown after reset;
-- flat timing across the hierarchy, the top's clock slew and the top's IR
-  drop with the slices' power have not run on the routed top;
+- flat timing across the hierarchy misses hold by 5.3 ps at FF on 15 scan
+  paths inside the top, and the top's IR drop with the slices' power has
+  not run;
 - three mutants survive the bench (a slice's idle flag stuck at 1 in the
   top's drain wait, a vertical window's shadow write enable inverted, and
   a bank compare of the corner-turn arbiter stuck at 1) and need better
