@@ -184,7 +184,7 @@ def check_scan(report, layout, config):
     report.check(scan, f"{len(scan)} scan flops")
     report.check(not plain, f"no plain flop outside the synchronizers" + (f" ({len(plain)}, first {plain[0]})" if plain else ""))
 
-    # chains, by the nets of SI and QN, through buffers and inverter pairs
+    # chains, by the nets of SI and QN, through buffers and inverters, the repair's clock-class inverters too
     si_net = {}
     qn_net = {}
     loads = defaultdict(list)
@@ -197,7 +197,7 @@ def check_scan(report, layout, config):
                 qn_net[inst] = net
             elif pin in ("A", "Y"):
                 master = layout.components.get(inst, ("",))[0]
-                if master.startswith(("BUF", "INV")):
+                if master.startswith(("BUF", "INV", "CKINV", "HB")):
                     if pin == "A":
                         loads[net].append(inst)
                     else:
@@ -356,7 +356,7 @@ def check_top(report, layout, config, sizes):
     for net, terms in layout.nets.items():
         for inst, pin in terms:
             master = layout.components.get(inst, ("",))[0]
-            if master.startswith(("BUF", "INV")):
+            if master.startswith(("BUF", "INV", "CKINV", "HB")):
                 neighbours[net].add(inst)
                 neighbours[inst].add(net)
     wrong = []
