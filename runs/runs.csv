@@ -32,3 +32,5 @@ t16,2026-12-25,dwe_top,global route,-537.6 (global route),-191144.7,-183.6,0,not
 t17,2026-12-25,dwe_top,detailed route (stopped),+2.5 (global route),0.0,-14.8,0,129568 (stopped),8776,57441
 t18,2026-12-25,dwe_top,GDS,+9.8,0.0,-9.3,0,0,8776,57441
 t19,2026-12-25,dwe_top,GDS,+9.8,0.0,-9.3,0,0,8776,57441
+s15,2026-12-25,dwe_slice,GDS (landing check build at 7a3e22a),+13.4,0.0,+8.2,0,0,17583,114666
+t20,2026-12-25,dwe_top,GDS (landing check build at 7a3e22a),+1.3 (placed -41.6),0.0,-1.3,0,0,8093,49627

@@ -17,20 +17,21 @@ and scaled to 900 pixels wide.
 
 ## Targets and results
 
-Figures come from the runs named beside them, made at commit d0fc6a1 and
-before. The layouts of both levels (s13, t19) and the slice's sign-off (s14)
-were made from the RTL as it stood before commits 951a18c and 2ce3847; those
-two RTL fixes (see Status) are laid out by every later build but have no
-recorded run yet. Figures that rest
+Figures come from the runs named beside them. s15 and t20 are the landing
+check's build of commit 7a3e22a, which holds the current RTL. The earlier
+layouts (s13, t19), the slice's sign-off (s14) and the own checks' figures
+were made from the RTL as it stood before commits 951a18c and 2ce3847, the
+two RTL fixes listed under Status. Figures that rest
 on the kit's abstract, typical-only SRAM views are estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | main clock, slice, setup at SS with OCV | 703 ps, slack >= 0 | +16.1 ps | s14 (sign-off) |
 | hold, slice, every corner | >= 0 | +8.0 ps | s14 (sign-off) |
-| main clock, top, setup at SS | 703 ps, slack >= 0 | +9.8 ps routed (flow's own report) | t19 |
-| hold, top | >= 0 | -5.8 ps at SS, -9.3 ps at FF (open) | t19 |
-| top routing | no overflow, no router marker | 0 overflow, 0 markers | t19 |
+| main clock, top, setup at SS | 703 ps, slack >= 0 | routed +1.3 ps (placed -41.6 ps) in t20; routed +9.8 ps (placed +27.7 ps) in t19 | t20, t19 |
+| hold, top | >= 0 | -1.3 ps at FF in t20; -5.8 ps at SS and -9.3 ps at FF in t19 (open) | t20, t19 |
+| top routing | no overflow, no router marker | 0 overflow, 0 markers | t19, t20 |
+| slice, routed with the current RTL | slack >= 0 | setup +13.4 ps at SS, hold +8.2 ps at FF, 0 markers | s15 |
 | K = 8 rate | >= 15.2 channel-pixels a cycle (stall-free 16) | 15.28 | bench `+test=workload`, s14 |
 | K = 31 rate | >= 3.8 (stall-free 4) | 3.95 | bench `+test=workload`, s14 |
 | cells, slice | about 72,000; sign-off fits 110,000 | 103,336 synthesized, 113,654 routed | s14 |
@@ -43,7 +44,7 @@ on the kit's abstract, typical-only SRAM views are estimates.
 | static IR drop, top share | 2% | not run | |
 | testbench | every run passes | 12 of 12 runs | s14 |
 | coverage | 90% of lines and branches | 100% lines, 99.4% branches | s14 |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | top, commit 951a18c |
+| mutants | 26 of 30 and 14 of 20 caught | top 28 of 30 and 19 of 20 (commit 951a18c); slice 26 of 30 and 14 of 20 (7a3e22a) | landing check |
 | slice power on the workload | (estimate) | 185.9 mW | s14 |
 | scan shift through every chain | no mismatch | 38 chains, 0 mismatches | s13, t12 (`make scan-shift`) |
 | four-state reset run | no unknown control output | none unknown | commit 2ce3847 (`make xcheck`) |
@@ -69,20 +70,30 @@ Done:
   simulation, SLVT share, clock slew, flat timing) with their self-tests.
 
 Open:
-- the top misses hold by 5.8 ps at SS and 9.3 ps at FF on the ingress data
-  inputs (t19), and no whole sign-off of the top has run;
+- the top misses hold at FF (1.3 ps in t20, 9.3 ps in t19), its placed
+  setup slack in t20 is -41.6 ps on the ingress FIFO's read path (repaired
+  to +1.3 ps by routing), and no whole sign-off of the top has run;
 - the slice's IR drop (1.93% and 2.09% against 1%);
-- RTL changes after s14, not yet laid out: a variable-offset part-select in
+- RTL changes after s14, laid out in s15 and t20 but not yet signed off: a
+  variable-offset part-select in
   `slice_ingress` that Yosys and the simulator read differently (it stopped
   the mutant check), and the reset of each slice's `out_last`, which the
   four-state simulation found unknown after reset;
 - flat timing across the hierarchy misses hold by 5.3 ps at FF on 15 scan
   paths inside the top, and the top's IR drop with the slices' power has
   not run;
-- three mutants survive the bench (a slice's idle flag stuck at 1 in the
-  top's drain wait, a vertical window's shadow write enable inverted, and
-  a bank compare of the corner-turn arbiter stuck at 1) and need better
-  tests;
+- mutants that survive the bench need better tests: three at the top (a
+  slice's idle flag stuck at 1 in the drain wait, a vertical window's shadow
+  write enable inverted, a bank compare of the corner-turn arbiter stuck at
+  1; 28 of 30 and 19 of 20 caught) and ten at the slice, which passes the
+  bars with 26 of 30 and 14 of 20 (landing check of 7a3e22a; the list is in
+  its `mutants.csv`);
+- the slice's `out_last` is not read by the top, whose reorder buffer counts
+  words from the geometry, so a mutant that holds it at 1 survives; either
+  the top should check it or the port should go;
+- coverage (100% of lines and 99.4% of branches in s14) is not yet part of
+  the landing check, and no make target builds the hand-off views of both
+  levels yet;
 - RTL freeze has not been declared;
 - the 1.47 GHz ECO.
 
