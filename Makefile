@@ -307,15 +307,15 @@ check-place-selftest:
 
 # Equivalence of the last netlist of the flow at each level with the RTL: the
 # routed netlist of each level.
-EQCHECK_SLICE ?= route
-EQCHECK_TOP   ?= route
+EQUIV_SLICE ?= route
+EQUIV_TOP   ?= route
 
-.PHONY: eqcheck-slice eqcheck-top
-eqcheck-slice: $(EQCHECK_SLICE)-slice
-	@$(EQUIVALENCE) dwe_slice $(BUILD)/dwe_slice/$(EQCHECK_SLICE).v $(BUILD)/dwe_slice/synth/stages
+.PHONY: equivalence-slice equivalence-top
+equivalence-slice: $(EQUIV_SLICE)-slice
+	@$(EQUIVALENCE) dwe_slice $(BUILD)/dwe_slice/$(EQUIV_SLICE).v $(BUILD)/dwe_slice/synth/stages
 
-eqcheck-top: $(EQCHECK_TOP)-top
-	@$(EQUIVALENCE) dwe_top $(BUILD)/dwe_top/$(EQCHECK_TOP).v $(BUILD)/dwe_top/synth/stages
+equivalence-top: $(EQUIV_TOP)-top
+	@$(EQUIVALENCE) dwe_top $(BUILD)/dwe_top/$(EQUIV_TOP).v $(BUILD)/dwe_top/synth/stages
 
 .PHONY: clean
 clean:

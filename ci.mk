@@ -35,7 +35,7 @@ ci-early: ci-flow
 ci-checks: ci-flow
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest
 	$(MAKE) --no-print-directory check-place check-place-selftest
-	$(MAKE) --no-print-directory eqcheck-slice eqcheck-top
+	$(MAKE) --no-print-directory equivalence-slice equivalence-top
 
 # router markers and negative slack of each routed level must be listed in signoff/pending
 ci-layout-gate: ci-flow

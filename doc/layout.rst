@@ -390,9 +390,9 @@ the DEFs of both levels and on four planted faults, which must fail
 cell moved onto another, the output delays of ``out_data`` taken out of the
 slice's constraints, and one slice of the top moved onto another.
 
-``make eqcheck-slice`` and ``make eqcheck-top`` prove the last netlist of the
+``make equivalence-slice`` and ``make equivalence-top`` prove the last netlist of the
 flow equal to the RTL: the routed slice, and the placed top until the top is
-routed (``EQCHECK_SLICE``, ``EQCHECK_TOP``). The netlist is written from the
+routed (``EQUIV_SLICE``, ``EQUIV_TOP``). The netlist is written from the
 database without taps, fillers and decaps. Its scan chains are not in the
 RTL, so ``scan_en`` is held at 0, and ``scan_out`` is taken off the reference
 and off a copy of the netlist. The reset is held for four clocks. Only a

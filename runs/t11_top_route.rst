@@ -91,5 +91,5 @@ buffers at fixed points along the corridor, the FIFOs and the decoder in the
 port strip, so that fewer and narrower buses cross the row, or a rule that
 sends the long buses to M7 over the slices from the strip on. None was run.
 
-Not run: detailed route, GDS and views of the top, its eqcheck on a routed
+Not run: detailed route, GDS and views of the top, its equivalence check on a routed
 netlist and its sign-off.

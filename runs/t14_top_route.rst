@@ -119,5 +119,5 @@ to 544 ps (311 ps) between the slices' clock pins and the top's flops, as in
 t12.
 
 ``make check-floorplan`` and ``make check-place`` pass on the placement of
-t19. Not run: the sign-off of the top, its eqcheck on a routed netlist, and a
+t19. Not run: the sign-off of the top, its equivalence check on a routed netlist, and a
 picture of the global router's congestion.
