@@ -136,4 +136,7 @@ full size through GDS at both levels, sign-off's early constraint check on
 each placed level, the floorplan and scan check, the placement and supply
 check and the routed-layout gate (router markers and negative slack must be
 listed in `signoff/pending`), each with its self-test, and equivalence of
-the routed netlists with the RTL.
+the routed netlists with the RTL. On a clean checkout it took 30 minutes,
+the function checks running beside the flow. The whole sign-off of both
+levels and the own checks run with `make signoff`, outside the landing
+check.
