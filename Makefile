@@ -251,6 +251,46 @@ gds-top: route-top views-slice
 # GDS. It runs outside CI: a whole run takes over 20 minutes and up to 36 GB.
 SIGNOFF_JOBS ?= 4
 
+# abstract and timing views of the routed top, one session a corner, each
+# with the slices' view of that corner
+TOP_VIEWS := $(BUILD)/dwe_top/views
+views-top: gds-top
+	@exec 9>>$(BUILD)/dwe_top/.lock; flock 9; \
+	if $(STAGE) check $(TOP_VIEWS)/views.key $(TOP_VIEWS)/dwe_top_SS.lib $(BUILD)/dwe_top/gds.key \
+	    flow/common/write_views.tcl constraints/dwe_top_func.sdc $(SLICE_VIEWS)/views.key; then \
+	  echo "dwe_top: timing views are up to date"; \
+	else \
+	  echo "dwe_top: abstract and timing views"; \
+	  mkdir -p $(TOP_VIEWS); \
+	  for corner in WC TC BC; do \
+	    STAGE_ODB=$(abspath $(BUILD)/dwe_top/final.odb) STAGE_SPEF=$(abspath $(BUILD)/dwe_top/final.spef) \
+	      VIEW_DIR=$(abspath $(TOP_VIEWS)) VIEW_CORNER=$$corner TOP_TIMING_VIEWS=1 \
+	      $(dwe_top_FLOW) CORNER=$$corner run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) RUN_LOG_NAME_STEM=views_$$corner > /dev/null; \
+	  done; \
+	  test -s $(TOP_VIEWS)/dwe_top_SS.lib -a -s $(TOP_VIEWS)/dwe_top_TT.lib -a -s $(TOP_VIEWS)/dwe_top_FF.lib -a -s $(TOP_VIEWS)/dwe_top.lef; \
+	  $(STAGE) save $(TOP_VIEWS)/views.key $(TOP_VIEWS)/dwe_top_SS.lib $(BUILD)/dwe_top/gds.key \
+	    flow/common/write_views.tcl constraints/dwe_top_func.sdc $(SLICE_VIEWS)/views.key; \
+	fi
+
+# hand-off views of both levels in one folder a level: GDS, LEF, Liberty at
+# SS, TT and FF, netlist, SPEF and the constraints of both modes
+HANDOFF := $(BUILD)/handoff
+.PHONY: views views-top
+views: views-slice views-top
+	@for level in dwe_slice dwe_top; do \
+	  out=$(HANDOFF)/$$level; rm -rf $$out; mkdir -p $$out; \
+	  cp $(BUILD)/$$level/final.gds $$out/$$level.gds; \
+	  cp $(BUILD)/$$level/views/$$level.lef $$out/$$level.lef; \
+	  for corner in SS TT FF; do cp $(BUILD)/$$level/views/$${level}_$$corner.lib $$out/; done; \
+	  cp $(BUILD)/$$level/final.v $$out/$$level.v; \
+	  cp $(BUILD)/$$level/final.spef $$out/$$level.spef; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $$out/; \
+	  for file in $$level.gds $$level.lef $${level}_SS.lib $${level}_TT.lib $${level}_FF.lib $$level.v $$level.spef; do \
+	    test -s $$out/$$file || { echo "views: $$out/$$file is missing or empty"; exit 1; }; \
+	  done; \
+	  echo "$$out"; \
+	done
+
 .PHONY: signoff signoff-slice signoff-top
 signoff: signoff-slice signoff-top
 	$(MAKE) --no-print-directory own-checks
@@ -323,3 +363,46 @@ clean:
 
 include ci.mk
 include checks.mk
+
+# Static drop of a level's grid on a saved stage, for comparing grids before
+# routing: IR_FEED=crossings feeds the slice only where the top's M7 pairs
+# cross its supply pins, IR_FEED=pins along its whole pins.
+IR_STAGE    ?= place
+IR_FEED     ?= crossings
+IR_POWER_MW ?= 186
+IR_MACRO_MW ?= fakeram_256x64 1.4 fakeregfile_128x64 1.1 fakeram7_64x256 1.9
+TOP_CHANNEL  = $(shell sed -n 's/^export SLICE_CHANNEL *= *//p' flow/dwe_top/config.mk)
+TOP_M7_PAIRS = $(shell sed -n 's/^export SLICE_M7_PAIRS *= *//p' flow/dwe_top/config.mk)
+
+# The slice's sign-off feeds its supplies where the top's M7 pairs cross its
+# pins. supply-points writes those points from the routed slice, and
+# check-supply-points fails when the committed ones differ.
+SUPPLY_POINTS     = python3 scripts/supply_points.py --channel $(TOP_CHANNEL) --straps $(TOP_M7_PAIRS)
+SUPPLY_POINTS_DEF  ?= $(BUILD)/dwe_slice/final.def
+SUPPLY_POINTS_TOML ?= signoff/dwe_slice.sources.toml
+
+.PHONY: supply-points check-supply-points check-supply-points-selftest
+supply-points:
+	$(SUPPLY_POINTS) --def $(SUPPLY_POINTS_DEF) --toml $(SUPPLY_POINTS_TOML)
+
+check-supply-points:
+	@mkdir -p $(BUILD)/supply_points
+	@$(SUPPLY_POINTS) --def $(SUPPLY_POINTS_DEF) --toml $(BUILD)/supply_points/sources.toml
+	@cmp -s $(BUILD)/supply_points/sources.toml $(SUPPLY_POINTS_TOML) \
+	  || { echo "check-supply-points: $(SUPPLY_POINTS_TOML) is not the one of $(SUPPLY_POINTS_DEF)"; exit 1; }
+	@echo "check-supply-points: $(SUPPLY_POINTS_TOML) matches $(SUPPLY_POINTS_DEF)"
+
+check-supply-points-selftest:
+	@bash tests/cases/supply-points/run.sh
+
+.PHONY: ir-estimate-slice
+ir-estimate-slice:
+	@mkdir -p $(BUILD)/dwe_slice/ir_estimate
+	python3 scripts/supply_points.py --def $(BUILD)/dwe_slice/$(IR_STAGE).def --channel $(TOP_CHANNEL) \
+	  --straps $(if $(filter pins,$(IR_FEED)),300,$(TOP_M7_PAIRS)) --points $(BUILD)/dwe_slice/ir_estimate/feed
+	STAGE_ODB=$(abspath $(BUILD)/dwe_slice/$(IR_STAGE).odb) IR_OUT=$(abspath $(BUILD)/dwe_slice/ir_estimate) \
+	  IR_POWER_MW=$(IR_POWER_MW) IR_MACRO_MW='$(IR_MACRO_MW)' \
+	  IR_SOURCES_VDD=$(abspath $(BUILD)/dwe_slice/ir_estimate/feed.VDD) IR_SOURCES_VSS=$(abspath $(BUILD)/dwe_slice/ir_estimate/feed.VSS) \
+	  $(dwe_slice_FLOW) run RUN_SCRIPT=$(abspath flow/common/ir_estimate.tcl) RUN_LOG_NAME_STEM=ir_estimate \
+	  > $(BUILD)/dwe_slice/ir_estimate/ir.log 2>&1 || { tail -20 $(BUILD)/dwe_slice/ir_estimate/ir.log; exit 1; }
+	@grep -E "ir estimate|Worstcase IR drop|Percentage drop|^Net" $(BUILD)/dwe_slice/ir_estimate/ir.log

@@ -1,4 +1,6 @@
-include = "signoff/dwe_slice.limits.toml"
+# The top feeds the slice only where its M7 pairs cross the slice's M6 supply
+# pins, so the drop along the M6 straps counts in the slice's own share.
+include = ["signoff/dwe_slice.limits.toml", "signoff/dwe_slice.sources.toml"]
 design = "designs/dwe_slice.json"
 
 [files]

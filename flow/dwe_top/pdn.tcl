@@ -14,7 +14,7 @@ set core_lx [expr {[$core xMin] / double($dbu)}]
 # M7 pitches, so every copy, however turned, meets the same straps.
 set slice [[$block findInst u_slice0] getMaster]
 set slice_width [expr {[$slice getWidth] / double($dbu)}]
-set m7_pitch [expr {($slice_width + $::env(SLICE_CHANNEL)) / 11.0}]
+set m7_pitch [expr {($slice_width + $::env(SLICE_CHANNEL)) / double($::env(SLICE_M7_PAIRS))}]
 set m7_width 0.544
 set m7_spacing 0.256
 set m7_pair [expr {2 * $m7_width + $m7_spacing}]

@@ -1,0 +1,16 @@
+VERSION 5.8 ;
+DESIGN dwe_slice ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 297000 137430 ) ;
+PINS 2 ;
+    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
+      + PORT
+        + LAYER M6 ( -147420 -144 ) ( 147420 144 )
+        + LAYER M6 ( -147420 -10944 ) ( 147420 -10656 )
+        + FIXED ( 148500 68571 ) N ;
+    - VSS + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND
+      + PORT
+        + LAYER M6 ( -147420 -144 ) ( 147420 144 )
+        + FIXED ( 148500 68955 ) N ;
+END PINS
+END DESIGN
