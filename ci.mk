@@ -1,9 +1,9 @@
-# landing checks: sign-off's function groups, the flow at full size as far as
-# it reaches at each level, the early constraint check on each placed level,
-# the own layout checks and equivalence of the last netlists
+# landing checks: sign-off's function groups and coverage, the flow at full
+# size through the hand-off views, the early constraint check on each placed
+# level, the own layout checks and equivalence of the last netlists
 
 CI_OUT      := $(BUILD)/ci
-CI_FUNCTION ?= lock,design,bench,mutants
+CI_FUNCTION ?= lock,design,bench,mutants,coverage
 CI_JOBS     ?= 6
 CI_LEVELS_ROUTED ?= dwe_slice dwe_top
 
@@ -26,7 +26,7 @@ ci-function:
 	signoff run signoff/dwe_top.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/dwe_top.function
 
 ci-flow:
-	$(MAKE) --no-print-directory gds-slice views-slice gds-top
+	$(MAKE) --no-print-directory gds-slice views-slice gds-top views
 
 ci-early: ci-flow
 	signoff run signoff/dwe_slice.toml --early $(BUILD)/dwe_slice/place.def -j $(CI_JOBS) --out $(CI_OUT)/dwe_slice.early
@@ -36,6 +36,7 @@ ci-checks: ci-flow
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest
 	$(MAKE) --no-print-directory check-place check-place-selftest
 	$(MAKE) --no-print-directory equivalence-slice equivalence-top
+	$(MAKE) --no-print-directory check-supply-points check-supply-points-selftest
 
 # router markers and negative slack of each routed level must be listed in signoff/pending
 ci-layout-gate: ci-flow

@@ -8,11 +8,13 @@ export LEVEL_SDC      = $(PROJECT_DIR)/constraints/dwe_top_func.sdc
 
 # clock tree
 # The slices' Liberty views give their insertion delay, which the tree
-# balances against the top's own flops.
+# balances against the top's own flops. The hold margin is twice the
+# slice's: with 10 ps the routed top still missed hold by 1.3 ps at FF (t20)
+# and flat timing found 5.3 ps more on the top's scan paths (t19).
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/common/clock_tree_pre.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/common/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
 
 # routing
