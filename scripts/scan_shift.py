@@ -18,7 +18,7 @@ import netlist  # noqa: E402
 PATTERN_BITS = 96
 FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(R|L|SL)$")
+INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
 VT_TAGS = {"R": "", "L": "l", "SL": "sl"}
 
 

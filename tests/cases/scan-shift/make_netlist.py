@@ -63,6 +63,9 @@ def main():
             if chain == 5 and position == 4:
                 lines.append(f" HB1xp67_ASAP7_75t_R chain5_hold (.A({previous}), .Y(chain5_held));")
                 previous = "chain5_held"
+            if chain == 6 and position == 2:
+                lines.append(f" CKINVDCx20_ASAP7_75t_R chain6_clock_inverter (.A({previous}), .Y(chain6_inverted));")
+                previous = "chain6_inverted"
             flop += 1
         lines.append(f" BUFx2_ASAP7_75t_R scan_out_buffer_{chain} (.A({previous}), .Y(scan_out[{chain}]));")
     lines.append("endmodule")
