@@ -301,16 +301,18 @@ signoff-slice: gds-slice views-slice
 signoff-top: signoff-slice gds-top
 	signoff run signoff/dwe_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dwe_top
 
-# pictures of the placed levels
+# pictures of the placed and the routed levels
 .PHONY: images
 images:
 	@for level in dwe_slice dwe_top; do \
-	  if [ -s $(BUILD)/$$level/place.def ]; then \
-	    QT_QPA_PLATFORM=offscreen LEVEL=$$level BUILD=$(abspath $(BUILD)) \
-	      $(VIEWER_EXE) -exit -no_splash flow/common/save_image.tcl > $(BUILD)/$$level/image.log 2>&1; \
-	    test -s $(BUILD)/$$level/place.png; \
-	    echo "$(BUILD)/$$level/place.png"; \
-	  fi; \
+	  for stage in place final; do \
+	    if [ -s $(BUILD)/$$level/$$stage.def ]; then \
+	      QT_QPA_PLATFORM=offscreen LEVEL=$$level STAGE=$$stage BUILD=$(abspath $(BUILD)) \
+	        $(VIEWER_EXE) -exit -no_splash flow/common/save_image.tcl > $(BUILD)/$$level/image_$$stage.log 2>&1; \
+	      test -s $(BUILD)/$$level/$$stage.png; \
+	      echo "$(BUILD)/$$level/$$stage.png"; \
+	    fi; \
+	  done; \
 	done
 
 # floorplan and scan targets on the placed levels

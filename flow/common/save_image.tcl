@@ -1,6 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BUILD)
 set level $::env(LEVEL)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -12,7 +13,7 @@ foreach macro {fakeram_256x64 fakeregfile_128x64 fakeram7_64x256 fakeram_256x128
 if {$level eq "dwe_top"} {
   read_lef $build/dwe_slice/views/dwe_slice.lef
 }
-read_def $build/$level/place.def
+read_def $build/$level/$stage.def
 
 # the supply straps would hide the cells, so this session drops them before drawing
 foreach net [[ord::get_db_block] getNets] {
@@ -23,5 +24,5 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.25}]
-set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$build/$level/place.png"}]
+set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$build/$level/$stage.png"}]
 save_image -resolution $resolution $picture
