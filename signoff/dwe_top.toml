@@ -1,5 +1,8 @@
 include = "signoff/dwe_top.limits.toml"
 design = "designs/dwe_top.json"
+# the top holds four slices flat in its GDS, so its decks take several times
+# a slice's run
+patience = 4
 
 [files]
 synth = "build/dwe_top/synth.v"
@@ -57,3 +60,51 @@ modes = ["func"]
 output_ns = [0.0, 0.035]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# clock-domain crossings of the top, all in the functional mode
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress_fifo.write_gray", "u_ingress_fifo.read_gray", "u_egress_fifo.write_gray", "u_egress_fifo.read_gray"]
+gated_by = ["egress_write_rst_n", "ingress_read_rst_n", "u_port_gate.fab_logic_rst_n"]
+modes = ["func"]
+reason = "Gray-coded FIFO pointers, one bit changes a clock; each side's synchronizer is cleared by that side's reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress_fifo.g_entry[*].stored", "u_egress_fifo.g_entry[*].stored"]
+to = ["u_ingress_fifo.read_data", "u_egress_fifo.read_data"]
+modes = ["func"]
+reason = "FIFO words, read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port_gate.closed", "u_port_gate.core_held", "u_core_reset_sync.synced"]
+modes = ["func"]
+reason = "reset handshake of port_gate: levels held until the other side answers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset port, released through u_core_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_reset_sync.meta", "u_fab_reset_sync.synced"]
+modes = ["func"]
+reason = "asynchronous reset port, released through u_fab_reset_sync"
+
+# fab_rst_n also closes s_axis_tready at once, which reaches the input slice's
+# capture logic through take_beat. It falls while the synchronized fab reset
+# clears those flops in the next edges, and it rises while the registered
+# ready is still 0 (the port reopens only after the handshake), so take_beat
+# is 0 on every edge near a release. The reset runs of the bench
+# (reset_fab, reset_both, reset_phase) exercise both edges.
+[[crossing]]
+scheme = "other"
+from = ["fab_rst_n"]
+to = ["u_fab_port_in.ready", "u_fab_port_in.u_slice.out_valid", "u_fab_port_in.u_slice.spare_valid"]
+modes = ["func"]
+reason = "fab_rst_n closes the ingress port at once; the capture logic it reaches is held in reset or sees ready low at every edge near its change"

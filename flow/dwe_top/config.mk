@@ -47,6 +47,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # placement
 export PLACE_DENSITY = 0.60
+# Sign-off's derates and extraction put 98 scan enable pins of t22 up to 5%
+# over the slew limit that repair had met, so repair keeps a margin.
+export SLEW_MARGIN   = 10
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export SCAN_CHAINS = core_clk:32:4 fab_clk:36:2
 export SCAN_SKIP   = _sync\.
