@@ -239,10 +239,10 @@ place-top: floorplan-top
 
 .PHONY: cts-top route-top gds-top
 cts-top: place-top
-	$(call cts_stage,dwe_top,$(SLICE_VIEWS)/dwe_slice_SS.lib $(SLICE_VIEWS)/dwe_slice_FF.lib flow/dwe_top/final_rc.tcl)
+	$(call cts_stage,dwe_top,$(SLICE_VIEWS)/dwe_slice_SS.lib $(SLICE_VIEWS)/dwe_slice_FF.lib flow/dwe_top/final_rc.tcl flow/dwe_top/clock_tree_post.tcl)
 
 route-top: cts-top
-	$(call route_stage,dwe_top,flow/dwe_top/detail_route_pre.tcl)
+	$(call route_stage,dwe_top,flow/dwe_top/detail_route_pre.tcl flow/dwe_top/global_route_post.tcl)
 
 gds-top: route-top views-slice
 	$(call gds_stage,dwe_top,$(BUILD)/dwe_slice/final.gds flow/dwe_top/final_rc.tcl)
