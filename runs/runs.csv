@@ -34,3 +34,10 @@ t18,2026-12-25,dwe_top,GDS,+9.8,0.0,-9.3,0,0,8776,57441
 t19,2026-12-25,dwe_top,GDS,+9.8,0.0,-9.3,0,0,8776,57441
 s15,2026-12-25,dwe_slice,GDS (landing check build at 7a3e22a),+13.4,0.0,+8.2,0,0,17583,114666
 t20,2026-12-25,dwe_top,GDS (landing check build at 7a3e22a),+1.3 (placed -41.6),0.0,-1.3,0,0,8093,49627
+s16,2026-12-26,dwe_slice,GDS (denser grid),+26.2 (placed +15.1),0.0,+8.5,0 (26 tracks over the derated capacity),0,17643,114159
+t21,2026-12-26,dwe_top,placement,-29.0,-54.2,+23.2,not routed,not routed,6595,32892
+t22,2026-12-26,dwe_top,GDS (denser M7 grid),+32.0 (placed +21.4),0.0,+8.6,0,0,8675,56159
+t23,2026-12-26,dwe_top,GDS (slew margin),+23.0 (placed +28.2),0.0,+3.6,0,0,8622,55179
+t24,2026-12-26,dwe_top,GDS (scan enable repair),+24.0 (placed +28.2),0.0,+3.8,0,0,8650,55501
+t25,2026-12-26,dwe_top,GDS (M7 pairs every 9.36 um),+28.7 (placed -6.7),0.0,-3.4,0,0,8673,55775
+t26,2026-12-26,dwe_top,GDS (second hold round),+28.2 (placed -6.7),0.0,-0.5,0,0,8934,59000
