@@ -611,8 +611,6 @@ module dwe_tb;
     desc_t d31;
     int first8;
     int first31;
-    real cycles;
-    real figure;
     scramble = 1'b0;
     d8 = scaled_layer(80, 64, 8, 8, 40, 1);
     d31 = scaled_layer(32, 64, 31, 8, 16, 1);
@@ -621,15 +619,23 @@ module dwe_tb;
     first31 = first8 + 1;
     send_layer(d31, 100);
     wait_done(60000, "workload");
-    cycles = real'(last_time[first8] - first_time[first8]) / real'(core_period);
-    figure = real'(measured_pixels(d8)) / cycles;
-    $display("FIGURE k8_pixels_per_cycle %.3f", figure);
-    $display("FIGURE k8_model_pixels_per_cycle %.3f", model_pixels_per_cycle(d8));
-    cycles = real'(last_time[first31] - first_time[first31]) / real'(core_period);
-    figure = real'(measured_pixels(d31)) / cycles;
-    $display("FIGURE k31_pixels_per_cycle %.3f", figure);
-    $display("FIGURE k31_model_pixels_per_cycle %.3f", model_pixels_per_cycle(d31));
+    report_rate(d8, first8, "k8");
+    report_rate(d31, first31, "k31");
   endtask
+
+  // measured and stall-free figures; the measured one must reach 95% of the lanes' peak
+  function automatic void report_rate(input desc_t d, input int layer, input string name);
+    real cycles;
+    real figure;
+    real goal;
+    cycles = real'(last_time[layer] - first_time[layer]) / real'(core_period);
+    figure = real'(measured_pixels(d)) / cycles;
+    goal = 0.95 * 16.0 / real'(ceil_div(int'(d.klen), 8));
+    $display("FIGURE %s_pixels_per_cycle %.3f", name, figure);
+    $display("FIGURE %s_model_pixels_per_cycle %.3f", name, model_pixels_per_cycle(d));
+    if (figure < goal)
+      fail($sformatf("K = %0d rate %.3f channel-pixels a cycle, below the goal of %.2f", d.klen, figure, goal));
+  endfunction
 
   function automatic desc_t random_layer(input int budget);
     desc_t d;
@@ -1027,6 +1033,14 @@ module dwe_tb;
     send_layer(scaled_layer(1, 5, 3, 2, 2, 1), 100);
     send_layer(scaled_layer(3, 4, 30, 16, 2, 1), 100);
     send_layer(scaled_layer(51, 6, 26, 2, 18, 1), 100);
+
+    // strips wider than 128 pixels, rows of more than 64 beats
+    send_layer(scaled_layer(250, 4, 3, 1, 256, 1), 100);
+    send_layer(scaled_layer(509, 3, 3, 1, 256, 1), 100);
+
+    // bands of 16 rows under the longest kernels
+    send_layer(scaled_layer(12, 40, 31, 16, 16, 1), 100);
+    send_layer(scaled_layer(10, 34, 27, 16, 16, 1), 100);
     wait_done(200000, "strip layers");
   endtask
 
