@@ -41,3 +41,5 @@ t23,2026-12-26,dwe_top,GDS (slew margin),+23.0 (placed +28.2),0.0,+3.6,0,0,8622,
 t24,2026-12-26,dwe_top,GDS (scan enable repair),+24.0 (placed +28.2),0.0,+3.8,0,0,8650,55501
 t25,2026-12-26,dwe_top,GDS (M7 pairs every 9.36 um),+28.7 (placed -6.7),0.0,-3.4,0,0,8673,55775
 t26,2026-12-26,dwe_top,GDS (second hold round),+28.2 (placed -6.7),0.0,-0.5,0,0,8934,59000
+s18,2026-12-26,dwe_slice,GDS (M5 pairs every 1.8 um),+11.8 (placed +12.5),0.0,+9.0,0 (22 tracks over the derated capacity),0,17565,114585
+t27,2026-12-26,dwe_top,GDS (on s18),+11.4 (placed -78.0),0.0,+9.7,0 (1 track over the derated capacity),0,8630,55387

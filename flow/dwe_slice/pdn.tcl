@@ -19,7 +19,7 @@ set core_height [expr {[$core dy] / double($dbu)}]
 set m6_pitch 5.4
 set m6_pair [expr {2 * 0.288 + 0.096}]
 set m6_offset [expr {fmod($core_height / 2 - $m6_pair / 2, $m6_pitch)}]
-set m5_pitch 2.7
+set m5_pitch 1.8
 set m5_pair [expr {2 * 0.12 + 0.072}]
 set m5_offset [expr {fmod($core_width / 2 - $m5_pair / 2, $m5_pitch)}]
 

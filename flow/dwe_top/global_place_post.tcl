@@ -18,36 +18,57 @@ puts "global place post: $buffers port buffers above their pins"
 # fab_rst_n closes s_axis_tready and m_axis_tvalid through one gate each,
 # within 150 ps of the pin. The placer put those gates by the port
 # registers, 80 um along the strip, and the path missed by 29 ps (t21), so
-# they stand by their output buffers; the register side has 500 ps to spare.
+# they stand by their pins; the register side has 500 ps to spare.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
   }
   return NULL
 }
-set reset_net [[$block findBTerm fab_rst_n] getNet]
-set reset_buffer [[lindex [$reset_net getITerms] 0] getInst]
-set reset_nets [list [$reset_net getName]]
-foreach iterm [$reset_buffer getITerms] {
-  if {[$iterm isOutputSignal]} { lappend reset_nets [[$iterm getNet] getName] }
+
+# whether a net comes from fab_rst_n through buffers only
+proc from_reset {net depth} {
+  if {$net eq "NULL"} { return 0 }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "fab_rst_n"} { return 1 }
+  }
+  if {$depth == 0} { return 0 }
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [from_reset [$iterm getNet] [expr {$depth - 1}]]} { return 1 }
+  }
+  return 0
 }
+
+proc takes_reset {inst} {
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [from_reset [$input getNet] 3]} { return 1 }
+  }
+  return 0
+}
+
+# The gate drives the port itself, or the port buffer when there is one.
 set gates 0
 foreach port {s_axis_tready m_axis_tvalid} {
-  set buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
-  foreach iterm [$buffer getITerms] {
+  set bterm [$block findBTerm $port]
+  set driver [driver_of [$bterm getNet]]
+  if {$driver eq "NULL"} {
+    error "global place post: $port has no driver"
+  }
+  if {[takes_reset $driver]} {
+    set box [$bterm getBBox]
+    $driver setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $strip_y
+    incr gates
+    continue
+  }
+  foreach iterm [$driver getITerms] {
     if {![$iterm isInputSignal]} continue
     set gate [driver_of [$iterm getNet]]
-    if {$gate eq "NULL"} continue
-    set reset_input 0
-    foreach input [$gate getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getName] in $reset_nets} {
-        set reset_input 1
-      }
-    }
-    if {!$reset_input} {
+    if {$gate eq "NULL" || ![takes_reset $gate]} {
       error "global place post: $port is not driven through a gate of fab_rst_n"
     }
-    $gate setLocation {*}[$buffer getLocation]
+    $gate setLocation {*}[$driver getLocation]
     incr gates
   }
 }
