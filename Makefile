@@ -179,10 +179,10 @@ endef
 
 # scripts of each stage, for its key
 FLOORPLAN_SCRIPTS = flow/$(1)/macros.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl flow/common/dont_use.tcl \
-                    flow/common/scan_swap.tcl flow/common/write_def.tcl
+                    flow/common/scan_swap.tcl flow/common/write_def.tcl flow/supply.mk
 PLACE_SCRIPTS     = flow/$(1)/pins.tcl flow/common/scan_stitch.tcl flow/common/place_repair.tcl \
                     flow/common/report_place.tcl flow/common/write_def.tcl
-SLICE_SCRIPTS     := $(call FLOORPLAN_SCRIPTS,dwe_slice) $(call PLACE_SCRIPTS,dwe_slice)
+SLICE_SCRIPTS     := $(call FLOORPLAN_SCRIPTS,dwe_slice) $(call PLACE_SCRIPTS,dwe_slice) flow/dwe_slice/supply_pins.tcl
 TOP_SCRIPTS       := $(call FLOORPLAN_SCRIPTS,dwe_top) $(call PLACE_SCRIPTS,dwe_top) flow/dwe_top/global_place_post.tcl \
                      flow/dwe_top/crossing_nets.tcl
 SLICE_VIEWS   := $(BUILD)/dwe_slice/views
@@ -373,8 +373,8 @@ IR_STAGE    ?= place
 IR_FEED     ?= crossings
 IR_POWER_MW ?= 186
 IR_MACRO_MW ?= fakeram_256x64 1.4 fakeregfile_128x64 1.1 fakeram7_64x256 1.9
-TOP_CHANNEL  = $(shell sed -n 's/^export SLICE_CHANNEL *= *//p' flow/dwe_top/config.mk)
-TOP_M7_PAIRS = $(shell sed -n 's/^export SLICE_M7_PAIRS *= *//p' flow/dwe_top/config.mk)
+TOP_CHANNEL  = $(shell sed -n 's/^export SLICE_CHANNEL *= *//p' flow/supply.mk)
+TOP_M7_PAIRS = $(shell sed -n 's/^export SLICE_M7_PAIRS *= *//p' flow/supply.mk)
 
 # The slice's sign-off feeds its supplies where the top's M7 pairs cross its
 # pins. supply-points writes those points from the routed slice, and

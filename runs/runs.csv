@@ -43,3 +43,5 @@ t25,2026-12-26,dwe_top,GDS (M7 pairs every 9.36 um),+28.7 (placed -6.7),0.0,-3.4
 t26,2026-12-26,dwe_top,GDS (second hold round),+28.2 (placed -6.7),0.0,-0.5,0,0,8934,59000
 s18,2026-12-26,dwe_slice,GDS (M5 pairs every 1.8 um),+11.8 (placed +12.5),0.0,+9.0,0 (22 tracks over the derated capacity),0,17565,114585
 t27,2026-12-26,dwe_top,GDS (on s18),+11.4 (placed -78.0),0.0,+9.7,0 (1 track over the derated capacity),0,8630,55387
+s19,2026-12-26,dwe_slice,GDS (supply pins at the M7 crossings),+11.5 (placed +12.5),0.0,+9.6,0 (23 tracks over the derated capacity),0,17569,114545
+t28,2026-12-26,dwe_top,GDS (on s19),+17.9 (placed +37.3),0.0,+6.9,0 (27 tracks over the derated capacity),0,8707,56071

@@ -31,6 +31,8 @@ export MACRO_ROWS_HALO_Y   = 1.08
 export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/common/dont_use.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(LEVEL_DIR)/supply_pins.tcl
+include $(LEVEL_DIR)/../supply.mk
 
 # pins
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl

@@ -26,8 +26,7 @@ export TOP_HEIGHT ?= 406.89
 export DIE_AREA  = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
 export CORE_AREA = 2.16 2.16 $(shell echo "$(TOP_WIDTH) - 2.16" | bc) $(shell echo "$(TOP_HEIGHT) - 2.16" | bc)
 export SOUTH_STRIP     = 20.52
-export SLICE_CHANNEL   = 11.88
-export SLICE_M7_PAIRS  = 33
+include $(LEVEL_DIR)/../supply.mk
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
