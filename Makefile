@@ -182,7 +182,7 @@ FLOORPLAN_SCRIPTS = flow/$(1)/macros.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl fl
                     flow/common/scan_swap.tcl flow/common/write_def.tcl flow/supply.mk
 PLACE_SCRIPTS     = flow/$(1)/pins.tcl flow/common/scan_stitch.tcl flow/common/place_repair.tcl \
                     flow/common/report_place.tcl flow/common/write_def.tcl
-SLICE_SCRIPTS     := $(call FLOORPLAN_SCRIPTS,dwe_slice) $(call PLACE_SCRIPTS,dwe_slice) flow/dwe_slice/supply_pins.tcl
+SLICE_SCRIPTS     := $(call FLOORPLAN_SCRIPTS,dwe_slice) $(call PLACE_SCRIPTS,dwe_slice) flow/dwe_slice/supply_pins.tcl flow/dwe_slice/pdn_post.tcl
 TOP_SCRIPTS       := $(call FLOORPLAN_SCRIPTS,dwe_top) $(call PLACE_SCRIPTS,dwe_top) flow/dwe_top/global_place_post.tcl \
                      flow/dwe_top/crossing_nets.tcl
 SLICE_VIEWS   := $(BUILD)/dwe_slice/views

@@ -31,7 +31,7 @@ export MACRO_ROWS_HALO_Y   = 1.08
 export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/common/dont_use.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
-export POST_PDN_TCL        = $(LEVEL_DIR)/supply_pins.tcl
+export POST_PDN_TCL        = $(LEVEL_DIR)/pdn_post.tcl
 include $(LEVEL_DIR)/../supply.mk
 
 # pins
