@@ -112,7 +112,10 @@ runs with seeds 1 and 2.
      - serious
      - Fixed M7 pitch, symmetric about each slice's centre lines. The slice
        is fed only at the crossing points.
-     - IR-drop run of the slice: planned, not run yet
+     - slice sign-off fed at the crossing points: 1.07% and 1.16% in s17
+       with M7 pairs every 14.04 um, 0.66% and 0.54% on s19 (M7 every
+       9.36 um, ``--only power,ir``); fed along the whole straps, the first
+       grid dropped 1.93% and 2.09% (s14)
    * - DR-12
      - A third of 4266.5 MHz is 703.1 ps, and the period had been rounded up.
      - minor
@@ -170,9 +173,11 @@ runs with seeds 1 and 2.
        is understated.
      - serious
      - The top's analysis loads each slice with its full workload power at
-       its M6-M7 crossings. The locked limits list no slice power, so this is
-       an open item until a check of the project covers it.
-     - IR-drop run of the top: planned, not run yet
+       its M6-M7 crossings. Sign-off's drop check at the top takes each
+       slice's power from the slice's own run and puts it on the slice's
+       supply pins, which stand at the crossings since run s19.
+     - top sign-off t26: 6.32% and 8.05%, with the slice's pins still whole
+       straps (open); not yet run with the pins at the crossings
    * - SR-3
      - After a layer ended by a reset or a rejected descriptor, its remaining
        kernel and pixel beats are taken as the next layer's, and the fabric

@@ -5,8 +5,8 @@ Giluwe-DWE is delivered as the block ``dwe_top``, which contains four
 instances of the hardened ``dwe_slice`` and the four reorder memories. It
 connects to the NPU fabric through one 256-bit AXI4-Stream ingress port and
 one 256-bit AXI4-Stream egress port on ``fab_clk``, and computes on
-``core_clk``. All its pins are on the south edge of a 3:2 outline of about
-540 x 360 um, an estimate from the plan until the top is placed.
+``core_clk``. All its pins are on the south edge of a 3:2 outline of
+610.2 x 406.89 um.
 
 Clocks
 ------
@@ -137,13 +137,15 @@ levels:
        M1 and M2 rails for its own cells
      - 2%
    * - ``dwe_slice``
-     - M1 and M2 rails, M5 and M6 straps, supply pins on its M6 straps
+     - M1 and M2 rails, M5 and M6 straps, supply pins on M6 under the top's M7 straps
      - 1%
 
 The 3% per rail counts from the bump sites, and any drop ahead of them belongs
-to the chip. The macros draw about 82 mW at their estimated powers. The
-cells' power comes from the workload run on the final netlists, which has not
-been made yet.
+to the chip. On the workload run each slice draws 188.6 mW (sign-off run
+s17) and the whole block 802 mW (t26), of which the memories' estimated
+powers are 82 mW. No bump map has been given, so the top's sign-off feeds
+its supplies along the whole length of its M9 pins; the chip's bump sites
+must give the same or a lower drop.
 
 Test
 ----
@@ -171,13 +173,19 @@ Chains 0 to 31 run through the slices on ``core_clk``, chain ``8s + c`` being
 chain ``c`` of ``u_slice<s>``. Chains 32 to 35 hold the top's ``core_clk``
 flip-flops and chains 36 and 37 its ``fab_clk`` flip-flops. For shift,
 ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at 10 ns. In
-functional use both are held at 0. The chain lengths will be known once the
-chains are stitched in the layout flow.
+functional use both are held at 0. In the layout of runs s16 and t22 the
+slice chains hold 2,692 or 2,693 flops, chains 32 to 35 hold 2,279 and chains
+36 and 37 hold 1,745, so a full load takes 2,693 shift cycles.
 
 Hand-off views
 --------------
 
-Each level is handed over with the views below, built by ``make views``.
+Each level is handed over with the views below, built by ``make views`` into
+``build/handoff/LEVEL/``. The timing views are written one corner at a time
+from the routed database and its SPEF, without a driving cell on the inputs,
+and the top's views contain the slices' view of the same corner. The
+constraints source ``sdc.tcl`` of the sign-off command for the port budgets,
+which count from the mean clock arrival at the registers.
 
 .. list-table::
    :header-rows: 1
@@ -209,15 +217,11 @@ GDS holds an empty cell in its place. The memories have typical-corner
 Liberty only, so every timing view that contains them is an estimate at SS
 and FF.
 
-Not yet available
------------------
+Status of the views
+-------------------
 
-No view has been built and no level has been placed, routed or signed off.
-The following will come from the runs recorded in runs/:
-
-- the outlines and pin positions from the placed slice and top
-- the views of both levels, from ``make views``
-- timing, power and IR-drop figures, and the sustained throughput from the
-  workload run
-- the scan chain lengths
-- the 1.47 GHz ECO and its sign-off
+The views come from the layouts of runs s20 and t29 (``runs/runs.csv``),
+built from the RTL frozen at commit 2ce3847. The slice's last whole
+sign-off and the top's whole sign-off (t26) are recorded in
+``runs/signoff.csv``; the items still open stand in ``signoff/pending``. The
+1.47 GHz ECO and its sign-off have not been made.

@@ -8,8 +8,8 @@ Liberty view per corner. ``dwe_top`` places four copies of it as hard macros.
 The tools that run each step are listed in the folder ``tools/``. The slice
 goes through clock tree, global and detailed routing, filler cells and the
 final report with extraction to a GDS, and its abstract and timing views are
-written from its routed database. The top has the same stages, and reaches
-its clock tree; its global route still overflows (see Routing).
+written from its routed database. The top has the same stages, merges the
+slice's GDS into its own, and has its own abstract and timing views.
 
 Make targets
 ------------
@@ -39,8 +39,12 @@ Target               Work                                                 Result
 ``gds-top``
 ``signoff-slice``,   the sign-off of each level, slice first              ``build/signoff/LEVEL``
 ``signoff-top``
-``images``           pictures of the placed levels                        ``place.png``
+``views-top``        abstract LEF, timing views at SS, TT and FF          ``views/dwe_top.lef``, ``dwe_top_SS.lib``
+``views``            hand-off views of both levels (see Views)            ``build/handoff/LEVEL/``
+``images``           pictures of the placed and routed levels             ``place.png``, ``final.png``
 ``check-floorplan``  floorplan and scan targets on both placed levels
+``supply-points``    the slice's feed points for sign-off (see Grid)      ``signoff/dwe_slice.sources.toml``
+``ir-estimate-slice`` static drop of the slice's grid on a saved stage    ``ir_estimate/``
 ==================== ==================================================== ==========================================
 
 ``reports/place_summary.txt`` holds the figures of the run table (slack at SS
@@ -139,12 +143,61 @@ Pins                                                         x (um)
 Grid
 ~~~~
 
-M1 and M2 rails follow the rows. M5 straps (0.12 um, pitch 5.4 um) run north
-to south and M6 straps (0.288 um, pitch 10.8 um) east to west, and the M6
-straps are the supply pins. Both sets of pairs are centred on the slice's
-centre lines, so a copy that stands MX, MY or R180 presents the same grid to
-the top. The memories are joined from M5 to their M4 supply pins. Nothing of
-the slice lies on M7 or above.
+M1 and M2 rails follow the rows. M5 pairs (0.12 um straps, pitch 1.8 um) run
+north to south and M6 pairs (0.288 um straps, pitch 5.4 um) east to west.
+Both sets of pairs are centred on the
+slice's centre lines, so a copy that stands MX, MY or R180 presents the same
+grid to the top. Over the memories, M5 pairs every 0.54 um meet their M4
+supply stripes and the M6 straps. No M4-M5 supply via stands within 0.3 um
+of a memory's pin edge (``flow/dwe_slice/pdn_post.tcl``): there the vias'
+M4 ends came 37 nm from the memories' M4 signal pins, 58 markers in the
+top's sign-off of t26. Nothing of the slice lies on M7 or above.
+
+The top feeds the slice only where its M7 pairs cross the slice's M6
+straps, every 9.36 um (see the top's grid), so the slice's 1% share of the
+drop includes the drop along its M6 straps. The supply pins are pieces of
+the M6 straps under those crossings, 1.344 um long, as wide as a whole M7
+pair, so that a mirrored copy meets its own net's M7 strap on the pin
+(``flow/dwe_slice/supply_pins.tcl``, after the grid); the straps themselves
+stay as wires. The top's drop analysis loads a hardened block at the middle
+of each of its pin shapes. With the whole straps as pins (t26) it took each
+slice's current on the slice's centre line, where five M6-M7 vias carried
+23 mA each, and found 6.3% and 8.0% of drop. The pair pitch stands in
+``flow/supply.mk``, which both levels read. ``make supply-points`` writes those
+775 points a supply from the routed slice into
+``signoff/dwe_slice.sources.toml``, which the slice's sign-off reads as
+``power.sources``, and ``make check-supply-points`` fails when the committed
+file no longer matches the routed slice.
+
+The first grid (M5 every 5.4 um, M6 every 10.8 um, nothing extra over the
+memories) dropped 1.93% on VDD and 2.09% on VSS in sign-off run s14, fed
+along the whole pins. ``make ir-estimate-slice`` solves the grid of a saved
+stage with the layout tool, with cell power from a flat activity scaled to
+the workload's 186 mW and each memory's power on top, fed at the crossing
+points or (``IR_FEED=pins``) along the whole pins. Its resistances are the
+platform's. Its figures for the first grid came out about twice the
+sign-off's, and for the present grid fed at 14.04 um within 0.6 mV of
+sign-off run s17 (7.51 mV on VDD, 8.1 mV on VSS), so it serves to compare
+grids. It placed the worst points at the
+corner-turn banks, which draw about 9 mW each on 8.4 um of width and met only
+one or two M5 straps, and at the clock buffers in the 7.56 um channels
+between them, which only the M5 straps in the channel feed. With M5 every
+2.7 um and the M7 pairs every 9.36 um, sign-off's drop check (``--only
+power,ir`` on s16) gave 0.66% on VDD and 1.02% on VSS, the worst point at a
+large clock buffer at the top of the channel between banks 4 and 3, so the
+M5 pitch went to 1.8 um:
+
+============================================== =========== ===========
+Grid (estimate, clock tree stage or routed)   VDD (mV)    VSS (mV)
+============================================== =========== ===========
+first grid, fed along the pins                 29.0        28.9
+first grid, fed at 28.08 um crossings          63.9        61.4
+M6 5.4, memories 0.54, fed at 28.08 um         20.8        22.7
+M6 5.4, memories 0.54, fed at 14.04 um         7.9         11.1
+M5 2.7, M6 5.4, memories 0.54, at 14.04 um     7.8         7.5
+M5 2.7, routed (s16), fed at 9.36 um           4.4         6.1
+M5 1.8, routed, fed at 9.36 um                 4.4         4.1
+============================================== =========== ===========
 
 Top
 ---
@@ -191,7 +244,10 @@ too.
 
 The placer keeps every cell that is no member out of a region. The region
 is therefore dropped right after global placement, when the port buffers are
-also set above their pins. Kept on, it held the buffers of repair and of the
+also set above their pins. The two gates through which ``fab_rst_n`` closes
+``s_axis_tready`` and ``m_axis_tvalid`` are set beside their output buffers
+then as well. The placer had put them by the port registers, 80 um along the
+strip, and the 150 ps bound from the pin was missed by 29 ps (run t21). Kept on, it held the buffers of repair and of the
 clock tree at the foot of the spine, 140 um from their loads in the strip,
 and the fab_clk tree came to 271 ps of skew with 378 ps of slew at a register
 (run t16).
@@ -232,10 +288,13 @@ Grid
 
 The top has M1 and M2 rails and M5 and M6 straps where its own cells stand,
 M7 straps (0.544 um) over the whole die, M8 straps (1.6 um, pitch 27 um) and
-M9 straps (1.6 um, pitch 56.16 um), and its supply pins on M9. The M7 pitch is
-one eleventh of the slice pitch, (297 + 11.88) / 11 = 28.08 um, with a pair
-on the vertical centre line of every slice, so all four copies meet the same
-straps whatever their orientation. The M7 straps join the slices' M6 supply
+M9 straps (1.6 um, pitch 18.72 um), and its supply pins on M9. The M7 pitch is
+one 33rd of the slice pitch, (297 + 11.88) / 33 = 9.36 um
+(``SLICE_M7_PAIRS``), with a pair on the vertical centre line of every slice,
+so all four copies meet the same straps whatever their orientation. At
+14.04 um the slice missed its share in sign-off run s17 (1.07% and 1.16%),
+and at 28.08 um its estimate was several times the share (see the slice's
+grid). The M7 straps join the slices' M6 supply
 pins. The vias from M6 to M7 and from M8 to M9 take a cut pitch of 0.078 and
 0.114 um, since the stock via arrays break ASAP7's via spacing rules there.
 
@@ -252,7 +311,8 @@ against the platform's 51 for clock wires.
 After the tree, ``flow/common/clock_tree_post.tcl`` reads the level's
 constraints again with ``::clock_tree_built`` set, so that every port budget
 counts from the mean latency of the registers, and then repairs setup and
-hold at both corners (``CORNERS = slow fast``) with a hold margin of 10 ps.
+hold at both corners (``CORNERS = slow fast``) with a hold margin of 10 ps
+in the slice and 20 ps at the top.
 The memories have a typical view only, which both corners read. Their inputs
 ask 55 ps of hold with the derate, which most of the hold buffers serve.
 
@@ -274,30 +334,28 @@ and streams the GDS. The memories have no layout, so ``GDS_ALLOW_EMPTY``
 names them. The top's GDS stage merges the slice's own GDS (run t19).
 
 =============================== ============ ============ ============ ============
-Slice, run s13                  clock tree   global route final SS     final FF
+Slice, run s20                  clock tree   global route final SS     final FF
 =============================== ============ ============ ============ ============
-setup WNS (ps)                  +12.4        +5.5         +10.7        +271.7
-hold WNS (ps)                   +10.0        +10.1        +15.7        +8.1
-cells                           112,212      113,654      113,654
-standard cell area (um2)        17,339       17,461       17,461
-utilization                     64.0%        64.3%        64.3%
+setup WNS (ps)                  +7.8         +7.5         +10.0        +260.0
+hold WNS (ps)                   +23.5        +22.9        +22.0        +7.7
+cells                           112,861      114,693      114,693
+standard cell area (um2)        17,434       17,600       17,600
+utilization                     64.2%        64.6%        64.6%
 =============================== ============ ============ ============ ============
 
 The figures are the flow's own, from estimated wires after the tree and from
 the final report's extraction at the end, with the memories' typical views
-at both corners, so they are estimates. The global route of s13 ended with
-no overflow, and the detailed route with no violations. The sign-off's
-timing groups alone (``--only slack,electrical,clocks``) passed on the DEF of
-s13, with +16.1 ps of setup slack and +8.0 ps of hold slack over both modes
-and corners. Its other groups (grid, IR drop, DRC, LVS and the rest) were not
-run with it.
+at both corners, so they are estimates. The global route of s20 ended 23
+tracks over the router's derated capacity on 21 gcell edges, all with free
+tracks, and the detailed route with no violations. Sign-off's own figures
+are in ``runs/signoff.csv`` and the run records.
 
 Before repair at placement, every net with a pin in the port strip and one
 above the lower slice row, of at most 16 pins, is held to M6 and M7
 (``set_net_routing``), so that estimates price it there and repair drives it
 from its ends. Over the slices only M7 is open, along the crossing. Buffers
 that repair puts on such a net keep the range. The M7 supply pairs take 1.34
-um of every 28.08 um over the slices, so about 95 % of the M7 tracks there are
+um of every 9.36 um over the slices, so about 86 % of the M7 tracks there are
 free. The global router derates M2 to M7 by 25 %, as for the slice. The
 range is dropped again before the detailed route, which follows the global
 route's guides. Kept on, it left the detailed router M6 and M7 alone for the
@@ -305,33 +363,39 @@ ways into the pins next to the corridor, and the M7 shorts grew in every
 round (run t17).
 
 ========================= ============ ============ ============ ============ ============
-Top, run t19              placement    clock tree   global route final SS     final FF
+Top, run t29              placement    clock tree   global route final SS     final FF
 ========================= ============ ============ ============ ============ ============
-setup WNS (ps)            +27.7        +8.4         +2.5         +9.8         +98.9
-hold WNS (ps)             +22.7        -30.4        -12.6        -5.8         -9.3
-cells                     32,806       43,094       57,441       57,441
-standard cell area (um2)  6,570.5      7,555.5      8,775.7      8,775.7
+setup WNS (ps)            +27.5        +3.0         -49.7        +5.0         +94.9
+hold WNS (ps)             +22.1        +19.6        +35.0        +16.0        +7.7
+cells                     32,918       42,520       55,650       55,650
+standard cell area (um2)  6,597.4      7,456.5      8,625.7      8,625.7
 ========================= ============ ============ ============ ============ ============
 
-The clock tree and global route columns give SS. The global route of t19 left
-no overflow (3 gcell edges over the derated capacity, all with free tracks),
-and the detailed route no violations. The hold misses are at
-``s_axis_tdata`` inputs of ``fab_port_in``. The hold repair after the global
-route stopped at its buffer limit (10,971 buffers, most of them on scan
-shift paths) before it reached them. The top's sign-off has not run.
+The clock tree and global route columns give SS; the global route's setup
+figure is on estimated wires and closes after extraction. The global route
+of t29 left 1 track over the derated capacity, with free tracks, and the
+detailed route no violations. The top repairs hold with
+a margin of 20 ps, twice the slice's: with 10 ps, t19 missed hold by 9.3 ps
+at FF on ``s_axis_tdata`` inputs of ``fab_port_in`` and t20 by 1.3 ps.
 
-Views of the slice
-------------------
+Views
+-----
 
 ``make views-slice`` writes the abstract LEF and one Liberty view for each of
 SS, TT and FF from the final database and its SPEF, each corner in a session
 of its own. With several corners loaded, every view would take the slow
 corner's clock-to-output, which hides hold at the top. The constraints are
 read with ``SLICE_TIMING_VIEWS`` set, which drops the driving cell, since
-``write_timing_model`` would add its delay to every arc. The LEF has the M6
-straps as supply pins and nothing on M7. The views give the slice's clock
-insertion delay (303 to 361 ps at SS, 171 to 197 ps at FF, late), against
-which the top's tree balances its own flops.
+``write_timing_model`` would add its delay to every arc. The LEF has the
+supply pins on M6 under the top's M7 pairs and nothing on M7. The views give the slice's clock
+insertion delay, against which the top's tree balances its own flops.
+
+``make views-top`` writes the top's views in the same way, with
+``TOP_TIMING_VIEWS`` set and, at each corner, the slices' view of that
+corner. ``make views`` builds the views of both levels and gathers the
+hand-off set of each level in ``build/handoff/LEVEL/``: the GDS (the top's
+with the slices merged), the abstract LEF, Liberty at SS, TT and FF, the
+routed netlist, its SPEF and the constraints of both modes.
 
 Scan
 ----

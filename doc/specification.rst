@@ -678,7 +678,8 @@ Power
 -----
 
 The slice routes signals on M1 to M6. Its grid has M1 and M2 rails with M5
-and M6 straps, and its supply pins are its M6 straps. The top routes signals
+and M6 straps, and its supply pins lie on its M6 straps where the top's M7
+straps cross them. The top routes signals
 on M1 to M7. Its M8 and M9 mesh is fed at the bump sites and joined to the
 slices' M6 straps by M7 straps at a fixed pitch. That pitch is symmetric
 about each slice's centre lines, so the crossings fall at the same places on
