@@ -1,4 +1,4 @@
-s16 to s19 and t21 to t28: grids, supply pins and the sign-offs
+s16 to s21 and t21 to t29: grids, supply pins and the sign-offs
 =============================================================
 
 The slice's first sign-off (s14) dropped 1.93% on VDD and 2.09% on VSS
@@ -107,7 +107,34 @@ one scan input; sign-off +2.5 ps).
 Top sign-off of t26
 -------------------
 
-TOP_SIGNOFF_RESULT
+``signoff run signoff/dwe_top.toml -j 4 --record`` on t26 (commit 5788431,
+slice s16) took 139 minutes, most of it in the decks. Verdict SIGNOFF FAIL:
+26 checks passed, ``ir`` and ``drc`` failed and ``levels`` is open
+(``signoff/reports/dwe_top.summary.txt``).
+
+================= ============================================================
+Check             Result
+================= ============================================================
+slack             setup +25.7 ps (func, SS), hold +2.5 ps (FF), both modes
+crossings         8 listed crossings; fab_rst_n's direct close taken on its
+                  reason
+electrical, sdc   pass
+lvs, routing      pass
+bench, gatesim    pass; K = 8 15.28, K = 31 3.95
+coverage, mutants pass (mutants with the bench before commit 2242f73)
+power             802 mW, each slice at its own run's 188.6 mW
+ir                6.32% on VDD and 8.05% on VSS at the slices, against 2%
+drc               58 M4.S.2 markers (37 nm against 40) at corner-turn bank
+                  pin edges in all four slices, on 509 of 2,542 windows
+levels            open: the slice's run beside it (s17) was OPEN on its drop
+================= ============================================================
+
+The drop was in the slices: the check takes a hardened block's power at the
+middle of each of its supply pin shapes, and the slice's pins were its whole
+M6 straps. The M4 markers are the M4 ends of M4-M5 supply vias that the
+memory grid put next to the memories' signal pins; the slice's own decks,
+on a sample of windows, had not met them. s20 removes every such via within
+0.3 um of a memory's pin edge (694).
 
 Supply pins (s19, t28)
 ----------------------
@@ -120,6 +147,11 @@ pair, 1.344 um long (775 a supply); the straps stay as wires. s19 routes at
 +11.5 ps (SS) and +9.6 ps hold (FF), t28 on its views at +17.9 ps and +6.9 ps,
 both with 0 markers.
 
-TOP_IR_T28
+Sign-off's ``--only power,ir`` on t28 gave 1.04% and 1.01%, but with the
+slices at 0 W: the check takes a block's power from the block's own whole
+run, and s19 had none. The top's drop with the slices' load at the crossing
+pins is therefore still to be measured, after the slice's whole run on the
+layout that the top holds. Sign-off's ``--only power,ir`` on s19 gave 0.66%
+on VDD and 0.54% on VSS.
 
 SLICE_SIGNOFF_S19
