@@ -8,48 +8,57 @@ the fabric clock (1.0 GHz) and computes on the main clock (1.42 GHz, 703 ps).
 It is built in ASAP7 as four identical hardened slices (`dwe_slice`, four
 lanes each) under one top level (`dwe_top`), with 60 SRAM macros.
 
-![dwe_top after placement](doc/images/dwe_top_place.png)
+![dwe_top, routed](doc/images/dwe_top_final.png)
 
-The picture shows the placed top of run t19: four slices, the spine with the
-reorder banks at its ends and the thermal keep-out, and the south strip with
-every pin. It was drawn by `flow/common/save_image.tcl` at 0.25 um a pixel
-and scaled to 900 pixels wide.
+The picture shows the routed top of run t29: four slices, the spine with the
+reorder banks at its ends and the thermal keep-out, the south strip with
+every pin, and the M9 supply straps. `doc/images` also holds the placed top
+and the placed and routed slice (s20). They were drawn by `make images`
+(`flow/common/save_image.tcl`) at 0.25 um a pixel and scaled to 900 pixels
+wide.
+
+## RTL freeze
+
+The RTL is frozen at commit 2ce3847, the last commit that changed `rtl/`.
+Every layout and sign-off figure below comes from that RTL. A later change
+to `rtl/` needs a reason from a report, a review finding or a failing test,
+named in its commit message.
 
 ## Targets and results
 
-Figures come from the runs named beside them. s15 and t20 are the landing
-check's build of commit 7a3e22a, which holds the current RTL. The earlier
-layouts (s13, t19), the slice's sign-off (s14) and the own checks' figures
-were made from the RTL as it stood before commits 951a18c and 2ce3847, the
-two RTL fixes listed under Status. Figures that rest
-on the kit's abstract, typical-only SRAM views are estimates.
+Figures come from the runs named beside them (`runs/runs.csv` and the
+records in `runs/`). s20 and t29 are the routed slice and top of commit
+d0f2b8f, which `make` rebuilds; the landing check of commit 213cefb
+rebuilt the same figures. s17 is the slice's whole sign-off of s16 and t26 the top's whole sign-off
+of t26 (commit 5788431), both recorded in `runs/signoff.csv`; the slice's
+whole sign-off of s20 (s21) was still running when this was written. Figures that rest on the kit's abstract, typical-only
+SRAM views are estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| main clock, slice, setup at SS with OCV | 703 ps, slack >= 0 | +16.1 ps | s14 (sign-off) |
-| hold, slice, every corner | >= 0 | +8.0 ps | s14 (sign-off) |
-| main clock, top, setup at SS | 703 ps, slack >= 0 | routed +1.3 ps (placed -41.6 ps) in t20; routed +9.8 ps (placed +27.7 ps) in t19 | t20, t19 |
-| hold, top | >= 0 | -1.3 ps at FF in t20; -5.8 ps at SS and -9.3 ps at FF in t19 (open) | t20, t19 |
-| top routing | no overflow, no router marker | 0 overflow, 0 markers | t19, t20 |
-| slice, routed with the current RTL | slack >= 0 | setup +13.4 ps at SS, hold +8.2 ps at FF, 0 markers | s15 |
-| K = 8 rate | >= 15.2 channel-pixels a cycle (stall-free 16) | 15.28 | bench `+test=workload`, s14 |
-| K = 31 rate | >= 3.8 (stall-free 4) | 3.95 | bench `+test=workload`, s14 |
-| cells, slice | about 72,000; sign-off fits 110,000 | 103,336 synthesized, 113,654 routed | s14 |
-| cells, top | about 30,000 | 27,834 synthesized, 57,441 routed (28,993 buffers, most for hold) | t19 |
-| SLVT share | at most 28% per level | slice 9.8%, top 8.6% | s13, t19 |
-| slice utilization | 63% | 63.0% placed, 64.3% routed | s13 |
-| channel between slices | at most 12 um | 11.88 um | t19 (`make check-floorplan`) |
-| slice routing layers | M1-M6 | M1-M6, supply pins on M6 | s13 |
-| static IR drop, slice share | 1% | VDD 1.93%, VSS 2.09% | s14 (open) |
-| static IR drop, top share | 2% | not run | |
-| testbench | every run passes | 12 of 12 runs | s14 |
-| coverage | 90% of lines and branches | 100% lines, 99.4% branches | s14 |
-| mutants | 26 of 30 and 14 of 20 caught | top 28 of 30 and 19 of 20 (commit 951a18c); slice 26 of 30 and 14 of 20 (7a3e22a) | landing check |
-| slice power on the workload | (estimate) | 185.9 mW | s14 |
-| scan shift through every chain | no mismatch | 38 chains, 0 mismatches | s13, t12 (`make scan-shift`) |
-| four-state reset run | no unknown control output | none unknown | commit 2ce3847 (`make xcheck`) |
-| clock-path slew at TT | 60 ps (sign-off's ceiling) | slice 53.7 ps, top 53.1 ps | s13, t19 (`make clock-slew`) |
-| flat timing, both levels together | slack >= 0 | setup +9.8 ps at SS; hold -5.3 ps at FF (open) | t19 with s13 (`make flat-timing`) |
+| main clock, slice, setup at SS with OCV | 703 ps, slack >= 0 | +30.9 ps | s17 (sign-off of s16) |
+| hold, slice, every corner and mode | >= 0 | +7.2 ps | s17 (sign-off of s16) |
+| main clock, top, setup at SS | 703 ps, slack >= 0 | +25.7 ps (sign-off); +5.0 ps in the flow's report of t29 | t26, t29 |
+| hold, top, every corner and mode | >= 0 | +2.5 ps at FF (sign-off); +7.7 ps in the flow's report of t29 | t26, t29 |
+| routing, both levels | no overflow, no router marker | 0 markers; global routes at most 23 tracks over the router's derated capacity, none over the real one | s20, t29 |
+| K = 8 rate | >= 15.2 channel-pixels a cycle (stall-free 16) | 15.28 (the bench fails below 15.2) | bench `+test=workload` |
+| K = 31 rate | >= 3.8 (stall-free 4) | 3.95 (the bench fails below 3.8) | bench `+test=workload` |
+| cells, slice | about 72,000; sign-off fits 110,000 | 103,567 synthesized, 114,693 routed | s17, s20 |
+| cells, top | about 30,000 | 28,250 synthesized, 55,650 routed (most of the rest hold buffers) | t26, t29 |
+| SLVT share | at most 28% per level | slice 8.3%, top 7.9% | s20, t29 (`make slvt-share`) |
+| slice utilization | 63% | 63.2% placed, 64.6% routed | s20 |
+| channel between slices | at most 12 um | 11.88 um | t29 (`make check-floorplan`) |
+| slice routing layers | M1-M6 | M1-M6, supply pins on M6, nothing on M7 | s20 |
+| static IR drop, slice share, fed at the top's M7 crossings | 1% | 0.66% on VDD, 0.54% on VSS (s19, `--only power,ir`); 1.07% and 1.16% in the whole run s17 with M7 pairs every 14.04 um | s19, s17 |
+| static IR drop, top share | 2% | 6.32% and 8.05% with the slices loaded on their centre lines (open) | t26 (sign-off) |
+| testbench | every run passes | 12 of 12 runs | s17, landing check |
+| coverage | 90% of lines and branches | slice 100% and 99.4% (s17); top's RTL 99.6% and 98.8% | s17, landing check |
+| mutants | 26 of 30 and 14 of 20 caught | slice 26 of 30 and 14 of 20 (s17), 29 of 30 and 14 of 20 with the new bench; top 29 of 30 and 20 of 20 | s17, landing check |
+| power on the workload | (estimate) | slice 188.6 mW, top 802 mW | s17, t26 |
+| scan shift through every chain | no mismatch | 8 slice chains (2,692 or 2,693 flops) and 38 top chains, 0 mismatches | s20, t29 (`make scan-shift`) |
+| four-state reset run | no unknown control output | none unknown | `make xcheck` |
+| clock-path slew at TT | 60 ps (sign-off's ceiling) | slice 49.5 ps, top 55.1 ps | s20, t29 (`make clock-slew`) |
+| flat timing, both levels together | slack >= 0 | setup +5.0 ps at SS, hold +7.7 ps at FF, both modes | t29 with s20 (`make flat-timing`) |
 | 1.47 GHz bin by ECO | 680 ps at both levels | not started | |
 
 ## Status
@@ -58,43 +67,32 @@ Giluwe-DWE is **not signed off**. The items still open stand in
 `signoff/pending`, each with its figure and cause.
 
 Done:
-- the specification, the interface specification and the review table, with
-  the second review's five cases taken into the plan;
+- the specification, the interface specification and the review table;
 - the RTL of both levels at full size (LANES = 4), every unit and all 60
-  macros, and the reference model and the top-level testbench, whose twelve
-  runs pass;
-- synthesis, floorplan, grid, scan, clock tree, routing and GDS at both
-  levels with no router marker (s13, t19), and one whole sign-off of the
-  slice (s14) with 25 checks passed;
+  macros, frozen at commit 2ce3847; the reference model and the top-level
+  testbench, whose twelve runs pass;
+- synthesis, floorplan, grid, scan, clock tree, routing, GDS and hand-off
+  views (`make views`) at both levels with no router marker;
+- whole sign-offs of the slice (s14, s17) and of the top (t26), recorded in
+  `runs/signoff.csv`, with short excerpts in `signoff/reports/`;
 - the own checks (scan shift through all 38 chains, four-state reset
-  simulation, SLVT share, clock slew, flat timing) with their self-tests.
+  simulation, SLVT share, clock slew, flat timing) in `make signoff`, each
+  with its self-test; coverage and mutants in the landing check.
 
 Open:
-- the top misses hold at FF (1.3 ps in t20, 9.3 ps in t19), its placed
-  setup slack in t20 is -41.6 ps on the ingress FIFO's read path (repaired
-  to +1.3 ps by routing), and no whole sign-off of the top has run;
-- the slice's IR drop (1.93% and 2.09% against 1%);
-- RTL changes after s14, laid out in s15 and t20 but not yet signed off: a
-  variable-offset part-select in
-  `slice_ingress` that Yosys and the simulator read differently (it stopped
-  the mutant check), and the reset of each slice's `out_last`, which the
-  four-state simulation found unknown after reset;
-- flat timing across the hierarchy misses hold by 5.3 ps at FF on 15 scan
-  paths inside the top, and the top's IR drop with the slices' power has
-  not run;
-- mutants that survive the bench need better tests: three at the top (a
-  slice's idle flag stuck at 1 in the drain wait, a vertical window's shadow
-  write enable inverted, a bank compare of the corner-turn arbiter stuck at
-  1; 28 of 30 and 19 of 20 caught) and ten at the slice, which passes the
-  bars with 26 of 30 and 14 of 20 (landing check of 7a3e22a; the list is in
-  its `mutants.csv`);
-- the slice's `out_last` is not read by the top, whose reorder buffer counts
-  words from the geometry, so a mutant that holds it at 1 survives; either
-  the top should check it or the port should go;
-- coverage (100% of lines and 99.4% of branches in s14) is not yet part of
-  the landing check, and no make target builds the hand-off views of both
-  levels yet;
-- RTL freeze has not been declared;
+- the top's whole sign-off (t26, 139 minutes) failed `ir` (6.32% and 8.05%
+  against 2%) because the slices' pins were whole M6 straps, on whose middle
+  the check loads each slice, and `drc` (58 M4 spacing markers at the
+  memories' pin edges); both causes are changed in s19 and s20, and the top's
+  whole sign-off has not run again on t29;
+- `levels` at the top is open until the slice's whole sign-off passes on the
+  layout that the top holds;
+- the top's drop is judged with its supplies fed along its whole M9 pins,
+  since no bump map has been given;
+- eight mutants survive the bench (slice: `out_last` stuck at 1, which the
+  top never reads and no port shows; seven that the bench's analysis finds
+  equivalent or out of reach from the ports; top: one redundant idle guard),
+  each with its reason in `runs/bench_mutants.rst`;
 - the 1.47 GHz ECO.
 
 ## Repository
@@ -131,12 +129,16 @@ The landing check is
     make ci
 
 which `.ci/run` calls after installing what it uses. It runs the sign-off
-command's `lock`, `design` and `bench` checks at both levels, the flow at
-full size through GDS at both levels, sign-off's early constraint check on
-each placed level, the floorplan and scan check, the placement and supply
-check and the routed-layout gate (router markers and negative slack must be
-listed in `signoff/pending`), each with its self-test, and equivalence of
-the routed netlists with the RTL. On a clean checkout it took 30 minutes,
-the function checks running beside the flow. The whole sign-off of both
-levels and the own checks run with `make signoff`, outside the landing
-check.
+command's `lock`, `design`, `bench`, `mutants` and `coverage` checks at both
+levels, the flow at full size through GDS and the hand-off views
+(`make views`) at both levels, sign-off's early constraint check on each
+placed level, the floorplan and scan check, the placement and supply check,
+the check of the slice's feed points and the routed-layout gate (router
+markers and negative slack must be listed in `signoff/pending`), each with
+its self-test, and equivalence of the routed netlists with the RTL. On a
+clean checkout of commit 213cefb it passed in 48 minutes, beside a
+sign-off run, with the same layout figures as the runs above.
+The function checks run beside the flow. The whole sign-off of both levels
+and the own checks run with `make signoff`, outside the landing check; a
+whole run took 60 minutes for the slice (s17) and 139 minutes for the top
+(t26).
