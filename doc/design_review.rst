@@ -114,7 +114,8 @@ runs with seeds 1 and 2.
        is fed only at the crossing points.
      - slice sign-off fed at the crossing points: 1.07% and 1.16% in s17
        with M7 pairs every 14.04 um, 0.66% and 0.54% on s19 (M7 every
-       9.36 um, ``--only power,ir``); fed along the whole straps, the first
+       9.36 um, ``--only power,ir``) and 0.66% in the whole run s21 on s20;
+       fed along the whole straps, the first
        grid dropped 1.93% and 2.09% (s14)
    * - DR-12
      - A third of 4266.5 MHz is 703.1 ps, and the period had been rounded up.

@@ -47,3 +47,4 @@ s19,2026-12-26,dwe_slice,GDS (supply pins at the M7 crossings),+11.5 (placed +12
 t28,2026-12-26,dwe_top,GDS (on s19),+17.9 (placed +37.3),0.0,+6.9,0 (27 tracks over the derated capacity),0,8707,56071
 s20,2026-12-26,dwe_slice,GDS (no supply via at the memories' pin edges),+10.0 (placed +12.4),0.0,+7.7,0 (23 tracks over the derated capacity),0,17600,114693
 t29,2026-12-26,dwe_top,GDS (on s20),+5.0 (placed +27.5),0.0,+7.7,0 (1 track over the derated capacity),0,8626,55650
+s21,2026-12-26,dwe_slice,sign-off (s20 layout),+13.2,0.0,+7.9,0,0,17600,114693

@@ -154,4 +154,16 @@ pins is therefore still to be measured, after the slice's whole run on the
 layout that the top holds. Sign-off's ``--only power,ir`` on s19 gave 0.66%
 on VDD and 0.54% on VSS.
 
-SLICE_SIGNOFF_S19
+Slice sign-off s21
+------------------
+
+``signoff run signoff/dwe_slice.toml -j 6 --record`` on s20 (commit d0f2b8f)
+took 80 minutes beside the landing check. Verdict SIGNOFF FAIL: 26 checks
+passed and ``electrical`` failed (``signoff/reports/dwe_slice.summary.txt``).
+The drop passes at 0.66% (4.6 mV) with the feed at the 775 crossing
+points. Setup +13.2 ps, hold +7.9 ps, power 186.0 mW, coverage 100% of lines
+and 99.7% of branches, mutants 29 of 30 and 14 of 20, DRC and LVS pass.
+The miss is 33 scan enable pins of ``slice_ctrl`` at 324.8 ps of slew at SS
+against 320, the cause found at the top in t23: under the functional case
+analysis the slice's repair sees no slew on the scan enable nets. The top's
+repair hooks have not yet been taken into the slice's flow.

@@ -29,15 +29,15 @@ named in its commit message.
 Figures come from the runs named beside them (`runs/runs.csv` and the
 records in `runs/`). s20 and t29 are the routed slice and top of commit
 d0f2b8f, which `make` rebuilds; the landing check of commit 213cefb
-rebuilt the same figures. s17 is the slice's whole sign-off of s16 and t26 the top's whole sign-off
-of t26 (commit 5788431), both recorded in `runs/signoff.csv`; the slice's
-whole sign-off of s20 (s21) was still running when this was written. Figures that rest on the kit's abstract, typical-only
+rebuilt the same figures. s21 is the slice's whole sign-off of s20 (commit d0f2b8f) and t26 the top's
+whole sign-off of an earlier top (commit 5788431), both recorded in
+`runs/signoff.csv`. Figures that rest on the kit's abstract, typical-only
 SRAM views are estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| main clock, slice, setup at SS with OCV | 703 ps, slack >= 0 | +30.9 ps | s17 (sign-off of s16) |
-| hold, slice, every corner and mode | >= 0 | +7.2 ps | s17 (sign-off of s16) |
+| main clock, slice, setup at SS with OCV | 703 ps, slack >= 0 | +13.2 ps | s21 (sign-off of s20) |
+| hold, slice, every corner and mode | >= 0 | +7.9 ps | s21 (sign-off of s20) |
 | main clock, top, setup at SS | 703 ps, slack >= 0 | +25.7 ps (sign-off); +5.0 ps in the flow's report of t29 | t26, t29 |
 | hold, top, every corner and mode | >= 0 | +2.5 ps at FF (sign-off); +7.7 ps in the flow's report of t29 | t26, t29 |
 | routing, both levels | no overflow, no router marker | 0 markers; global routes at most 23 tracks over the router's derated capacity, none over the real one | s20, t29 |
@@ -49,12 +49,12 @@ SRAM views are estimates.
 | slice utilization | 63% | 63.2% placed, 64.6% routed | s20 |
 | channel between slices | at most 12 um | 11.88 um | t29 (`make check-floorplan`) |
 | slice routing layers | M1-M6 | M1-M6, supply pins on M6, nothing on M7 | s20 |
-| static IR drop, slice share, fed at the top's M7 crossings | 1% | 0.66% on VDD, 0.54% on VSS (s19, `--only power,ir`); 1.07% and 1.16% in the whole run s17 with M7 pairs every 14.04 um | s19, s17 |
+| static IR drop, slice share, fed at the top's M7 crossings | 1% | 0.66% (4.6 mV), both supplies within it; 1.07% and 1.16% in s17 with M7 pairs every 14.04 um | s21, s17 |
 | static IR drop, top share | 2% | 6.32% and 8.05% with the slices loaded on their centre lines (open) | t26 (sign-off) |
-| testbench | every run passes | 12 of 12 runs | s17, landing check |
-| coverage | 90% of lines and branches | slice 100% and 99.4% (s17); top's RTL 99.6% and 98.8% | s17, landing check |
-| mutants | 26 of 30 and 14 of 20 caught | slice 26 of 30 and 14 of 20 (s17), 29 of 30 and 14 of 20 with the new bench; top 29 of 30 and 20 of 20 | s17, landing check |
-| power on the workload | (estimate) | slice 188.6 mW, top 802 mW | s17, t26 |
+| testbench | every run passes | 12 of 12 runs | s21, landing check |
+| coverage | 90% of lines and branches | slice 100% and 99.7%; top's RTL 99.6% and 98.8% | s21, landing check |
+| mutants | 26 of 30 and 14 of 20 caught | slice 29 of 30 and 14 of 20; top 29 of 30 and 20 of 20 | s21, landing check |
+| power on the workload | (estimate) | slice 186.0 mW, top 802 mW | s21, t26 |
 | scan shift through every chain | no mismatch | 8 slice chains (2,692 or 2,693 flops) and 38 top chains, 0 mismatches | s20, t29 (`make scan-shift`) |
 | four-state reset run | no unknown control output | none unknown | `make xcheck` |
 | clock-path slew at TT | 60 ps (sign-off's ceiling) | slice 49.5 ps, top 55.1 ps | s20, t29 (`make clock-slew`) |
@@ -73,13 +73,17 @@ Done:
   testbench, whose twelve runs pass;
 - synthesis, floorplan, grid, scan, clock tree, routing, GDS and hand-off
   views (`make views`) at both levels with no router marker;
-- whole sign-offs of the slice (s14, s17) and of the top (t26), recorded in
+- whole sign-offs of the slice (s14, s17, s21) and of the top (t26), recorded in
   `runs/signoff.csv`, with short excerpts in `signoff/reports/`;
 - the own checks (scan shift through all 38 chains, four-state reset
   simulation, SLVT share, clock slew, flat timing) in `make signoff`, each
   with its self-test; coverage and mutants in the landing check.
 
 Open:
+- the slice's whole sign-off s21 passed 26 checks, its drop included
+  (0.66%), and failed `electrical`: 33 scan enable pins at 324.8 ps of slew
+  against 320 at SS, which the slice's repair does not see under the
+  functional case analysis (the top's flow already repairs them);
 - the top's whole sign-off (t26, 139 minutes) failed `ir` (6.32% and 8.05%
   against 2%) because the slices' pins were whole M6 straps, on whose middle
   the check loads each slice, and `drc` (58 M4 spacing markers at the
@@ -140,5 +144,5 @@ clean checkout of commit 213cefb it passed in 48 minutes, beside a
 sign-off run, with the same layout figures as the runs above.
 The function checks run beside the flow. The whole sign-off of both levels
 and the own checks run with `make signoff`, outside the landing check; a
-whole run took 60 minutes for the slice (s17) and 139 minutes for the top
-(t26).
+whole run took 60 minutes for the slice (s17; s21 took 80 beside the landing
+check) and 139 minutes for the top (t26).
