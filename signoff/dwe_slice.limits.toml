@@ -25,3 +25,7 @@ top_supply_layer = "M6"
 macro_mw.fakeram_256x64 = 1.4
 macro_mw.fakeregfile_128x64 = 1.1
 macro_mw.fakeram7_64x256 = 1.9
+
+[[goal]]
+figure = "die_area_um2"
+max = 40817

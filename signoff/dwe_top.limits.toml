@@ -76,3 +76,7 @@ min = 15.2
 [[goal]]
 figure = "bench_k31_pixels_per_cycle"
 min = 3.8
+
+[[goal]]
+figure = "die_area_um2"
+max = 248285
