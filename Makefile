@@ -101,9 +101,9 @@ endef
 
 # Clock tree, routing and finishing read the level's route.mk as well.
 LATE_SCRIPTS := flow/common/clock_tree_pre.tcl flow/common/clock_tree_post.tcl flow/common/report_stage.tcl \
-                flow/common/write_def.tcl
+                flow/common/write_def.tcl flow/common/scan_enable_tree.tcl
 
-ROUTE_SCRIPTS := flow/common/pin_edges.tcl
+ROUTE_SCRIPTS := flow/common/pin_edges.tcl flow/common/global_route_post.tcl flow/common/scan_enable_tree.tcl
 
 # report on a saved stage: $(1) level, $(2) name, $(3) parasitics
 define report_stage
@@ -181,7 +181,7 @@ endef
 FLOORPLAN_SCRIPTS = flow/$(1)/macros.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl flow/common/dont_use.tcl \
                     flow/common/scan_swap.tcl flow/common/write_def.tcl flow/supply.mk
 PLACE_SCRIPTS     = flow/$(1)/pins.tcl flow/common/scan_stitch.tcl flow/common/place_repair.tcl \
-                    flow/common/report_place.tcl flow/common/write_def.tcl
+                    flow/common/scan_enable_tree.tcl flow/common/report_place.tcl flow/common/write_def.tcl
 SLICE_SCRIPTS     := $(call FLOORPLAN_SCRIPTS,dwe_slice) $(call PLACE_SCRIPTS,dwe_slice) flow/dwe_slice/supply_pins.tcl flow/dwe_slice/pdn_post.tcl
 TOP_SCRIPTS       := $(call FLOORPLAN_SCRIPTS,dwe_top) $(call PLACE_SCRIPTS,dwe_top) flow/dwe_top/global_place_post.tcl \
                      flow/dwe_top/crossing_nets.tcl
@@ -239,10 +239,10 @@ place-top: floorplan-top
 
 .PHONY: cts-top route-top gds-top
 cts-top: place-top
-	$(call cts_stage,dwe_top,$(SLICE_VIEWS)/dwe_slice_SS.lib $(SLICE_VIEWS)/dwe_slice_FF.lib flow/dwe_top/final_rc.tcl flow/dwe_top/clock_tree_post.tcl)
+	$(call cts_stage,dwe_top,$(SLICE_VIEWS)/dwe_slice_SS.lib $(SLICE_VIEWS)/dwe_slice_FF.lib flow/dwe_top/final_rc.tcl)
 
 route-top: cts-top
-	$(call route_stage,dwe_top,flow/dwe_top/detail_route_pre.tcl flow/dwe_top/global_route_post.tcl)
+	$(call route_stage,dwe_top,flow/dwe_top/detail_route_pre.tcl)
 
 gds-top: route-top views-slice
 	$(call gds_stage,dwe_top,$(BUILD)/dwe_slice/final.gds flow/dwe_top/final_rc.tcl)

@@ -21,8 +21,12 @@ foreach inst [$block getInsts] {
 
 report_clock_skew
 repair_timing_helper
+
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
+scan_enable_repair
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+scan_enable_report

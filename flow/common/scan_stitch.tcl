@@ -59,6 +59,26 @@ proc snake {flops direction} {
   return $order
 }
 
+# Flops behind one clock gate follow each other in the chain, in the order of
+# the gate's first flop. Stitched by place alone, two of three shift steps at
+# the top of t29 went from one gate's branch of the tree to another's, and
+# their skew took 13,000 of its 18,900 hold buffers.
+proc by_gate {order} {
+  set first [dict create]
+  set keyed {}
+  set index 0
+  foreach flop $order {
+    set gate [[[lindex $flop 0] findITerm CLK] getNet]
+    set name [expr {$gate eq "NULL" ? "" : [$gate getName]}]
+    if {![dict exists $first $name]} {
+      dict set first $name $index
+    }
+    lappend keyed [list [dict get $first $name] $flop]
+    incr index
+  }
+  return [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+}
+
 # flops by domain
 set flops [dict create]
 foreach inst [$block getInsts] {
@@ -99,7 +119,7 @@ foreach spec $::env(SCAN_CHAINS) {
         lappend east $flop
       }
     }
-    set order [concat [snake $west -increasing] [snake $east -decreasing]]
+    set order [concat [by_gate [snake $west -increasing]] [by_gate [snake $east -decreasing]]]
 
     set previous [port_net scan_in\[$bit\]]
     foreach flop $order {

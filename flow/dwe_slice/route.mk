@@ -14,6 +14,7 @@ export SETUP_SLACK_MARGIN     = 0
 
 # routing
 export SKIP_INCREMENTAL_REPAIR = 0
+export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/common/global_route_post.tcl
 
 # finishing
 export SKIP_REPORT_METRICS = 1

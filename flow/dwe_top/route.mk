@@ -12,7 +12,7 @@ export LEVEL_SDC      = $(PROJECT_DIR)/constraints/dwe_top_func.sdc
 # slice's: with 10 ps the routed top still missed hold by 1.3 ps at FF (t20)
 # and flat timing found 5.3 ps more on the top's scan paths (t19).
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/common/clock_tree_pre.tcl
-export POST_CTS_TCL           = $(LEVEL_DIR)/clock_tree_post.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/common/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
@@ -20,7 +20,8 @@ export SETUP_SLACK_MARGIN     = 0
 # routing
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL    = $(PROJECT_DIR)/flow/common/pin_edges.tcl
-export POST_GLOBAL_ROUTE_TCL   = $(LEVEL_DIR)/global_route_post.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/common/global_route_post.tcl
+export HOLD_ROUND_MARGIN      = 15
 export PRE_DETAIL_ROUTE_TCL    = $(LEVEL_DIR)/detail_route_pre.tcl
 
 # finishing
