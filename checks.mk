@@ -1,5 +1,5 @@
-# own checks: scan shift, four-state reset, SLVT share, clock-path slew and
-# flat timing, on the files of the last run of each level
+# own checks: scan shift, four-state reset, SLVT share, clock-path slew, flat
+# timing and clock skew, on the files of the last run of each level
 
 BUILD ?= build
 
@@ -15,14 +15,14 @@ SLICE_SPEF      := $(BUILD)/dwe_slice/final.spef
 # latest layout of a level: $(1) level, $(2) kind (v or def); the placed one until the level is routed
 latest_layout = $(firstword $(wildcard $(BUILD)/$(1)/final.$(2)) $(BUILD)/$(1)/place.$(2))
 
-.PHONY: own-checks scan-shift xcheck slvt-share clock-slew flat-timing
+.PHONY: own-checks scan-shift xcheck slvt-share clock-slew flat-timing clock-skew
 .PHONY: own-checks-selftest scan-shift-selftest xcheck-selftest slvt-share-selftest clock-slew-selftest \
-        flat-timing-selftest
+        flat-timing-selftest clock-skew-selftest
 
 # Every check runs, and the target fails at the end if any of them failed.
 own-checks:
 	@failed=""; \
-	for check in scan-shift xcheck slvt-share clock-slew flat-timing; do \
+	for check in scan-shift xcheck slvt-share clock-slew flat-timing clock-skew; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || failed="$$failed $$check"; \
 	done; \
@@ -31,7 +31,7 @@ own-checks:
 
 own-checks-selftest:
 	@failed=""; \
-	for check in scan-shift xcheck slvt-share clock-slew flat-timing; do \
+	for check in scan-shift xcheck slvt-share clock-slew flat-timing clock-skew; do \
 	  echo "== $$check-selftest"; \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check-selftest || failed="$$failed $$check"; \
 	done; \
@@ -99,3 +99,19 @@ flat-timing:
 
 flat-timing-selftest:
 	@bash tests/cases/flat-timing/run.sh
+
+# clock latency and skew of each routed level in the func mode, the top with every slice flat
+# The crossings' 0.6 ns bound leaves 80 ps for clock skew at the bin's 680 ps
+# (specification, Crossings), the limit on any clock over every sink of a level.
+CLOCK_SKEW_MAX_PS  ?= 80
+CLOCK_SKEW_LEVELS  ?= dwe_slice dwe_top
+CLOCK_SKEW_CORNERS ?= SS TT FF
+CLOCK_SKEW_SDC     ?= constraints
+clock-skew:
+	@python3 scripts/clock_skew.py --slice-netlist $(SLICE_NETLIST) --slice-spef $(SLICE_SPEF) \
+	  --top-netlist $(BUILD)/dwe_top/final.v --top-spef $(BUILD)/dwe_top/final.spef --levels $(CLOCK_SKEW_LEVELS) \
+	  --corners $(CLOCK_SKEW_CORNERS) --sdc-dir $(CLOCK_SKEW_SDC) --limit-ps $(CLOCK_SKEW_MAX_PS) \
+	  --timer "$(CLOCK_SKEW_TIMER)" --work $(CHECKS_OUT)/clock_skew --jobs $(CHECK_THREADS)
+
+clock-skew-selftest:
+	@bash tests/cases/clock-skew/run.sh
