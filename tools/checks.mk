@@ -9,3 +9,6 @@ NETLIST_SIM = poppy sim --threads 4 -nospecify -f $(1) --top $(2) --seed $(3) $(
 
 # flat timing across the hierarchy, one session a corner and mode
 FLAT_TIMER = laypnr -no_init -no_splash -threads 1 -exit
+
+# clock latency of each level, one session a corner
+CLOCK_SKEW_TIMER = laypnr -no_init -no_splash -threads 1 -exit
