@@ -284,12 +284,23 @@ views: views-slice views-top
 	  for corner in SS TT FF; do cp $(BUILD)/$$level/views/$${level}_$$corner.lib $$out/; done; \
 	  cp $(BUILD)/$$level/final.v $$out/$$level.v; \
 	  cp $(BUILD)/$$level/final.spef $$out/$$level.spef; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $$out/; \
 	  for file in $$level.gds $$level.lef $${level}_SS.lib $${level}_TT.lib $${level}_FF.lib $$level.v $$level.spef; do \
 	    test -s $$out/$$file || { echo "views: $$out/$$file is missing or empty"; exit 1; }; \
 	  done; \
-	  echo "$$out"; \
-	done
+	done; \
+	jobs=""; \
+	for level in dwe_slice dwe_top; do \
+	  python3 scripts/standalone_sdc.py write --level $$level --netlist $(BUILD)/$$level/final.v \
+	    --spef $(BUILD)/$$level/final.spef --slice-views $(SLICE_VIEWS) --work $(HANDOFF).work \
+	    --out $(HANDOFF)/$$level & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	status=0; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	test $$status -eq 0; \
+	python3 scripts/standalone_sdc.py lint $(foreach level,dwe_slice dwe_top,$(foreach mode,func shift,$(HANDOFF)/$(level)/$(level)_$(mode).sdc)); \
+	echo "$(HANDOFF)/dwe_slice"; \
+	echo "$(HANDOFF)/dwe_top"
 
 .PHONY: signoff signoff-slice signoff-top
 signoff: signoff-slice signoff-top

@@ -183,9 +183,16 @@ Hand-off views
 Each level is handed over with the views below, built by ``make views`` into
 ``build/handoff/LEVEL/``. The timing views are written one corner at a time
 from the routed database and its SPEF, without a driving cell on the inputs,
-and the top's views contain the slices' view of the same corner. The
-constraints source ``sdc.tcl`` of the sign-off command for the port budgets,
-which count from the mean clock arrival at the registers.
+and the top's views contain the slices' view of the same corner.
+
+The hand-off constraints stand alone for any timer that reads the netlist.
+``make views`` writes them with ``scripts/standalone_sdc.py`` from the level's
+constraints and its routed netlist and SPEF, with the driving cell kept and
+each port budget given against the register that the sign-off helper picks
+at SS as nearest the clock tree's mean arrival (``-reference_pin``). The
+budgets are not turned into plain numbers, because the top's reset bound
+(``-ignore_clock_latency``) drops the latency of a reference pin but not a
+latency added into a number.
 
 .. list-table::
    :header-rows: 1
