@@ -225,11 +225,18 @@ beat of kind 3                                      discarded
 kernel beat after the layer's first pixel beat      discarded
 descriptor before the layer's last pixel beat       discarded
 pixel beat whose ``s_axis_tlast`` is wrong          used as a pixel beat
+slice word whose ``out_last`` is wrong              placed by the reorder buffer's own count
 =================================================== ====================================================
 
-Each of the last four cases sets the error flag of the layer in progress. A
+Every case but the first sets the error flag of the layer in progress. A
 layer is in progress from its accepted descriptor up to its last pixel beat.
-The flag is returned in ``m_axis_tuser[1]`` on the layer's last beat.
+A slice word with a wrong ``out_last`` counts for the layer whose output it
+carries. The flag is returned in ``m_axis_tuser[1]`` on the layer's last beat.
+
+The reorder buffer derives each band's rows and columns from the descriptor.
+A slice's ``out_last`` is wrong when it differs from that count, 1 on a word
+other than the band's last in that slice or 0 on the last one. Only a fault in
+a slice can cause it.
 
 An error beat answers a rejected descriptor after the previous layer's output.
 It has ``m_axis_tlast = 1`` and ``m_axis_tuser = 3``, and its data is the
@@ -334,7 +341,7 @@ Port               Dir   Width   Description
 ``in_data``        in    64      input word
 ``out_valid``      out   1       output word valid
 ``out_ready``      in    1       output word ready
-``out_last``       out   1       last word of a band
+``out_last``       out   1       last word of a band, checked by the top
 ``out_data``       out   32      one INT8 result of each lane, lane ``l`` in byte ``l``
 ``st_idle``        out   1       no layer in the slice, every output of the last one taken
 ``scan_en``        in    1       scan shift enable
@@ -374,5 +381,7 @@ Output words
 For each group, strip and band, a slice sends one word for each output pixel of
 the band, column by column (``x0(j)`` to ``x0(j) + w(j) - 1``) and from the top
 row to the bottom row within a column. ``out_last`` marks the band's last word.
+The top compares it with its own count of the band and flags a difference in
+the layer's error flag (see `Errors`_).
 ``st_idle`` is 1 after reset and falls within two cycles of the first
 descriptor word. It rises again once the last word of the layer has been taken.

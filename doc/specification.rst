@@ -231,6 +231,15 @@ The port load of a bank at the peak rate is:
 The sum of 0.95 accesses a cycle fits the single port. The read side works
 in row-major order within a band and is double-buffered by band.
 
+The write side places each word by its own count of the band's rows and
+columns. The slice's ``out_last`` is captured at the slice edge with its word
+and compared with that count when the word is written. The compare is
+registered in each bank, and the layer's error flag collects the four banks
+a cycle later, so it is set two cycles after the word is taken. The layer's
+last beat leaves the bank at least four cycles after the band's last word, so
+the flag is always in time for ``m_axis_tuser[1]``. The flag is cleared at the
+start of each layer.
+
 The band height is limited to ``B <= 16`` by the holding register, which is
 then 16 x 32 = 512 bits in each slice's bank. The bank capacity follows from
 the ring rule. A band of a strip of width ``w <= S`` takes
@@ -294,7 +303,7 @@ Units
    * - top
      - ``reorder_buffer``
      - one bank per slice with a column holding register, row-major and
-       channel-interleaved egress beats
+       channel-interleaved egress beats, check of each slice's band ends
    * - slice
      - ``slice_ingress``
      - band-row writes, kernel memory writes, descriptor registers

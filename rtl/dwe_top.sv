@@ -285,6 +285,7 @@ module dwe_top (
     .slice_valid   (out_valid),
     .slice_ready   (out_ready),
     .slice_data    (out_data),
+    .slice_last    (out_last),
     .layer_start   (layer_start),
     .layer_width   (layer_width),
     .layer_height  (layer_height),

@@ -7,6 +7,7 @@ module reorder_buffer (
   input  logic [3:0]   slice_valid,
   output logic [3:0]   slice_ready,
   input  logic [127:0] slice_data,
+  input  logic [3:0]   slice_last,
 
   input  logic         layer_start,
   input  logic [11:0]  layer_width,
@@ -189,25 +190,27 @@ module reorder_buffer (
   logic [3:0]   queue_nonempty;
   logic [63:0]  queue_head [4];
   logic [3:0]   queue_tag;
+  logic [3:0]   end_mismatch;
   logic         assemble;
 
   for (genvar s = 0; s < 4; s++) begin : g_bank
     // column capture at the slice edge
     logic        word_valid;
     logic        word_ready;
+    logic        word_last;
     logic [31:0] word;
 
     skid_buffer #(
-      .WIDTH (32)
+      .WIDTH (33)
     ) u_capture (
       .clk       (core_clk),
       .rst_n     (rst_n),
       .in_valid  (slice_valid[s]),
       .in_ready  (slice_ready[s]),
-      .in_data   (slice_data[32 * s +: 32]),
+      .in_data   ({slice_last[s], slice_data[32 * s +: 32]}),
       .out_valid (word_valid),
       .out_ready (word_ready),
-      .out_data  (word),
+      .out_data  ({word_last, word}),
       .scan_en   (scan_en)
     );
 
@@ -319,10 +322,12 @@ module reorder_buffer (
     always_ff @(posedge core_clk) begin
       if (!rst_n || layer_start) begin
         write_valid[s] <= 1'b0;
+        end_mismatch[s] <= 1'b0;
         write_row <= '0;
         col_base <= '0;
       end else begin
         write_valid[s] <= take_word && pair_col && (write_row[0] || last_row);
+        end_mismatch[s] <= take_word && word_last != (last_col && last_row);
         if (take_word) begin
           if (!last_row) begin
             write_row <= write_row + 5'd1;
@@ -482,6 +487,7 @@ module reorder_buffer (
   logic [258:0] out_data;
   logic         layer_active;
   logic         first_pending;
+  logic         band_error;
   logic [255:0] assembled;
 
   for (genvar s = 0; s < 4; s++) begin : g_lane_bytes
@@ -492,7 +498,7 @@ module reorder_buffer (
   assign assemble = layer_active && &queue_nonempty && out_ready;
   assign reject_ready = !layer_active && out_ready;
   assign out_valid = assemble || reject_valid && reject_ready;
-  assign out_data = layer_active ? {queue_tag[0] && layer_error, first_pending, queue_tag[0], assembled}
+  assign out_data = layer_active ? {queue_tag[0] && (layer_error || band_error), first_pending, queue_tag[0], assembled}
                                  : {2'b11, 1'b1, 249'd0, reject_reason};
 
   always_ff @(posedge core_clk) begin
@@ -511,6 +517,16 @@ module reorder_buffer (
           layer_active <= 1'b0;
         end
       end
+    end
+  end
+
+  // a slice's band end that disagrees with the banks' own count sets the layer's
+  // error flag, and the word is still placed by the count
+  always_ff @(posedge core_clk) begin
+    if (!rst_n || layer_start) begin
+      band_error <= 1'b0;
+    end else begin
+      band_error <= band_error || |end_mismatch;
     end
   end
 

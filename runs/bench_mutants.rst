@@ -22,17 +22,18 @@ collision compare) and top 91 (``turn_arbiter`` claim) by the rate goal (K = 8
 fell to 11.6 and 8.6), top 29 (``vpass_lane`` shadow write enable of entry 42)
 by the 16-row band under K = 31.
 
-Still surviving, with the reason found by reading the RTL:
+Surviving in that run, with the reason found by reading the RTL:
 
 ====== ============================================== ==========================================================
 Number Change                                         Reason
 ====== ============================================== ==========================================================
-s8     ``slice_egress`` ``out_last`` stuck at 1        the top never reads the slice's ``out_last``; the bench may
-                                                      not reach inside the design, so no port shows it
+s8     ``slice_egress`` ``out_last`` stuck at 1        caught since the top checks ``out_last`` (see `The slice's
+                                                      band end`_)
 s91    ``turn_reader`` ``chunk == 0`` stuck at 1       every later chunk reloads the same band end
 s94    ``turn_arbiter`` grant without ``!test_mode``   differs only with ``test_mode`` at 1 or a same-word access,
                                                       which functional use never has
-s97    ``slice_egress`` reset value of ``out_layer_end`` never read before the first load rewrites it
+s97    ``slice_egress`` reset value of               never read before the first load rewrites it
+       ``out_layer_end``
 s99    ``hpass_lane`` ``!head_shadow`` stuck at 1      the queue head is never a shadow chunk when it matters
 s107   ``slice_ingress`` ``layer_wait`` after a         only for pixel words with no layer in progress, which the
        second descriptor word                         top's decoder never sends
@@ -43,3 +44,34 @@ t19    ``dwe_top`` ``idle_seen[3]`` stuck at 1         the reorder buffer's laye
 Coverage of the top's RTL with this bench: 99.57% of lines and 98.82% of
 branches. The landing check of commit dbeeb23 ran the same checks at both
 levels and passed.
+
+The slice's band end
+--------------------
+
+The reorder buffer now compares every slice word's ``out_last`` with its own
+count of the band and sets the layer's error flag on a difference (interface
+specification, section Errors). The twelve runs pass on that RTL. Sign-off's
+``--only bench,mutants`` at the slice and ``--only design,bench,mutants,coverage``
+at the top, with 4 jobs each on the RTL of this change, then gave:
+
+====== ============== ============== ==========================================
+Level  all            control        Survivors
+====== ============== ============== ==========================================
+slice  30 of 30       14 of 20       s91, s94, s97, s99, s107, s109
+top    29 of 30       20 of 20       t19
+====== ============== ============== ==========================================
+
+s8 is caught by ``+test=backtoback``, where the last beat of a layer carries
+``m_axis_tuser = 2`` and the model gives 0. No mutant of either draw fell in
+the new compare or flag. A mutant that held them at 0 would survive, because a
+fault-free slice never sends a wrong ``out_last``. Coverage of the top's RTL
+is unchanged at 99.57% of lines (1398 of 1404) and 98.82% of branches (587 of
+594).
+
+Two faults planted in a copy of ``slice_egress``, outside the sign-off, check
+the flag's timing and its clearing. With ``out_last`` at 0 on the last word of
+every layer, ``+test=workload``, ``+test=backtoback`` and ``+test=strips``
+fail on the error flag of each layer's last beat, so the flag is set in time
+for that beat. With ``out_last`` wrong on the first layer only,
+``+test=backtoback`` fails on that layer alone and the later layers end with
+the flag at 0.
