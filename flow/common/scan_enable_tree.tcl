@@ -178,6 +178,7 @@ proc scan_enable_build {} {
       [[$inst findITerm Y] getNet] setDoNotTouch 1
     }
   }
+  global_connect
   puts [format "scan enable tree: %d sinks, %d buffers removed, %d placed" \
     [llength $sinks] $removed $scan_enable_count]
 }
