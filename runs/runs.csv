@@ -48,3 +48,9 @@ t28,2026-12-26,dwe_top,GDS (on s19),+17.9 (placed +37.3),0.0,+6.9,0 (27 tracks o
 s20,2026-12-26,dwe_slice,GDS (no supply via at the memories' pin edges),+10.0 (placed +12.4),0.0,+7.7,0 (23 tracks over the derated capacity),0,17600,114693
 t29,2026-12-26,dwe_top,GDS (on s20),+5.0 (placed +27.5),0.0,+7.7,0 (1 track over the derated capacity),0,8626,55650
 s21,2026-12-26,dwe_slice,sign-off (s20 layout),+13.2,0.0,+7.9,0,0,17600,114693
+s22,2026-12-26,dwe_slice,GDS (scan enable tree from the shared script),+34.5 (placed +12.3),0.0,+8.5,0 (32 tracks over the derated capacity),0,17740,114594
+s23,2026-12-26,dwe_slice,GDS (chains keep each clock gate's flops together),+33.4 (placed -36.0),0.0,+9.6,0 (22 tracks over the derated capacity),0,17702,113859
+t30,2026-12-26,dwe_top,GDS (on s23; the reorder buffer checks out_last),+37.3 (placed +13.0),0.0,+11.5,0 (1 track over the derated capacity),0,7254,39603
+s24,2026-12-26,dwe_slice,GDS (scan enable tree held dont_touch),+33.3 (placed -36.0),0.0,+9.3,0 (25 tracks over the derated capacity),0,17653,113944
+t31,2026-12-26,dwe_top,GDS (on s24; the reorder buffer checks out_last),+26.1 (placed +36.1),0.0,+15.3,0 (1 track over the derated capacity),0,7611,43338
+t32,2026-12-26,dwe_top,GDS (t31 with the tree buffers' supplies connected at placement),+25.3 (placed +36.1),0.0,+15.7,0 (1 track over the derated capacity),0,7611,43339
