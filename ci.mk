@@ -4,42 +4,69 @@
 
 CI_OUT      := $(BUILD)/ci
 CI_FUNCTION ?= lock,design,bench,mutants,coverage
-CI_JOBS     ?= 6
+CI_JOBS     ?= 4
 CI_LEVELS_ROUTED ?= dwe_slice dwe_top
+
+# The slice is tested where it stands, by the top's bench on the same RTL, so
+# its bench runs are the top's. The landing check runs them at the top only;
+# the slice's mutants check still runs them once with no mutant on.
+comma := ,
+CI_FUNCTION_SLICE ?= $(subst bench$(comma),,$(CI_FUNCTION))
 
 .PHONY: ci ci-layout ci-function ci-flow ci-early ci-checks ci-layout-gate
 
-# the function checks run beside the flow, since neither reads the other's results
+# The function checks run beside the flow, since neither reads the other's
+# results. Each part's time goes to $(CI_OUT)/times.txt.
 ci:
 	@mkdir -p $(CI_OUT)
-	@$(MAKE) --no-print-directory ci-function > $(CI_OUT)/function.log 2>&1 & function=$$!; \
+	@start=$$(date +%s); \
+	  ( $(MAKE) --no-print-directory ci-function > $(CI_OUT)/function.log 2>&1; status=$$?; \
+	    echo "function $$(( $$(date +%s) - start )) s" >> $(CI_OUT)/times.txt; exit $$status ) & function=$$!; \
 	  layout=0; $(MAKE) --no-print-directory ci-layout || layout=$$?; \
+	  echo "layout $$(( $$(date +%s) - start )) s" >> $(CI_OUT)/times.txt; \
 	  status=0; wait $$function || status=$$?; \
 	  cat $(CI_OUT)/function.log; \
+	  cat $(CI_OUT)/times.txt; \
 	  echo "ci: layout $$layout, function $$status"; \
 	  test $$layout -eq 0 -a $$status -eq 0
 
-ci-layout: ci-flow ci-early ci-checks ci-layout-gate
-
+# both levels at once, each with its own log
 ci-function:
-	signoff run signoff/dwe_slice.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/dwe_slice.function
-	signoff run signoff/dwe_top.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/dwe_top.function
+	@signoff run signoff/dwe_slice.toml --only $(CI_FUNCTION_SLICE) -j $(CI_JOBS) --out $(CI_OUT)/dwe_slice.function \
+	  > $(CI_OUT)/dwe_slice.function.log 2>&1 & slice=$$!; \
+	  top=0; signoff run signoff/dwe_top.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/dwe_top.function \
+	    > $(CI_OUT)/dwe_top.function.log 2>&1 || top=$$?; \
+	  status=0; wait $$slice || status=$$?; \
+	  cat $(CI_OUT)/dwe_slice.function.log $(CI_OUT)/dwe_top.function.log; \
+	  test $$status -eq 0 -a $$top -eq 0
+
+# The checks after the flow read its results only, and run side by side.
+# They take the flow's results as they are, so run ci-flow first.
+ci-layout: ci-flow
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -j 3 ci-early ci-checks ci-layout-gate; status=$$?; \
+	  echo "layout checks $$(( $$(date +%s) - start )) s" >> $(CI_OUT)/times.txt; \
+	  exit $$status
 
 ci-flow:
-	$(MAKE) --no-print-directory gds-slice views-slice gds-top views
+	@mkdir -p $(CI_OUT)
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory gds-slice views-slice gds-top views; status=$$?; \
+	  echo "flow $$(( $$(date +%s) - start )) s" >> $(CI_OUT)/times.txt; \
+	  exit $$status
 
-ci-early: ci-flow
+ci-early:
 	signoff run signoff/dwe_slice.toml --early $(BUILD)/dwe_slice/place.def -j $(CI_JOBS) --out $(CI_OUT)/dwe_slice.early
 	signoff run signoff/dwe_top.toml --early $(BUILD)/dwe_top/place.def -j $(CI_JOBS) --out $(CI_OUT)/dwe_top.early
 
-ci-checks: ci-flow
+ci-checks:
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest
 	$(MAKE) --no-print-directory check-place check-place-selftest
 	$(MAKE) --no-print-directory equivalence-slice equivalence-top
 	$(MAKE) --no-print-directory check-supply-points check-supply-points-selftest
 
 # router markers and negative slack of each routed level must be listed in signoff/pending
-ci-layout-gate: ci-flow
+ci-layout-gate:
 	@for level in $(CI_LEVELS_ROUTED); do \
 	  python3 scripts/layout_gate.py --level $$level --reports $(BUILD)/$$level/reports || exit 1; \
 	done
