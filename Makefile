@@ -376,6 +376,7 @@ clean:
 
 include ci.mk
 include checks.mk
+include eco.mk
 
 # Static drop of a level's grid on a saved stage, for comparing grids before
 # routing: IR_FEED=crossings feeds the slice only where the top's M7 pairs

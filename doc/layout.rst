@@ -312,7 +312,18 @@ After the tree, ``flow/common/clock_tree_post.tcl`` reads the level's
 constraints again with ``::clock_tree_built`` set, so that every port budget
 counts from the mean latency of the registers, and then repairs setup and
 hold at both corners (``CORNERS = slow fast``) with a hold margin of 10 ps
-in the slice and 20 ps at the top.
+in the slice and 20 ps at the top. After the global route,
+``flow/common/global_route_post.tcl`` gives the top a second hold round at
+15 ps (``HOLD_ROUND_MARGIN``), since the stage's own repair stops at its
+buffer limit there.
+
+``make clock-skew`` reports the latency of every clock pin of each routed
+level at SS, TT and FF, the top with its slices flat, by group and module,
+and fails above 80 ps of skew on any clock of a level. On t32 the top's
+core_clk spreads 66.8 ps at SS: the slices' registers arrive 29 ps after
+the top's own on average, because the slice view's clock tree path is
+shorter than the flat latency, and the reorder banks' clock pins 10 ps
+before them.
 The memories have a typical view only, which both corners read. Their inputs
 ask 55 ps of hold with the derate, which most of the hold buffers serve.
 
@@ -408,8 +419,22 @@ of the chains. After the first global placement, ``scan_stitch.tcl`` cuts each
 clock domain into columns of equal count, one a chain. A chain runs north
 through the west half of its column and back south through the east half,
 so both ends lie near the scan pins, and it ends on a buffer that replaces the
-tie cell of the RTL on ``scan_out``. The chains invert at every flop, since
-``SDFH`` has only ``QN``.
+tie cell of the RTL on ``scan_out``. Within each half column the flops of one
+clock gate follow each other, in the order of the gate's first flop, so that
+few shift steps cross between branches of the clock tree. Stitched by place
+alone, two of three steps did, and their skew took 13,000 of the top's
+18,922 hold buffers in t29 (6,380 in all from t31 on). The chains invert at
+every flop, since ``SDFH`` has only ``QN``.
+
+``scan_en`` reaches every SE pin through a tree that
+``flow/common/scan_enable_tree.tcl`` builds after the placement's repair at
+both levels. It halves the SE pins along the longer side of their region
+until a group holds at most 24 pins within 40 um, drives each group with a
+BUFx4f at its load nearest the centre, and puts a BUFx8 over every two
+halvings above. The tree is held ``dont_touch``, since repair sees
+``scan_en`` as constant under the functional constraints, and it is repaired
+with the case analysis lifted after placement, after the clock tree and after
+the global route. The slice's tree has 1,374 buffers in 9 levels.
 
 ===================== ========== ============ ===========================
 Level                 Chains     Clock        Flops per chain (s09, t09)
@@ -461,3 +486,195 @@ database without taps, fillers and decaps. Its scan chains are not in the
 RTL, so ``scan_en`` is held at 0, and ``scan_out`` is taken off the reference
 and off a copy of the netlist. The reset is held for four clocks. Only a
 proof passes: a difference or no answer fails the target.
+
+Timing ECO of the 1.47 GHz bin
+------------------------------
+
+The premium bin runs ``core_clk`` at 680 ps instead of 703 ps. It is made
+from the routed layouts of the 1.42 GHz base by one timing ECO round on each
+level, so that RTL, floorplan, outline, pins, memories and their placement,
+and the power grid stay those of the base. The slice goes first. Its round
+starts from the base's final database and parasitics, and new abstract and
+timing views are written from the result. The top's round then starts from
+the top's final database, timed with those views. Flat timing of the pair at
+680 ps closes the bin.
+
+Each round runs in one session of the layout tool (``eco/eco_round.tcl``):
+
+#. The final database and the bin's functional constraints are read at the
+   slow and the fast corner, as in the level's routing stages, with two sets
+   of parasitics of the start: the flow's SPEF and sign-off's own extraction
+   of the base's layout (its ``parasitics`` check, run by the stage).
+#. Fillers are removed and an incremental global route is opened.
+#. The scan enable tree is repaired for slew with its case analysis lifted,
+   since the functional constraints hide it from the timer while sign-off
+   times it in the shift mode.
+#. Setup is repaired at the slow corner by sizing, threshold swaps and
+   buffers, on sign-off's parasitics, then on the flow's, then on sign-off's
+   again. Pin swaps and rebuilt logic are left out, because the frozen logic
+   allows only sizes, buffers, inverter pairs and clones, and the clock tree
+   is not touched.
+#. Hold is repaired at the fast corner, with a capped number of buffers.
+#. Every cell that the repairs did not add, resize or move is locked for
+   detailed placement, so that only changed cells are legalized.
+#. The wires of every net whose terminals changed or moved are removed, the
+   global route is closed, and the detailed router reroutes those nets.
+#. Fillers are placed again and the supplies connected.
+
+Sign-off sets its own via resistances before it extracts. On the top's long
+wires sign-off's timing was up to 27 ps slower than the flow's, while in the
+slice it was faster, so a round that met 680 ps on either alone missed it on
+the other (see the trial below).
+
+The round counts its changes against the base and writes a database only if
+it kept to its limits. The flow's own final report, extraction and GDS then
+run on that database as the ORFS variant ``eco``.
+
+Limits
+~~~~~~
+
+=========================== ============================================================
+Limit                       Rule
+=========================== ============================================================
+touched cells               at most 4% of the base's standard cells (taps, fillers and
+                            decaps aside), counting added, removed, resized and moved
+                            cells, a cell that is resized and moved twice
+SLVT share                  at most 28% of the level's standard cells after the round
+routing                     no violation left by the detailed router, every net routed
+memories and power grid     every macro of the same master, place, orientation and
+                            status, and every supply net with the same special wires
+hold buffers                at most 0.5% of the cells, and two thirds of the budget
+                            that setup repair left
+utilization                 at most 2 points above the base's
+=========================== ============================================================
+
+The budget is computed from the base's final layout in each run (4,587 cells
+for s20 and 2,226 for t29). Hold repair would otherwise spend most of it on
+padding ends that already meet the margin. The hold margin is the level's own
+``HOLD_SLACK_MARGIN`` (10 ps for the slice, 20 ps for the top).
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/dwe_slice_eco_func.sdc`` and ``dwe_top_eco_func.sdc`` read the
+base's functional file from their own folder and define ``core_clk`` again
+at 680 ps. Every port budget, case analysis and exception that names the
+clock is kept, and both uncertainties are set again at the base's values,
+because a timer may drop them from a clock that is defined anew. ``fab_clk``
+is unchanged. The shift files read the base's shift files alone, since the
+scan shift runs at the tester rate in both bins. The views of each level are
+written from the bin's functional file with ``SLICE_TIMING_VIEWS`` or
+``TOP_TIMING_VIEWS`` set, without the driving cell.
+
+Make targets
+~~~~~~~~~~~~
+
+The targets are in ``eco.mk``. A round reruns only when the base's GDS key,
+the round's scripts, constraints or settings change. By default the rounds
+start from ``build/dwe_slice`` and ``build/dwe_top``, after the base's own
+stages. With ``ECO_BASE`` pointing at a folder of copies (``LEVEL/final.odb``,
+``final.spef`` and ``gds.key``), the base's stages are not run.
+
+===================== ================================================ ==========================================
+Target                Work                                             Results in ``build/LEVEL_eco/``
+===================== ================================================ ==========================================
+``eco-slice``         the slice's round, final report, extraction, GDS ``final.odb``, ``final.def``, ``final.v``,
+                                                                       ``final.spef``, ``final.gds``, ``reports/``
+``views-slice-eco``   abstract LEF, timing views at SS, TT and FF      ``views/dwe_slice.lef``, ``dwe_slice_SS.lib``
+``eco-top``           the top's round on the slice's new views         as for the slice
+``views-top-eco``     the top's abstract and timing views              ``views/dwe_top.lef``, ``dwe_top_SS.lib``
+``views-eco``         views of both levels
+``flat-timing-eco``   flat timing of the pair at 680 ps, SS and FF,    ``build/flat_timing_eco/``
+                      both modes
+``eco-selftest``      the round must fail on a budget of 0.2% and on
+                      an SLVT cap of 1%
+===================== ================================================ ==========================================
+
+=========================== ======= =====================================================
+Variable                    Default Meaning
+=========================== ======= =====================================================
+``ECO_BASE``                BUILD   folder with the base's ``LEVEL/final.*``
+``ECO_BUILD``               BUILD   folder for ``LEVEL_eco/``
+``ECO_THREADS``             8       threads of the layout tool
+``ECO_BUDGET_PCT``          4       touched cells, percent of the base's cells
+``ECO_SLVT_PCT``            28      SLVT share after the round, percent
+``ECO_SETUP_MARGIN``        15      setup slack that the repair aims for, ps
+``ECO_SIGNOFF_PARASITICS``  1       1 times the start on sign-off's extraction too
+``ECO_HOLD_MARGIN``         (empty) hold margin in ps, the level's own if empty
+``ECO_HOLD_BUFFER_PCT``     0.5     hold buffers, percent of the base's cells
+``ECO_UTILIZATION_GROWTH``  2       utilization above the base's, points
+=========================== ======= =====================================================
+
+``reports/eco_summary.txt`` gives the start's slack at both corners, the
+budget, the cells added, removed, resized and moved, their share, the SLVT
+share, the rerouted nets and the router's violations, and a ``fault`` line for
+each broken limit. ``reports/final_summary.txt`` holds the slack of the
+extracted result, as for the base.
+
+Sign-off
+~~~~~~~~
+
+``signoff/dwe_slice_eco.toml`` and ``dwe_top_eco.toml`` include the locked
+limits and carry the base's settings, with the bin's constraints and the
+design files ``designs/dwe_slice_eco.json`` and ``dwe_top_eco.json``, whose
+target is 0.680 ns. That target is the bin's bar: sign-off's ``sdc`` check
+requires it to be met in some mode, and the slice's configuration run with the
+base's 703 ps files failed there (``target/core_clk: 0.703 ns (at most
+0.68)``). That run still passed the period limit although the bin's file
+then held a second ``[[timing.clock]]`` entry at 0.680 ns, so the locked entry
+binds and the bin's files carry none. The top reads the slice's views and GDS
+from ``build/dwe_slice_eco``. The variables ``base``, ``eco`` and ``slice`` name
+the folders and can be set with ``-D``.
+
+``[frozen]`` compares the result with the base's final DEF and keeps the
+logic, ports, pins, pin order, outline and clock tree. The placement is not
+kept, because resized and added cells must move. The memories' placement and
+the grid are checked by the round itself. A goal holds the touched cells, by
+sign-off's own figures, to 4% of the start's cells (``placed_cells`` less
+the added ones, plus the removed ones), so a run that is to judge it must
+include the ``placement`` check.
+
+Trial on copies of s20 and t29
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rounds ran on copies of the base's final layouts of s20 and t29, with
+4 threads. Slack is setup at SS and hold at FF, in ps, at 680 ps. The start
+is timed on the flow's SPEF and on sign-off's extraction, the result on the
+flow's extraction of the routed result (``reports/final_summary.txt``).
+
+=============================== ============ ============ ============ ============
+Figure                          slice before slice after  top before   top after
+=============================== ============ ============ ============ ============
+setup WNS at SS, flow SPEF      -13.0        +11.6        -18.0        +16.2
+setup WNS at SS, sign-off SPEF  -10.6                     -55.8
+hold WNS at FF, flow SPEF       +4.1         +11.2        +7.7         +11.1
+cells added                                  694                       285
+cells resized                                1,540                     85
+cells moved                                  105                       18
+touched cells (share)                        2,339 (2.04%)             388 (0.70%)
+SLVT share                      8.3%         9.1%         7.9%         7.9%
+router violations                            0                         0
+time of the stage                            696 s                     324 s
+=============================== ============ ============ ============ ============
+
+Most of the stage's time is sign-off's extraction of the start (about
+10 minutes for the slice), which is kept until the base changes. The round
+itself, the final report and the GDS took about a minute a level. Flat timing
+of the pair at 680 ps passed in both modes at both corners, with 11.6 ps of
+setup at SS and 11.1 ps of hold at FF.
+
+Sign-off ran on the trial's results with ``--only
+frozen,timing,placement,goals``. Both levels passed ``frozen``, ``placement``
+and every timing check they reached. The top's setup slack was 21.8 ps at SS
+and its hold slack 10.3 ps at FF, and its touched share by sign-off's figures
+0.70%. Its ``goals`` check failed only on the bench's figures, which a run
+without the function checks does not measure. The slice passed all eleven
+checks of the run, with 13.7 ps of setup at SS, 11.1 ps of hold at FF and a
+touched share of 2.04%.
+
+Earlier trials showed why the round works as it does. Timed on the flow's
+SPEF alone with a 5 ps margin, the top met 680 ps by its own report (+11.2 ps)
+and in flat timing, but sign-off's timing missed by 15.6 ps at four ends of
+``u_ingress_fifo.read_data``. Timed on sign-off's extraction alone, flat
+timing missed by 10.8 ps on the same ends, because the scan enable repair had
+put a buffer on one of their nets after setup repair had run.

@@ -1,0 +1,74 @@
+# The 1.47 GHz bin of the slice: the base's routed layout after one timing
+# ECO round, held to the base's limits with core_clk at 0.680 ns.
+include = ["signoff/dwe_slice.limits.toml", "signoff/dwe_slice.sources.toml"]
+name = "dwe_slice_eco"
+design = "designs/dwe_slice_eco.json"
+
+[vars]
+base = "build/dwe_slice"
+eco = "build/dwe_slice_eco"
+
+[files]
+synth = "$base/synth.v"
+def = "$eco/final.def"
+gds = "$eco/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dwe_slice_eco_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dwe_slice_eco_shift.sdc"]
+
+# the slice's own port budgets, from the top floorplan: a register of the
+# top stands next to every slice pin
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.14]
+output_ns = [0.0, 0.14]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# the top's reorder banks, for the bench that tests the slice where it stands
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout after the first global placement"
+
+[frozen]
+start = "$base/final.def"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
+
+# One round may touch 4% of the start's standard cells. placed_cells counts
+# the final layout, which has the added cells and lacks the removed ones.
+[[goal]]
+figure = "eco_touched_pct"
+value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 4
