@@ -208,5 +208,67 @@ runs with seeds 1 and 2.
 
 ``+test=pressure`` (egress back-pressure and ingress bubbles) and
 ``+test=random`` (random layers, K from 3 to 31) are not tied to one finding.
-Routing, IR drop and the ECO have not been reached yet, so no finding that
-depends on them has a result.
+
+Findings of the first full pass
+-------------------------------
+
+The first routed and signed-off layouts (s20 with its sign-off s21, t29 with
+the top's last whole sign-off t26) were reviewed in turn. FR-1 to FR-6 are
+its findings, each with the run that shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Status
+   * - FR-1
+     - s21 failed ``electrical`` on 33 SE pins of ``slice_ctrl`` at 324.8 ps
+       of slew against 320 at SS. The functional case analysis hides the scan
+       enable nets from repair, and the top's fix was not in the slice's flow.
+     - serious
+     - One script builds the scan enable tree of both levels after placement
+       (groups of at most 24 pins, branches of at most four), held
+       ``dont_touch`` and repaired with the case analysis lifted.
+     - ``--only electrical`` on s22 passes; whole run on s24 (s25)
+   * - FR-2
+     - The top's last whole run predates the slice's supply pins at the M7
+       crossings and the cleared memory pin edges.
+     - serious
+     - The top's whole sign-off runs again on the top that holds the slice
+       that passed, each slice loaded with its own run's power at its 775
+       crossing pins.
+     - whole run of t32 (t33)
+   * - FR-3
+     - No report gave skew and insertion delay. The top grew from 28,250
+       synthesized cells to 55,650 in t29, 18,922 of them hold buffers.
+     - serious
+     - ``make clock-skew`` reports latency by level, clock, corner and group,
+       the top with its slices flat. The chains keep each clock gate's flops
+       together: 13,000 of the hold buffers sat on shift steps between gate
+       branches.
+     - t29 to t32: hold buffers 18,922 to 6,380, core_clk skew at SS 88.2 to
+       66.8 ps (limit 80)
+   * - FR-4
+     - The top left the slice's ``out_last`` open, so the logic behind it was
+       dead, and mutant s8 survived.
+     - minor
+     - The reorder buffer compares ``out_last`` with its own band count and
+       sets the layer's error flag on a difference.
+     - covered by ``+test=backtoback`` (s8 caught); slice mutants 30 of 30
+   * - FR-5
+     - The landing check took 48 minutes beside a sign-off run.
+     - minor
+     - The function checks of both levels run side by side, the slice's
+       bench runs once at the top, and the checks after the flow run side by
+       side. Each part's time is written down.
+     - landing check of the release commit, alone (README)
+   * - FR-6
+     - The hand-off SDC sourced a file of the sign-off tool.
+     - minor
+     - ``make views`` writes stand-alone constraints, each port budget named
+       against its reference register.
+     - self-test ``tests/cases/standalone-sdc``, equal slacks on s20 and t29
