@@ -319,7 +319,7 @@ buffer limit there.
 
 ``make clock-skew`` reports the latency of every clock pin of each routed
 level at SS, TT and FF, the top with its slices flat, by group and module,
-and fails above 80 ps of skew on any clock of a level. On t32 the top's
+and fails above 80 ps of skew on any clock of a level. On t31 the top's
 core_clk spreads 66.8 ps at SS: the slices' registers arrive 29 ps after
 the top's own on average, because the slice view's clock tree path is
 shorter than the flat latency, and the reorder banks' clock pins 10 ps
@@ -345,21 +345,23 @@ and streams the GDS. The memories have no layout, so ``GDS_ALLOW_EMPTY``
 names them. The top's GDS stage merges the slice's own GDS (run t19).
 
 =============================== ============ ============ ============ ============
-Slice, run s20                  clock tree   global route final SS     final FF
+Slice, run s24                  clock tree   global route final SS     final FF
 =============================== ============ ============ ============ ============
-setup WNS (ps)                  +7.8         +7.5         +10.0        +260.0
-hold WNS (ps)                   +23.5        +22.9        +22.0        +7.7
-cells                           112,861      114,693      114,693
-standard cell area (um2)        17,434       17,600       17,600
-utilization                     64.2%        64.6%        64.6%
+setup WNS (ps)                  +14.8        +20.6        +33.3        +251.5
+hold WNS (ps)                   +21.4        +23.6        +24.4        +9.3
+cells                           112,821      113,944      113,944
+standard cell area (um2)        17,462       17,653       17,653
+utilization                     64.3%        64.7%        64.7%
 =============================== ============ ============ ============ ============
 
 The figures are the flow's own, from estimated wires after the tree and from
 the final report's extraction at the end, with the memories' typical views
-at both corners, so they are estimates. The global route of s20 ended 23
-tracks over the router's derated capacity on 21 gcell edges, all with free
-tracks, and the detailed route with no violations. Sign-off's own figures
-are in ``runs/signoff.csv`` and the run records.
+at both corners, so they are estimates. The global route of s24 ended 25
+tracks over the router's derated capacity on 24 gcell edges, all with free
+tracks, and the detailed route with no violations. Its repair sized 18,683
+cells at once with no endpoint failing, which took the SLVT share from 9.0%
+to 16.3%. Sign-off's own figures are in ``runs/signoff.csv`` and the run
+records.
 
 Before repair at placement, every net with a pin in the port strip and one
 above the lower slice row, of at most 16 pins, is held to M6 and M7
@@ -374,18 +376,18 @@ ways into the pins next to the corridor, and the M7 shorts grew in every
 round (run t17).
 
 ========================= ============ ============ ============ ============ ============
-Top, run t29              placement    clock tree   global route final SS     final FF
+Top, run t32              placement    clock tree   global route final SS     final FF
 ========================= ============ ============ ============ ============ ============
-setup WNS (ps)            +27.5        +3.0         -49.7        +5.0         +94.9
-hold WNS (ps)             +22.1        +19.6        +35.0        +16.0        +7.7
-cells                     32,918       42,520       55,650       55,650
-standard cell area (um2)  6,597.4      7,456.5      8,625.7      8,625.7
+setup WNS (ps)            +36.1        -35.2        +10.0        +25.3        +93.4
+hold WNS (ps)             +22.0        +31.5        +43.5        +36.0        +15.7
+cells                     33,508       38,632       43,339       43,339
+standard cell area (um2)  6,676.4      7,169.2      7,611.3      7,611.3
 ========================= ============ ============ ============ ============ ============
 
-The clock tree and global route columns give SS; the global route's setup
-figure is on estimated wires and closes after extraction. The global route
-of t29 left 1 track over the derated capacity, with free tracks, and the
-detailed route no violations. The top repairs hold with
+The clock tree and global route columns give SS; the clock tree's setup
+figure is on estimated wires before the global route's repair closes it.
+The global route of t32 left 1 track over the derated capacity, with free
+tracks, and the detailed route no violations. The top repairs hold with
 a margin of 20 ps, twice the slice's: with 10 ps, t19 missed hold by 9.3 ps
 at FF on ``s_axis_tdata`` inputs of ``fab_port_in`` and t20 by 1.3 ps.
 
