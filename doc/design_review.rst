@@ -251,7 +251,7 @@ its findings, each with the run that shows the fix.
        together: 13,000 of the hold buffers sat on shift steps between gate
        branches.
      - t29 to t32: hold buffers 18,922 to 6,380, core_clk skew at SS 88.2 to
-       66.8 ps (limit 80)
+       66.3 ps (limit 80)
    * - FR-4
      - The top left the slice's ``out_last`` open, so the logic behind it was
        dead, and mutant s8 survived.

@@ -320,7 +320,7 @@ buffer limit there.
 ``make clock-skew`` reports the latency of every clock pin of each routed
 level at SS, TT and FF, the top with its slices flat, by group and module,
 and fails above 80 ps of skew on any clock of a level. On t31 the top's
-core_clk spreads 66.8 ps at SS: the slices' registers arrive 29 ps after
+core_clk spreads 66.3 ps at SS: the slices' registers arrive 29 ps after
 the top's own on average, because the slice view's clock tree path is
 shorter than the flat latency, and the reorder banks' clock pins 10 ps
 before them.

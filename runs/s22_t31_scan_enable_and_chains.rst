@@ -76,6 +76,7 @@ slice, s20             114,693  4,005    8.3%     28.0 ps
 slice, s24             113,944  2,628    16.3%    22.8 ps
 top, t29               55,650   18,922   7.9%     88.2 ps
 top, t31               43,338   6,380    8.9%     66.8 ps
+top, t32               43,339   6,380    8.9%     66.3 ps
 ====================== ======== ======== ======== ========
 
 Skew is the spread of the derated late clock arrival over every register
@@ -106,6 +107,7 @@ s23        -36.0    +33.4     +9.6      0          0     113,859 20.4%
 s24        -36.0    +33.3     +9.3      0          0     113,944 16.3%
 t30        +13.0    +37.3     +11.5     0          0     39,603  9.8%
 t31        +36.1    +26.1     +15.3     0          0     43,338  8.9%
+t32        +36.1    +25.3     +15.7     0          0     43,339  8.9%
 ========== ======== ========= ========= ========== ===== ======= =======
 
 The figures are the flow's own (final report, extracted wires, the
@@ -116,10 +118,16 @@ on, on the vertical pass's adders under ideal clocks, and positive from the
 clock tree on. t30 and t31 carry the reorder buffer's check of ``out_last``
 (+49 cells at synthesis).
 
+t32 is t31 built again from the committed scripts, with the tree buffers'
+supplies connected at placement: its global route's repair added one cell
+more, and it is the top that the sign-off takes.
+
 The own checks on s24 and t31 pass: scan shift through all 8 and 38 chains,
 the four-state reset run, SLVT share, clock-path slew at TT (44.7 and
 46.9 ps), flat timing (setup +26.1 ps at SS, hold +9.3 ps at FF, both
 modes) and clock skew (66.8 ps at most, limit 80). The placement check
 found the tree buffers' supply pins unconnected in the placed database; the
 script now connects them, and the slice's final DEF, netlist and SPEF came
-out the same.
+out the same. On s24 and t32 they pass again: flat timing +25.3 ps at SS and
++9.3 ps at FF, clock-path slew 44.7 and 47.0 ps, clock skew 66.3 ps (TT
+38.4, FF 27.2).
