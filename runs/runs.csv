@@ -54,3 +54,6 @@ t30,2026-12-26,dwe_top,GDS (on s23; the reorder buffer checks out_last),+37.3 (p
 s24,2026-12-26,dwe_slice,GDS (scan enable tree held dont_touch),+33.3 (placed -36.0),0.0,+9.3,0 (25 tracks over the derated capacity),0,17653,113944
 t31,2026-12-26,dwe_top,GDS (on s24; the reorder buffer checks out_last),+26.1 (placed +36.1),0.0,+15.3,0 (1 track over the derated capacity),0,7611,43338
 t32,2026-12-26,dwe_top,GDS (t31 with the tree buffers' supplies connected at placement),+25.3 (placed +36.1),0.0,+15.7,0 (1 track over the derated capacity),0,7611,43339
+s25,2026-12-26,dwe_slice,sign-off (s24 layout; SIGNOFF PASS),+37.6,0.0,+9.3,0,0,17653,113944
+s26,2026-12-26,dwe_slice,ECO round of the 1.47 GHz bin on s24 (680 ps),+18.9 (start +14.7 on sign-off's parasitics),0.0,+12.2,0,0,17697,114511
+t34,2026-12-26,dwe_top,ECO round of the 1.47 GHz bin on t32 with s26 (680 ps),+15.5 (start -23.7 on sign-off's parasitics),0.0,+18.2,0,0,7628,43555

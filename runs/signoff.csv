@@ -3,18 +3,18 @@ dwe_slice,bench_k31_model_pixels_per_cycle,4
 dwe_slice,bench_k31_pixels_per_cycle,3.954
 dwe_slice,bench_k8_model_pixels_per_cycle,16
 dwe_slice,bench_k8_pixels_per_cycle,15.282
-dwe_slice,cell_area_um2,17599.8
+dwe_slice,cell_area_um2,17653.4
 dwe_slice,core_area_um2,39883
 dwe_slice,die_area_um2,40816.7
 dwe_slice,excepted_endpoints,0
 dwe_slice,exceptions,4
-dwe_slice,hold_slack_ns,0.007894
+dwe_slice,hold_slack_ns,0.009281
 dwe_slice,period_ns,0.703
-dwe_slice,power_mw,186.04
-dwe_slice,setup_slack_ns,0.013176
+dwe_slice,power_mw,187.406
+dwe_slice,setup_slack_ns,0.037607
 dwe_slice,synth_cells,103567
 dwe_slice,timed_endpoints,90198
-dwe_slice,wire_length_um,752585
+dwe_slice,wire_length_um,754039
 dwe_top,bench_k31_model_pixels_per_cycle,4
 dwe_top,bench_k31_pixels_per_cycle,3.954
 dwe_top,bench_k8_model_pixels_per_cycle,16
