@@ -224,11 +224,28 @@ GDS holds an empty cell in its place. The memories have typical-corner
 Liberty only, so every timing view that contains them is an estimate at SS
 and FF.
 
+Views of the 1.47 GHz bin
+-------------------------
+
+The bin's layouts are the base's after one timing ECO round a level
+(``eco/``), with the same outline, pins, memories and power grid. ``make
+views-eco`` writes the bin's slice and top views in the same way as the
+base's into ``build/dwe_slice_eco/views/`` and ``build/dwe_top_eco/views/``,
+and the round leaves the routed netlist, SPEF, DEF and GDS of each level in
+``build/LEVEL_eco/``. The bin's constraints are
+``constraints/dwe_LEVEL_eco_func.sdc``, which reads the base's file and
+defines ``core_clk`` again at 680 ps, and ``dwe_LEVEL_eco_shift.sdc``, which
+is the base's shift mode. The base's views must not be used for the bin, or
+the reverse, since the rounds resize and add cells on the paths that limit
+each bin. ``make views`` does not yet gather the bin's hand-off set, and the
+bin's constraints do not yet stand alone.
+
 Status of the views
 -------------------
 
-The views come from the layouts of runs s20 and t29 (``runs/runs.csv``),
-built from the RTL frozen at commit 2ce3847. The slice's last whole
-sign-off and the top's whole sign-off (t26) are recorded in
-``runs/signoff.csv``; the items still open stand in ``signoff/pending``. The
-1.47 GHz ECO and its sign-off have not been made.
+The base's views come from the layouts of runs s24 and t32
+(``runs/runs.csv``), built from the RTL of commit 1ce6f5b. The slice's
+whole sign-off of s24 (s25) passes, and the top's whole sign-off of t32 is
+t33 (``runs/signoff.csv``); the items still open stand in
+``signoff/pending``. The bin's views come from runs s26 and t34, whose whole
+sign-offs have not run.
