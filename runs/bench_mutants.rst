@@ -75,3 +75,8 @@ fail on the error flag of each layer's last beat, so the flag is set in time
 for that beat. With ``out_last`` wrong on the first layer only,
 ``+test=backtoback`` fails on that layer alone and the later layers end with
 the flag at 0.
+
+The interface specification holds ``test_mode`` at 0 in functional use and
+defines no traffic with it at 1, so no test drives layers in test mode, and
+s94 keeps its reason. The slice's whole sign-off s25 drew the same mutants
+and gave the same figures (30 of 30, 14 of 20, the same six survivors).
