@@ -177,8 +177,8 @@ runs with seeds 1 and 2.
        its M6-M7 crossings. Sign-off's drop check at the top takes each
        slice's power from the slice's own run and puts it on the slice's
        supply pins, which stand at the crossings since run s19.
-     - top sign-off t26: 6.32% and 8.05%, with the slice's pins still whole
-       straps (open); not yet run with the pins at the crossings
+     - top sign-off t33: 0.84% and 0.89% with each slice at its 775 crossing
+       pins, against 6.32% and 8.05% in t26 with the pins still whole straps
    * - SR-3
      - After a layer ended by a reset or a rejected descriptor, its remaining
        kernel and pixel beats are taken as the next layer's, and the fabric
@@ -233,7 +233,8 @@ its findings, each with the run that shows the fix.
      - One script builds the scan enable tree of both levels after placement
        (groups of at most 24 pins, branches of at most four), held
        ``dont_touch`` and repaired with the case analysis lifted.
-     - ``--only electrical`` on s22 passes; whole run on s24 (s25)
+     - ``--only electrical`` on s22 passes; s25 (whole run on s24): SIGNOFF
+       PASS, electrical 13 of 13
    * - FR-2
      - The top's last whole run predates the slice's supply pins at the M7
        crossings and the cleared memory pin edges.
@@ -241,7 +242,7 @@ its findings, each with the run that shows the fix.
      - The top's whole sign-off runs again on the top that holds the slice
        that passed, each slice loaded with its own run's power at its 775
        crossing pins.
-     - whole run of t32 (t33)
+     - t33: SIGNOFF PASS, drop 0.84% and 0.89%, ``levels`` on s25
    * - FR-3
      - No report gave skew and insertion delay. The top grew from 28,250
        synthesized cells to 55,650 in t29, 18,922 of them hold buffers.
@@ -265,7 +266,8 @@ its findings, each with the run that shows the fix.
      - The function checks of both levels run side by side, the slice's
        bench runs once at the top, and the checks after the flow run side by
        side. Each part's time is written down.
-     - landing check of the release commit, alone (README)
+     - 27 minutes on a clean checkout of a44e98d, against 48; measured beside
+       the slice's sign-off, not alone (open)
    * - FR-6
      - The hand-off SDC sourced a file of the sign-off tool.
      - minor

@@ -36,7 +36,34 @@ passed. Excerpts are in ``signoff/reports/dwe_slice.summary.txt``.
 Top, t33
 --------
 
-@@T33@@
+``SIGNOFF PASS dwe_top: 29 passed`` on commit 3102dc0, in 68 minutes at
+``-j 8``, beside a partial sign-off of s26. ``levels`` found s25 passing on
+the same GDS and RTL. The pending list was emptied before the run: t26's
+``ir``, ``drc`` and ``levels`` rows had their causes changed in s19 and s20.
+
+======================= ======================= =======================
+Figure                  t26 (older top)         t33 (on t32)
+======================= ======================= =======================
+verdict                 FAIL (ir, drc)          PASS
+setup at SS             +25.7 ps                +37.4 ps
+hold                    +2.5 ps                 +16.3 ps
+drop, VDD               6.32%                   0.84%
+drop, VSS               8.05%                   0.89%
+drc                     58 M4.S.2 markers       none
+levels                  open                    pass
+power on the workload   801.7 mW                795.1 mW
+synthesized cells       28,250                  28,191
+======================= ======================= =======================
+
+The drop is taken with each slice loaded with s25's 187.4 mW at its 775
+crossing pins a supply, and the top fed along its 32 M9 pin shapes a supply.
+The worst point of VDD is at the east reorder bank
+(``u_reorder_buffer.g_bank[1]``, 5.91 mV) and that of VSS in ``u_slice1``
+(6.26 mV). Slice and top together drop 1.50% on each
+rail against the specification's 3%. A first start at ``-j 4`` was stopped two
+minutes in and started again at ``-j 8``: the whole run took 68 minutes,
+against 139 for t26 at ``-j 4``, with the decks on the same 509 windows. Excerpts are in
+``signoff/reports/dwe_top.summary.txt``.
 
 The bin's ECO rounds, s26 and t34
 ---------------------------------

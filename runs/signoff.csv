@@ -19,16 +19,16 @@ dwe_top,bench_k31_model_pixels_per_cycle,4
 dwe_top,bench_k31_pixels_per_cycle,3.954
 dwe_top,bench_k8_model_pixels_per_cycle,16
 dwe_top,bench_k8_pixels_per_cycle,15.282
-dwe_top,cell_area_um2,8933.94
+dwe_top,cell_area_um2,7611.3
 dwe_top,core_area_um2,243909
 dwe_top,die_area_um2,248284
-dwe_top,excepted_endpoints,2208
+dwe_top,excepted_endpoints,2206
 dwe_top,exceptions,19
-dwe_top,hold_slack_ns,0.002536
+dwe_top,hold_slack_ns,0.016344
 dwe_top,max_delays_ns,0.6
 dwe_top,period_ns,0.703
-dwe_top,power_mw,801.672
-dwe_top,setup_slack_ns,0.025675
-dwe_top,synth_cells,28250
-dwe_top,timed_endpoints,53080
-dwe_top,wire_length_um,571009
+dwe_top,power_mw,795.122
+dwe_top,setup_slack_ns,0.037424
+dwe_top,synth_cells,28191
+dwe_top,timed_endpoints,53131
+dwe_top,wire_length_um,540444
