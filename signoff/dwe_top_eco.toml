@@ -12,6 +12,7 @@ patience = 4
 base = "build/dwe_top"
 eco = "build/dwe_top_eco"
 slice = "build/dwe_slice_eco"
+slice_signoff = "build/signoff/dwe_slice_eco"
 
 [files]
 synth = "$base/synth.v"
@@ -47,6 +48,8 @@ name = "dwe_slice"
 lef = "$slice/views/dwe_slice.lef"
 gds = "$slice/final.gds"
 lib = { slow = "$slice/views/dwe_slice_SS.lib", typical = "$slice/views/dwe_slice_TT.lib", fast = "$slice/views/dwe_slice_FF.lib" }
+# the levels check takes the bin's own whole run of the slice, not the base's
+report = "$slice_signoff/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
