@@ -12,3 +12,7 @@ FLAT_TIMER = laypnr -no_init -no_splash -threads 1 -exit
 
 # clock latency of each level, one session a corner
 CLOCK_SKEW_TIMER = laypnr -no_init -no_splash -threads 1 -exit
+
+# the hand-off constraints: the originals with the sign-off helpers resolved,
+# and the stand-alone files timed against them, one session a mode
+STANDALONE_TIMER = laypnr -no_init -no_splash -threads 1 -exit
