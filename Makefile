@@ -248,8 +248,10 @@ gds-top: route-top views-slice
 	$(call gds_stage,dwe_top,$(BUILD)/dwe_slice/final.gds flow/dwe_top/final_rc.tcl)
 
 # Sign-off of each level, the slice first, since the top takes its views and
-# GDS. It runs outside CI: a whole run takes over 20 minutes and up to 36 GB.
-SIGNOFF_JOBS ?= 4
+# GDS. It runs outside CI: a whole run takes 40 to 140 minutes and up to
+# 36 GB. SIGNOFF_ARGS=--record adds each run's figures to runs/signoff.csv.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 
 # abstract and timing views of the routed top, one session a corner, each
 # with the slices' view of that corner
@@ -272,45 +274,129 @@ views-top: gds-top
 	    flow/common/write_views.tcl constraints/dwe_top_func.sdc $(SLICE_VIEWS)/views.key; \
 	fi
 
-# hand-off views of both levels in one folder a level: GDS, LEF, Liberty at
-# SS, TT and FF, netlist, SPEF and the constraints of both modes
+# Hand-off views of both levels of the 1.42 GHz base (HANDOFF/base/LEVEL) and
+# of the 1.47 GHz bin (HANDOFF/eco/LEVEL): GDS, LEF, Liberty at SS, TT and FF,
+# netlist, SPEF per corner and the stand-alone constraints of both modes.
+# The SPEF is sign-off's own extraction of the routed level (the kit gives
+# one set of extraction rules, so the three corners' files hold the same
+# parasitics). Each stand-alone SDC is timed against the original at SS.
 HANDOFF := $(BUILD)/handoff
-.PHONY: views views-top
-views: views-slice views-top
-	@for level in dwe_slice dwe_top; do \
-	  out=$(HANDOFF)/$$level; rm -rf $$out; mkdir -p $$out; \
-	  cp $(BUILD)/$$level/final.gds $$out/$$level.gds; \
-	  cp $(BUILD)/$$level/views/$$level.lef $$out/$$level.lef; \
-	  for corner in SS TT FF; do cp $(BUILD)/$$level/views/$${level}_$$corner.lib $$out/; done; \
-	  cp $(BUILD)/$$level/final.v $$out/$$level.v; \
-	  cp $(BUILD)/$$level/final.spef $$out/$$level.spef; \
-	  for file in $$level.gds $$level.lef $${level}_SS.lib $${level}_TT.lib $${level}_FF.lib $$level.v $$level.spef; do \
-	    test -s $$out/$$file || { echo "views: $$out/$$file is missing or empty"; exit 1; }; \
+HANDOFF_BINS := base eco
+# a bin's layout folder, configuration and constraint suffix: $(1) bin, $(2) level
+handoff_dir    = $(BUILD)/$(2)$(if $(filter eco,$(1)),_eco)
+handoff_toml   = signoff/$(2)$(if $(filter eco,$(1)),_eco).toml
+handoff_suffix = $(if $(filter eco,$(1)),_eco)
+handoff_key    = $(call handoff_dir,$(1),$(2))/$(if $(filter eco,$(1)),eco,gds).key
+handoff_vars   = $(if $(filter eco,$(1)),-D base=$(BUILD)/$(2) -D eco=$(BUILD)/$(2)_eco \
+                 $(if $(filter dwe_top,$(2)),-D slice=$(BUILD)/dwe_slice_eco))
+
+# sign-off's extraction of a routed level, kept until the layout changes; a
+# shell command: $(1) bin, $(2) level
+define handoff_parasitics
+dir=$(call handoff_dir,$(1),$(2))/extraction; \
+exec 9>>$(call handoff_dir,$(1),$(2))/.lock; flock 9; \
+if STAGE_SETTINGS= $(STAGE) check $$dir.key $$dir/parasitics/SS.spef $(call handoff_key,$(1),$(2)) $(call handoff_toml,$(1),$(2)); then \
+  echo "$(2) ($(1)): extraction is up to date"; \
+else \
+  echo "$(2) ($(1)): sign-off's extraction"; \
+  rm -f $$dir.key; \
+  signoff run $(call handoff_toml,$(1),$(2)) --only parasitics -j 1 $(call handoff_vars,$(1),$(2)) --out $$dir \
+    > $$dir.log 2>&1 || true; \
+  for corner in SS TT FF; do \
+    test -s $$dir/parasitics/$$corner.spef || { tail -5 $$dir.log; echo "$(2) ($(1)): no $$corner parasitics"; exit 1; }; \
+  done; \
+  STAGE_SETTINGS= $(STAGE) save $$dir.key $$dir/parasitics/SS.spef $(call handoff_key,$(1),$(2)) $(call handoff_toml,$(1),$(2)); \
+fi
+endef
+
+.PHONY: views views-top views-base views-bin handoff-parasitics
+views-base: views-slice views-top
+views-bin: views-eco
+handoff-parasitics: views-base views-bin
+	@( $(call handoff_parasitics,base,dwe_slice) ) & \
+	( $(call handoff_parasitics,base,dwe_top) ) & \
+	( $(call handoff_parasitics,eco,dwe_slice) ) & \
+	( $(call handoff_parasitics,eco,dwe_top) ) & \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+
+views: handoff-parasitics
+	@for bin in $(HANDOFF_BINS); do \
+	  for level in dwe_slice dwe_top; do \
+	    src=$(BUILD)/$$level; [ $$bin = eco ] && src=$(BUILD)/$${level}_eco; \
+	    out=$(HANDOFF)/$$bin/$$level; rm -rf $$out; mkdir -p $$out; \
+	    cp $$src/final.gds $$out/$$level.gds; \
+	    cp $$src/views/$$level.lef $$out/$$level.lef; \
+	    for corner in SS TT FF; do \
+	      cp $$src/views/$${level}_$$corner.lib $$out/; \
+	      cp $$src/extraction/parasitics/$$corner.spef $$out/$${level}_$$corner.spef; \
+	    done; \
+	    cp $$src/final.v $$out/$$level.v; \
+	    for file in $$level.gds $$level.lef $${level}_SS.lib $${level}_TT.lib $${level}_FF.lib $$level.v \
+	                $${level}_SS.spef $${level}_TT.spef $${level}_FF.spef; do \
+	      test -s $$out/$$file || { echo "views: $$out/$$file is missing or empty"; exit 1; }; \
+	    done; \
+	  done; \
+	done
+	@rm -rf $(HANDOFF).work; mkdir -p $(HANDOFF).work; \
+	for bin in $(HANDOFF_BINS); do \
+	  suffix=""; [ $$bin = eco ] && suffix=_eco; \
+	  for level in dwe_slice dwe_top; do \
+	    out=$(HANDOFF)/$$bin/$$level; \
+	    common="--level $$level --suffix=$$suffix --netlist $$out/$$level.v --spef $$out/$${level}_SS.spef \
+	      --slice-views $(BUILD)/dwe_slice$$suffix/views --resolve-timer '$(STANDALONE_TIMER)' --check-timer '$(STANDALONE_TIMER)' \
+	      --work $(HANDOFF).work/$$bin"; \
+	    ( eval python3 scripts/standalone_sdc.py write $$common --out $$out \
+	      && eval python3 scripts/standalone_sdc.py check $$common --standalone-dir $$out ) \
+	      > $(HANDOFF).work/$$bin.$$level.log 2>&1 & \
 	  done; \
 	done; \
-	jobs=""; \
-	for level in dwe_slice dwe_top; do \
-	  python3 scripts/standalone_sdc.py write --level $$level --netlist $(BUILD)/$$level/final.v \
-	    --spef $(BUILD)/$$level/final.spef --slice-views $(SLICE_VIEWS) --work $(HANDOFF).work \
-	    --out $(HANDOFF)/$$level & \
-	  jobs="$$jobs $$!"; \
-	done; \
-	status=0; \
-	for job in $$jobs; do wait $$job || status=1; done; \
-	test $$status -eq 0; \
-	python3 scripts/standalone_sdc.py lint $(foreach level,dwe_slice dwe_top,$(foreach mode,func shift,$(HANDOFF)/$(level)/$(level)_$(mode).sdc)); \
-	echo "$(HANDOFF)/dwe_slice"; \
-	echo "$(HANDOFF)/dwe_top"
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for bin in $(HANDOFF_BINS); do for level in dwe_slice dwe_top; do \
+	  grep -h "^standalone-sdc.*\(PASS\|FAIL\|wrote\)" $(HANDOFF).work/$$bin.$$level.log || true; \
+	done; done; \
+	test $$status -eq 0 || { echo "views: a stand-alone SDC failed (logs in $(HANDOFF).work)"; exit 1; }
+	@python3 scripts/standalone_sdc.py lint \
+	  $(foreach level,dwe_slice dwe_top,$(foreach mode,func shift,$(HANDOFF)/base/$(level)/$(level)_$(mode).sdc \
+	  $(HANDOFF)/eco/$(level)/$(level)_eco_$(mode).sdc))
+	@python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_BINS)
 
-.PHONY: signoff signoff-slice signoff-top
-signoff: signoff-slice signoff-top
-	$(MAKE) --no-print-directory own-checks
+# the stand-alone constraints' check on good and bad files, base and bin
+.PHONY: standalone-sdc-selftest
+standalone-sdc-selftest:
+	@STANDALONE_TIMER='$(STANDALONE_TIMER)' bash tests/cases/standalone-sdc/run.sh
+
+# make signoff: the whole runs of both levels of the 1.42 GHz base and of the
+# 1.47 GHz bin, one at a time, and the own checks on each bin's layouts. A
+# failed part does not stop the rest; the target fails at the end, naming it.
+SIGNOFF_PARTS ?= signoff-base signoff-eco
+.PHONY: signoff signoff-base signoff-eco signoff-slice signoff-top signoff-slice-eco signoff-top-eco
+signoff:
+	@failed=""; \
+	for part in $(SIGNOFF_PARTS); do \
+	  echo "== $$part"; \
+	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
+	echo "signoff passed: base and bin, both levels, own checks"
+
+signoff-base: signoff-top
+	$(MAKE) --no-print-directory own-checks CHECK_BIN=base
+
+signoff-eco: signoff-top-eco
+	$(MAKE) --no-print-directory own-checks CHECK_BIN=eco
 
 signoff-slice: gds-slice views-slice
-	signoff run signoff/dwe_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dwe_slice
+	signoff run signoff/dwe_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/dwe_slice
 
 signoff-top: signoff-slice gds-top
-	signoff run signoff/dwe_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dwe_top
+	signoff run signoff/dwe_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/dwe_top
+
+# the bin's runs take the ECO's layouts and views (eco.mk)
+signoff-slice-eco: views-slice-eco
+	signoff run signoff/dwe_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/dwe_slice_eco
+
+signoff-top-eco: signoff-slice-eco eco-top
+	signoff run signoff/dwe_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/dwe_top_eco
 
 # pictures of the placed and the routed levels
 .PHONY: images

@@ -5,15 +5,35 @@ BUILD ?= build
 
 include tools/checks.mk
 
-CHECKS_OUT      ?= $(BUILD)/checks
+# CHECK_BIN picks the layouts: base (the 1.42 GHz base, build/dwe_slice and
+# build/dwe_top) or eco (the 1.47 GHz bin, build/dwe_slice_eco and
+# build/dwe_top_eco, timed with the bin's constraints).
+CHECK_BIN       ?= base
+CHECK_SUFFIX    := $(if $(filter eco,$(CHECK_BIN)),_eco,$(if $(filter base,$(CHECK_BIN)),,$(error CHECK_BIN is base or eco)))
+CHECKS_OUT      ?= $(BUILD)/checks$(CHECK_SUFFIX)
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 CHECK_SEED      ?= 1
 CHECK_THREADS   ?= 4
-SLICE_NETLIST   := $(BUILD)/dwe_slice/final.v
-SLICE_SPEF      := $(BUILD)/dwe_slice/final.spef
+SLICE_DIR       := $(BUILD)/dwe_slice$(CHECK_SUFFIX)
+TOP_DIR         := $(BUILD)/dwe_top$(CHECK_SUFFIX)
+SLICE_NETLIST   := $(SLICE_DIR)/final.v
+SLICE_SPEF      := $(SLICE_DIR)/final.spef
+# The timing checks read LEVEL_MODE.sdc from one folder; for the bin, that
+# folder holds one file a level and mode that reads the bin's constraints.
+OWN_SDC_DIR       := $(if $(CHECK_SUFFIX),$(CHECKS_OUT)/sdc,constraints)
 
 # latest layout of a level: $(1) level, $(2) kind (v or def); the placed one until the level is routed
-latest_layout = $(firstword $(wildcard $(BUILD)/$(1)/final.$(2)) $(BUILD)/$(1)/place.$(2))
+latest_layout = $(firstword $(wildcard $(BUILD)/$(1)$(CHECK_SUFFIX)/final.$(2)) $(BUILD)/$(1)$(CHECK_SUFFIX)/place.$(2))
+
+.PHONY: own-checks-sdc
+own-checks-sdc:
+ifneq ($(CHECK_SUFFIX),)
+	@mkdir -p $(OWN_SDC_DIR)
+	@for level in dwe_slice dwe_top; do for mode in func shift; do \
+	  test -s constraints/$${level}_eco_$$mode.sdc || { echo "no constraints/$${level}_eco_$$mode.sdc"; exit 1; }; \
+	  echo "source $(abspath constraints)/$${level}_eco_$$mode.sdc" > $(OWN_SDC_DIR)/$${level}_$$mode.sdc; \
+	done; done
+endif
 
 .PHONY: own-checks scan-shift xcheck slvt-share clock-slew flat-timing clock-skew
 .PHONY: own-checks-selftest scan-shift-selftest xcheck-selftest slvt-share-selftest clock-slew-selftest \
@@ -24,10 +44,10 @@ own-checks:
 	@failed=""; \
 	for check in scan-shift xcheck slvt-share clock-slew flat-timing clock-skew; do \
 	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) CHECK_BIN=$(CHECK_BIN) $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	echo "own checks passed"
+	if [ -n "$$failed" ]; then echo "own checks ($(CHECK_BIN)) failed:$$failed"; exit 1; fi; \
+	echo "own checks ($(CHECK_BIN)) passed"
 
 own-checks-selftest:
 	@failed=""; \
@@ -64,8 +84,8 @@ xcheck-selftest:
 slvt-share:
 	@status=0; \
 	for level in dwe_slice dwe_top; do \
-	  def=$(BUILD)/$$level/final.def; \
-	  [ -s $$def ] || def=$(BUILD)/$$level/place.def; \
+	  def=$(BUILD)/$${level}$(CHECK_SUFFIX)/final.def; \
+	  [ -s $$def ] || def=$(BUILD)/$${level}$(CHECK_SUFFIX)/place.def; \
 	  python3 scripts/slvt_share.py --level $$level --def $$def || status=1; \
 	done; \
 	exit $$status
@@ -74,12 +94,13 @@ slvt-share-selftest:
 	@bash tests/cases/slvt-share/run.sh
 
 # clock-path slew of each routed level, with its final parasitics
-CLOCK_SLEW_SDC ?= constraints
-clock-slew:
+CLOCK_SLEW_SDC ?= $(OWN_SDC_DIR)
+clock-slew: own-checks-sdc
 	@status=0; \
 	for level in dwe_slice dwe_top; do \
-	  python3 scripts/clock_slew.py --level $$level --netlist $(BUILD)/$$level/final.v --spef $(BUILD)/$$level/final.spef \
-	    --sdc-dir $(CLOCK_SLEW_SDC) --slice-views $(BUILD)/dwe_slice/views --work $(CHECKS_OUT)/clock_slew/$$level \
+	  python3 scripts/clock_slew.py --level $$level --netlist $(BUILD)/$${level}$(CHECK_SUFFIX)/final.v \
+	    --spef $(BUILD)/$${level}$(CHECK_SUFFIX)/final.spef \
+	    --sdc-dir $(CLOCK_SLEW_SDC) --slice-views $(SLICE_DIR)/views --work $(CHECKS_OUT)/clock_slew/$$level \
 	    --jobs $(CHECK_THREADS) || status=1; \
 	done; \
 	exit $$status
@@ -88,11 +109,11 @@ clock-slew-selftest:
 	@bash tests/cases/clock-slew/run.sh
 
 # the top with every slice flat, at SS and FF in both modes
-FLAT_SDC         ?= constraints
-FLAT_TOP_NETLIST ?= $(BUILD)/dwe_top/final.v
-FLAT_TOP_SPEF    ?= $(BUILD)/dwe_top/final.spef
+FLAT_SDC         ?= $(OWN_SDC_DIR)
+FLAT_TOP_NETLIST ?= $(TOP_DIR)/final.v
+FLAT_TOP_SPEF    ?= $(TOP_DIR)/final.spef
 FLAT_ONLY        ?=
-flat-timing:
+flat-timing: own-checks-sdc
 	@python3 scripts/flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) --top-spef "$(FLAT_TOP_SPEF)" \
 	  --slice-netlist $(SLICE_NETLIST) --slice-spef $(SLICE_SPEF) --sdc-dir $(FLAT_SDC) --timer "$(FLAT_TIMER)" \
 	  --work $(CHECKS_OUT)/flat_timing --jobs $(CHECK_THREADS) $(if $(FLAT_ONLY),--only $(FLAT_ONLY))
@@ -106,10 +127,10 @@ flat-timing-selftest:
 CLOCK_SKEW_MAX_PS  ?= 80
 CLOCK_SKEW_LEVELS  ?= dwe_slice dwe_top
 CLOCK_SKEW_CORNERS ?= SS TT FF
-CLOCK_SKEW_SDC     ?= constraints
-clock-skew:
+CLOCK_SKEW_SDC     ?= $(OWN_SDC_DIR)
+clock-skew: own-checks-sdc
 	@python3 scripts/clock_skew.py --slice-netlist $(SLICE_NETLIST) --slice-spef $(SLICE_SPEF) \
-	  --top-netlist $(BUILD)/dwe_top/final.v --top-spef $(BUILD)/dwe_top/final.spef --levels $(CLOCK_SKEW_LEVELS) \
+	  --top-netlist $(TOP_DIR)/final.v --top-spef $(TOP_DIR)/final.spef --levels $(CLOCK_SKEW_LEVELS) \
 	  --corners $(CLOCK_SKEW_CORNERS) --sdc-dir $(CLOCK_SKEW_SDC) --limit-ps $(CLOCK_SKEW_MAX_PS) \
 	  --timer "$(CLOCK_SKEW_TIMER)" --work $(CHECKS_OUT)/clock_skew --jobs $(CHECK_THREADS)
 
