@@ -8,6 +8,50 @@ one 256-bit AXI4-Stream egress port on ``fab_clk``, and computes on
 ``core_clk``. All its pins are on the south edge of a 3:2 outline of
 610.2 x 406.89 um.
 
+It ships in two bins with the same RTL, outline, pins, memories and power
+grid: the 1.42 GHz base (``core_clk`` at 703 ps) and the 1.47 GHz bin
+(680 ps), which is the base's routed layout after one timing ECO round at each
+level. Each bin has its own views and constraints (see Hand-off views); the
+two sets must not be mixed.
+
+Placement and feed
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - outline
+     - 610.2 x 406.89 um (248,285 um2); the views are drawn R0, with the pin
+       edge to the south
+   * - pins
+     - 613 signal pins on M5, all on the south edge: the ingress stream in the
+       230 um west of the middle, the egress stream in the 230 um east of it,
+       and ``fab_rst_n``, ``s_axis_tready``, ``m_axis_tvalid``, the clocks,
+       ``core_rst_n`` and the test ports in the middle 40 um. The LEF gives
+       each pin's place; the order is held by the frozen pin order of the
+       bin's ECO.
+   * - supply pins
+     - ``VDD`` and ``VSS`` straps on M9, 1.6 um wide, every 18.72 um, running
+       north to south over the whole die
+   * - layers
+     - signals on M1 to M7 inside the block; M8 and M9 hold its supply mesh,
+       so the chip routes no signal across the block
+   * - keep-out
+     - the thermal monitor's 25 x 25 um keep-out at x = 231.58 to 256.58 um
+       and y = 211.29 to 236.29 um (block co-ordinates, R0) holds no cell and
+       no M1 to M4 wire of the block; the block's M5 and higher wires cross it
+
+The block's supplies are fed from the chip's M9 and bumps. The drop figures
+of the sign-off (see Power) assume that each M9 strap is held at the supply
+along its whole length, since no bump map has been given. The chip's bump
+sites and its own straps down to the block must give the same or a lower
+drop, or the chip's analysis must include the block's grid and current map.
+Inside the block, the top's M7 straps feed each slice only where they cross
+the slice's M6 supply pins; this is the block's own concern and needs
+nothing from the chip.
+
 Clocks
 ------
 
@@ -34,8 +78,9 @@ uncertainty on ``core_clk``, 30 ps on ``fab_clk`` and 8 ps of hold
 uncertainty on both, and the jitter of the delivered clocks must fit within
 these. In scan shift both clocks run at 10 ns.
 
-The 1.47 GHz bin pairs ``core_clk`` with LPDDR5X-8800 (4400 MHz / 3) and is
-signed off at 680 ps. ``fab_clk`` stays at 1.0 GHz.
+The 1.47 GHz bin pairs ``core_clk`` with LPDDR5X-8800 (4400 MHz / 3,
+1466.7 MHz) and is closed at 680 ps (1470.6 MHz), which covers both figures.
+``fab_clk``, its port budgets and both clocks' uncertainties are the base's.
 
 Resets
 ------
@@ -99,6 +144,44 @@ minimum input delay is 0, so inputs must hold until after the edge. Every port
 is registered inside the block. In ``shift`` mode the fabric's share of every
 port is half the 10 ns period.
 
+Constraints by mode
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bin
+     - Mode
+     - Source (``constraints/``)
+     - Stand-alone hand-off file
+   * - base
+     - ``func``: ``core_clk`` 703 ps, ``fab_clk`` 1000 ps, ``scan_en`` and
+       ``test_mode`` held at 0
+     - ``dwe_top_func.sdc``, ``dwe_slice_func.sdc``
+     - ``dwe_top_func.sdc``, ``dwe_slice_func.sdc``
+   * - base
+     - ``shift``: both clocks 10 ns, ``scan_en`` and ``test_mode`` held at 1
+     - ``dwe_top_shift.sdc``, ``dwe_slice_shift.sdc``
+     - ``dwe_top_shift.sdc``, ``dwe_slice_shift.sdc``
+   * - bin
+     - ``func``: the base's, with ``core_clk`` defined again at 680 ps
+     - ``dwe_top_eco_func.sdc``, ``dwe_slice_eco_func.sdc``
+     - ``dwe_top_eco_func.sdc``, ``dwe_slice_eco_func.sdc``
+   * - bin
+     - ``shift``: the base's
+     - ``dwe_top_eco_shift.sdc``, ``dwe_slice_eco_shift.sdc``
+     - ``dwe_top_eco_shift.sdc``, ``dwe_slice_eco_shift.sdc``
+
+The project's own files call the sign-off's helper that finds the register
+nearest each clock tree's mean arrival, and the bin's files read the base's.
+The hand-off files stand alone: ``make views`` writes each from the
+original, the routed netlist and the sign-off's extraction, with the
+helper's choice written out as ``-reference_pin`` and the base's text in
+place of the bin's ``source`` line, and then times both at SS in one timer;
+the worst setup and hold slack over all paths, the inputs and the outputs
+must agree within 0.01 ps. Both modes must be met for sign-off; the chip's
+test mode holds ``scan_en`` and ``test_mode`` as the ``shift`` file does.
+
 AXI4-Stream usage
 -----------------
 
@@ -141,9 +224,12 @@ levels:
      - 1%
 
 The 3% per rail counts from the bump sites, and any drop ahead of them belongs
-to the chip. On the workload run each slice draws 188.6 mW (sign-off run
-s17) and the whole block 802 mW (t26), of which the memories' estimated
-powers are 82 mW. No bump map has been given, so the top's sign-off feeds
+to the chip. On the workload run each slice draws 187.4 mW (sign-off run
+s25) and the whole block 795.1 mW (t33), both at TT; the memories' part of
+these rests on their typical views and is an estimate. The measured drop of
+the base is 0.66% on VDD and 0.61% on VSS in the slice (s25) and 0.84% and
+0.89% at the top with each slice loaded with its own run's power at its
+crossing pins (t33). No bump map has been given, so the top's sign-off feeds
 its supplies along the whole length of its M9 pins; the chip's bump sites
 must give the same or a lower drop.
 
@@ -173,79 +259,95 @@ Chains 0 to 31 run through the slices on ``core_clk``, chain ``8s + c`` being
 chain ``c`` of ``u_slice<s>``. Chains 32 to 35 hold the top's ``core_clk``
 flip-flops and chains 36 and 37 its ``fab_clk`` flip-flops. For shift,
 ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at 10 ns. In
-functional use both are held at 0. In the layout of runs s16 and t22 the
-slice chains hold 2,692 or 2,693 flops, chains 32 to 35 hold 2,279 and chains
-36 and 37 hold 1,745, so a full load takes 2,693 shift cycles.
+functional use both are held at 0. In the layouts of runs s24 and t32 the
+slice chains hold 2,692 or 2,693 flops, chains 32 to 35 hold 2,282 or 2,283
+and chains 36 and 37 hold 1,745, so a full load takes 2,693 shift cycles;
+the bin's ECO adds no flop and keeps the chains (``make scan-shift``, and
+``make own-checks CHECK_BIN=eco`` on s26 and t34). The kit's scan
+flip-flops have an inverted output only, so a chain may return its load
+inverted; the scan-shift check writes each chain's length and parity to
+``build/checks/scan_shift/chains.json``.
 
 Hand-off views
 --------------
 
-Each level is handed over with the views below, built by ``make views`` into
-``build/handoff/LEVEL/``. The timing views are written one corner at a time
-from the routed database and its SPEF, without a driving cell on the inputs,
-and the top's views contain the slices' view of the same corner.
+``make views`` builds the views of both levels of both bins, one folder a
+bin and level:
 
-The hand-off constraints stand alone for any timer that reads the netlist.
-``make views`` writes them with ``scripts/standalone_sdc.py`` from the level's
-constraints and its routed netlist and SPEF, with the driving cell kept and
-each port budget given against the register that the sign-off helper picks
-at SS as nearest the clock tree's mean arrival (``-reference_pin``). The
-budgets are not turned into plain numbers, because the top's reset bound
-(``-ignore_clock_latency``) drops the latency of a reference pin but not a
-latency added into a number.
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Bin
+     - Layouts
+   * - ``build/handoff/base/dwe_slice/``, ``build/handoff/base/dwe_top/``
+     - 1.42 GHz base
+     - the flow's routed levels (runs s24 and t32)
+   * - ``build/handoff/eco/dwe_slice/``, ``build/handoff/eco/dwe_top/``
+     - 1.47 GHz bin
+     - the base's levels after one ECO round each (runs s26 and t34)
+
+Each bin's folder has a ``MANIFEST.txt`` (written by
+``scripts/handoff_manifest.py``) with every file's size and SHA-256 and the
+commit it was built from. A level's folder holds:
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - ``dwe_slice``
-     - ``dwe_top``
+     - File
+     - Notes
    * - GDS
-     - yes
-     - yes, slices included
+     - ``LEVEL.gds``
+     - the top's holds the slices
    * - LEF (abstract)
-     - yes
-     - yes
+     - ``LEVEL.lef``
+     - the slice's has its supply pins on M6 and nothing on M7
    * - Liberty, SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C)
-     - yes
-     - yes
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - each written in a session of its own from the routed database and its
+       extraction, without a driving cell on the inputs; the top's contain the
+       slices' view of the same corner
    * - netlist (Verilog)
-     - yes
-     - yes
+     - ``LEVEL.v``
+     - the routed netlist
    * - SPEF
-     - yes
-     - yes
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - the sign-off's extraction of the routed level; the kit has one set of
+       extraction rules, so the three files hold the same parasitics
    * - SDC, ``func`` and ``shift``
-     - yes
-     - yes
+     - ``LEVEL_MODE.sdc`` (base), ``LEVEL_eco_MODE.sdc`` (bin)
+     - stand-alone (see Constraints by mode)
+
+The base's views must not be used for the bin, or the reverse: the rounds
+resize and add cells on the paths that limit each bin, so only the netlist,
+SPEF and Liberty of one bin agree with each other. The hand-off constraints
+are written with the sign-off's SS extraction and time the netlist as the
+sign-off does, within the agreement above.
 
 The corner-turn memory (``fakeregfile_128x64``) has no GDS in the kit, so the
-GDS holds an empty cell in its place. The memories have typical-corner
-Liberty only, so every timing view that contains them is an estimate at SS
-and FF.
+GDS holds an empty cell in its place.
 
-Views of the 1.47 GHz bin
--------------------------
+Estimates
+---------
 
-The bin's layouts are the base's after one timing ECO round a level
-(``eco/``), with the same outline, pins, memories and power grid. ``make
-views-eco`` writes the bin's slice and top views in the same way as the
-base's into ``build/dwe_slice_eco/views/`` and ``build/dwe_top_eco/views/``,
-and the round leaves the routed netlist, SPEF, DEF and GDS of each level in
-``build/LEVEL_eco/``. The bin's constraints are
-``constraints/dwe_LEVEL_eco_func.sdc``, which reads the base's file and
-defines ``core_clk`` again at 680 ps, and ``dwe_LEVEL_eco_shift.sdc``, which
-is the base's shift mode. The base's views must not be used for the bin, or
-the reverse, since the rounds resize and add cells on the paths that limit
-each bin. ``make views`` does not yet gather the bin's hand-off set, and the
-bin's constraints do not yet stand alone.
+The kit's memories have typical-corner Liberty only and abstract views. The
+figures below rest on them and are estimates:
+
+- every timing figure at SS and FF of a path that starts or ends at a memory,
+  in both bins: the constraints give the memories twice the cells' derate
+  (10%) in place of slow and fast views, and their 50 ps hold need is the
+  typical one at every corner;
+- the Liberty views of both levels at SS and FF, which contain those arcs;
+- the memories' share of the power and so of the static drop (the workload
+  power and the drop figures above);
+- the corner-turn memory's layout, which is an empty cell in the GDS.
 
 Status of the views
 -------------------
 
-The base's views come from the layouts of runs s24 and t32
-(``runs/runs.csv``), built from the RTL of commit 1ce6f5b. The slice's
-whole sign-off of s24 (s25) passes, and the top's whole sign-off of t32 is
-t33 (``runs/signoff.csv``); the items still open stand in
-``signoff/pending``. The bin's views come from runs s26 and t34, whose whole
-sign-offs have not run.
+The base's views come from the layouts of runs s24 and t32 and the bin's
+from s26 and t34 (``runs/runs.csv``), all built from the RTL of commit
+1ce6f5b. Which of them are signed off, by which whole run, is stated in the
+README's Status section and in ``runs/signoff.csv``; the items still open
+stand in ``signoff/pending``.

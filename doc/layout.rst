@@ -37,10 +37,14 @@ Target               Work                                                 Result
 ``cts-top``,         as for the slice, with the slices' views and the     as for the slice
 ``route-top``,       slice GDS merged into the top's
 ``gds-top``
-``signoff-slice``,   the sign-off of each level, slice first              ``build/signoff/LEVEL``
-``signoff-top``
+``signoff``          whole sign-off of both levels of the base and of     ``build/signoff/NAME``
+                     the bin, one at a time, and the own checks on each
+                     bin's layouts (``signoff-base``, ``signoff-eco``,
+                     ``signoff-slice``, ``signoff-top``,
+                     ``signoff-slice-eco``, ``signoff-top-eco``)
 ``views-top``        abstract LEF, timing views at SS, TT and FF          ``views/dwe_top.lef``, ``dwe_top_SS.lib``
-``views``            hand-off views of both levels (see Views)            ``build/handoff/LEVEL/``
+``views``            hand-off views of both levels of both bins           ``build/handoff/BIN/LEVEL/``
+                     (see Views)
 ``images``           pictures of the placed and routed levels             ``place.png``, ``final.png``
 ``check-floorplan``  floorplan and scan targets on both placed levels
 ``supply-points``    the slice's feed points for sign-off (see Grid)      ``signoff/dwe_slice.sources.toml``
@@ -405,10 +409,23 @@ insertion delay, against which the top's tree balances its own flops.
 
 ``make views-top`` writes the top's views in the same way, with
 ``TOP_TIMING_VIEWS`` set and, at each corner, the slices' view of that
-corner. ``make views`` builds the views of both levels and gathers the
-hand-off set of each level in ``build/handoff/LEVEL/``: the GDS (the top's
-with the slices merged), the abstract LEF, Liberty at SS, TT and FF, the
-routed netlist, its SPEF and the constraints of both modes.
+corner. ``make views-eco`` does the same for the bin's levels after their
+ECO rounds (see Timing ECO of the 1.47 GHz bin).
+
+``make views`` builds the views of both levels of both bins and gathers the
+hand-off set of each in ``build/handoff/BIN/LEVEL/`` (``base`` and ``eco``):
+the GDS (the top's with the slices merged), the abstract LEF, Liberty at SS,
+TT and FF, the routed netlist, SPEF for each corner and the stand-alone
+constraints of both modes, with a ``MANIFEST.txt`` for each bin. The SPEF is
+sign-off's own extraction (``signoff run --only parasitics`` on the level's
+configuration, kept in ``build/LEVEL[_eco]/extraction/`` until the layout
+changes), since sign-off sets via resistances that the flow's extraction
+lacks; the kit has one set of extraction rules, so the three corners' files
+are equal. ``scripts/standalone_sdc.py`` writes each stand-alone file, with
+the bin's ``source`` of the base's file written out in place, and times it
+against the original in one timer at SS; the worst setup and hold slacks
+over all paths, the inputs and the outputs must agree within 0.01 ps
+(``make standalone-sdc-selftest`` shows it failing on four bad files).
 
 Scan
 ----
@@ -625,8 +642,11 @@ base's 703 ps files failed there (``target/core_clk: 0.703 ns (at most
 0.68)``). That run still passed the period limit although the bin's file
 then held a second ``[[timing.clock]]`` entry at 0.680 ns, so the locked entry
 binds and the bin's files carry none. The top reads the slice's views and GDS
-from ``build/dwe_slice_eco``. The variables ``base``, ``eco`` and ``slice`` name
-the folders and can be set with ``-D``.
+from ``build/dwe_slice_eco``, and its ``levels`` check takes the bin's own
+whole run of the slice (``report`` under the slice's ``[[macro]]``, variable
+``slice_signoff``), not the base's, whose GDS differs. The variables
+``base``, ``eco``, ``slice`` and ``slice_signoff`` name the folders and can
+be set with ``-D``.
 
 ``[frozen]`` compares the result with the base's final DEF and keeps the
 logic, ports, pins, pin order, outline and clock tree. The placement is not
