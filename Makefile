@@ -15,7 +15,8 @@ SLICE_MODULES := dwe_slice slice_ingress band_reader hpass_lane turn_arbiter tur
 SLICE_RTL     := $(sort $(addprefix rtl/,$(addsuffix .sv,$(SLICE_MODULES))))
 
 .PHONY: all slice top
-all: place-slice place-top
+# every layout of both levels and both bins, and the hand-off views
+all: views
 slice: place-slice views-slice
 top: place-top
 
