@@ -58,3 +58,4 @@ s25,2026-12-26,dwe_slice,sign-off (s24 layout; SIGNOFF PASS),+37.6,0.0,+9.3,0,0,
 s26,2026-12-26,dwe_slice,ECO round of the 1.47 GHz bin on s24 (680 ps),+18.9 (start +14.7 on sign-off's parasitics),0.0,+12.2,0,0,17697,114511
 t34,2026-12-26,dwe_top,ECO round of the 1.47 GHz bin on t32 with s26 (680 ps),+15.5 (start -23.7 on sign-off's parasitics),0.0,+18.2,0,0,7628,43555
 t33,2026-12-26,dwe_top,sign-off (t32 layout with s24; SIGNOFF PASS),+37.4,0.0,+16.3,0,0,7611,43339
+s27,2026-12-26,dwe_slice,sign-off of the 1.47 GHz bin (s26 layout; SIGNOFF PASS),+24.6,0.0,+12.0,0,0,17697,114511

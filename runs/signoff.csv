@@ -15,6 +15,23 @@ dwe_slice,setup_slack_ns,0.037607
 dwe_slice,synth_cells,103567
 dwe_slice,timed_endpoints,90198
 dwe_slice,wire_length_um,754039
+dwe_slice_eco,bench_k31_model_pixels_per_cycle,4
+dwe_slice_eco,bench_k31_pixels_per_cycle,3.952
+dwe_slice_eco,bench_k8_model_pixels_per_cycle,16
+dwe_slice_eco,bench_k8_pixels_per_cycle,15.257
+dwe_slice_eco,cell_area_um2,17696.7
+dwe_slice_eco,core_area_um2,39883
+dwe_slice_eco,die_area_um2,40816.7
+dwe_slice_eco,eco_touched_pct,0.554658
+dwe_slice_eco,excepted_endpoints,0
+dwe_slice_eco,exceptions,4
+dwe_slice_eco,hold_slack_ns,0.012033
+dwe_slice_eco,period_ns,0.68
+dwe_slice_eco,power_mw,193.108
+dwe_slice_eco,setup_slack_ns,0.024603
+dwe_slice_eco,synth_cells,103567
+dwe_slice_eco,timed_endpoints,90198
+dwe_slice_eco,wire_length_um,754415
 dwe_top,bench_k31_model_pixels_per_cycle,4
 dwe_top,bench_k31_pixels_per_cycle,3.954
 dwe_top,bench_k8_model_pixels_per_cycle,16
