@@ -39,7 +39,13 @@ Names
      - ``func`` and ``shift`` (scan shift, both clocks at 10 ns)
    * - sign-off configurations
      - ``signoff/dwe_slice.toml`` and ``signoff/dwe_top.toml``, each including
-       its locked ``signoff/NAME.limits.toml``
+       its locked ``signoff/NAME.limits.toml``; for the 1.47 GHz bin
+       ``signoff/dwe_slice_eco.toml`` and ``signoff/dwe_top_eco.toml``, with
+       the same limits and ``core_clk`` at 680 ps
+   * - bins
+     - the 1.42 GHz base (``core_clk`` 703 ps) and the 1.47 GHz bin (680 ps),
+       made from the base's routed levels by one timing ECO round each, with
+       RTL, floorplan, pins, memories and power grid frozen
    * - sizing parameter
      - ``LANES``, lanes per slice, 4 (accepted range 2 to 4)
 
@@ -390,7 +396,10 @@ Clocks, resets and modes
 
 ``core_clk`` is a third of the LPDDR5X-8533 write clock, so the DMA stays on
 a fixed ratio to memory: 4266.5 MHz / 3 = 1422.2 MHz, or 703.1 ps, signed off
-at 703 ps. ``fab_clk`` runs at 1.0 GHz and is asynchronous to ``core_clk``.
+at 703 ps. In the 1.47 GHz bin it is a third of the LPDDR5X-8800 write clock,
+4400 MHz / 3 = 1466.7 MHz (681.8 ps), signed off at 680 ps (1470.6 MHz), which
+covers both figures. ``fab_clk`` runs at 1.0 GHz in both bins and is
+asynchronous to ``core_clk``.
 Everything runs on ``core_clk`` except the port register slices and the
 fabric side of the two FIFOs. The FIFOs and the reset synchronizers are the
 only crossings.
