@@ -1,6 +1,7 @@
 #!/bin/bash
 # Two flops on one clock buffer must pass, and fail with three buffers in
-# front of one of them. The routed slice must fail against a 10 ps limit.
+# front of one of them, against a limit of 60 ps that the cases name
+# themselves (the project's limit is 80 ps). The routed slice must fail against a 10 ps limit.
 # Missing files and parasitics, a garbled result and a clock without pins
 # must fail as a check that cannot run.
 set -u
@@ -16,7 +17,7 @@ skew_check() {
   shift
   make --no-print-directory -f checks.mk clock-skew BUILD="$build" CHECKS_OUT="$work/$case" \
     SLICE_NETLIST="$work/$case/dwe_slice.v" SLICE_SPEF="$work/$case/dwe_slice.spef" \
-    CLOCK_SKEW_LEVELS=dwe_slice CLOCK_SKEW_CORNERS=SS CLOCK_SKEW_SDC="$here" "$@"
+    CLOCK_SKEW_LEVELS=dwe_slice CLOCK_SKEW_CORNERS=SS CLOCK_SKEW_SDC="$here" CLOCK_SKEW_MAX_PS=60 "$@"
 }
 
 python3 "$here/make_case.py" "$work/balanced" --chain 0 || failures=$((failures + 1))
