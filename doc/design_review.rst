@@ -59,8 +59,11 @@ runs with seeds 1 and 2.
      - serious
      - Crossing bound locked at 0.6 ns. The ECO configuration adds the 680 ps
        clock, the 4% goal and a ``[frozen]`` table.
-     - covered by the sdc check of sign-off (bound). ECO fault case: not run
-       yet, the design has not reached the ECO
+     - covered by the sdc check of sign-off (bound). The bin's slice
+       configuration run on the base's 703 ps constraints failed ``sdc``
+       (``target/core_clk: 0.703 ns (at most 0.68)``, layout notes, Timing
+       ECO); with the bin's constraints the whole runs s27, s28 (slice) and
+       t35 (top) pass at 680 ps
    * - DR-5
      - Layer L+1's descriptor reaches the slices while layer L still drains,
        so L's last band takes L+1's requantization and L+1's kernels
@@ -267,10 +270,15 @@ its findings, each with the run that shows the fix.
        bench runs once at the top, and the checks after the flow run side by
        side. Each part's time is written down.
      - 27 minutes on a clean checkout of a44e98d, against 48; measured beside
-       the slice's sign-off, not alone (open)
+       the slice's sign-off, not alone. With the bin's ECO rounds and hand-off
+       views in ``make views``: 72 minutes on a clean clone of 05d572f,
+       beside the release run's top sign-off t35, not alone (open)
    * - FR-6
      - The hand-off SDC sourced a file of the sign-off tool.
      - minor
      - ``make views`` writes stand-alone constraints, each port budget named
        against its reference register.
-     - self-test ``tests/cases/standalone-sdc``, equal slacks on s20 and t29
+     - self-test ``tests/cases/standalone-sdc``, equal slacks on s20 and t29;
+       ``make views`` writes and times the stand-alone files of both levels of
+       both bins (equal worst slacks on s24, t32, s26 and t34), the bin's with
+       the base's text in place of its ``source`` line

@@ -656,6 +656,40 @@ sign-off's own figures, to 4% of the start's cells (``placed_cells`` less
 the added ones, plus the removed ones), so a run that is to judge it must
 include the ``placement`` check.
 
+Rounds on the final base, s26 and t34
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-slice views-slice-eco eco-top`` on the base's final layouts s24
+and t32, with 8 threads (``ECO_THREADS``). The top's round ran again at
+commit ddd89ae (``make views``), and both rounds in the landing check's dry
+run of commit 05d572f from a clean clone; each wrote the same DEF and
+netlist byte for byte. Slack in ps; the start on
+sign-off's extraction and the result on the flow's, then on sign-off's whole
+run.
+
+=============================== ============== ==============
+Figure                          slice, s26     top, t34
+=============================== ============== ==============
+start, setup at SS (sign-off)   +14.7          -23.7
+start, setup at SS (flow)       +10.3          +2.2
+after, setup at SS (flow)       +18.9          +15.5
+after, hold at FF (flow)        +12.2          +18.2
+cells added, resized, moved     567, 65, 0     216, 37, 4
+touched share                   0.55%          0.59%
+SLVT share                      16.2%          8.8%
+router markers                  0              0
+stage time                      664 s          353 s
+whole sign-off, setup at SS     +24.6 (s27)    +22.4 (t35)
+whole sign-off, hold            +12.0 (s27)    +18.1 (t35)
+=============================== ============== ==============
+
+One round a level met 680 ps, so no second round was taken. Most of the
+slice's added cells are hold buffers at FF, where the base stood at +9.3 ps
+against the flow's 10 ps margin. The top's start missed 680 ps by 23.7 ps on
+sign-off's extraction and met it by 2.2 ps on the flow's: sign-off's via
+resistances make the ingress FIFO's read data paths slower, which is why the
+round times the start on sign-off's parasitics as well.
+
 Trial on copies of s20 and t29
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
