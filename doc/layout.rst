@@ -650,8 +650,10 @@ be set with ``-D``.
 
 ``[frozen]`` compares the result with the base's final DEF and keeps the
 logic, ports, pins, pin order, outline and clock tree. The placement is not
-kept, because resized and added cells must move. The memories' placement and
-the grid are checked by the round itself. A goal holds the touched cells, by
+kept: the round's detailed placement may move a start cell beside an added
+one (four in t34, none in s26), which ``placement`` would count, and no
+``except`` names them yet. The memories' placement and the grid are checked
+by the round itself, not by ``frozen``. A goal holds the touched cells, by
 sign-off's own figures, to 4% of the start's cells (``placed_cells`` less
 the added ones, plus the removed ones), so a run that is to judge it must
 include the ``placement`` check.
