@@ -19,37 +19,42 @@ only when the hash of its inputs changes: the RTL, scripts and settings of
 the stage, and the key of the stage before it (``flow/stage.sh``). Each stage
 saves its database and a DEF beside it.
 
-==================== ==================================================== ==========================================
-Target               Work                                                 Results in ``build/LEVEL/``
-==================== ==================================================== ==========================================
-``synth-slice``      synthesis of ``dwe_slice`` at SS                     ``synth.v``, ``synth/``
-``floorplan-slice``  outline, memories, scan swap, taps, grid             ``floorplan.odb``, ``floorplan.def``
-``place-slice``      pins, global placement, scan chains, repair,         ``place.odb``, ``place.def``, ``reports/``
-                     detailed placement, setup repair
-``cts-slice``        clock tree, setup and hold repair at SS and FF       ``cts.odb``, ``cts.def``, ``cts.sdc``
-``route-slice``      global route, repair, detailed route, filler cells   ``grt.odb``, ``route.odb``, ``route.def``
-``gds-slice``        final report with extraction, GDS                    ``final.odb``, ``final.def``, ``final.gds``,
-                                                                          ``final.v``, ``final.spef``, ``final.sdc``
-``views-slice``      abstract LEF, timing views at SS, TT and FF          ``views/dwe_slice.lef``, ``dwe_slice_SS.lib``
-``synth-top``        synthesis of ``dwe_top`` against the slice view      ``synth.v``
-``floorplan-top``    as for the slice, with four slices and the keep-out  ``floorplan.odb``, ``floorplan.def``
-``place-top``        as for the slice                                     ``place.odb``, ``place.def``, ``reports/``
-``cts-top``,         as for the slice, with the slices' views and the     as for the slice
-``route-top``,       slice GDS merged into the top's
+====================== ==================================================== ==========================================
+Target                 Work                                                 Results in ``build/LEVEL/``
+====================== ==================================================== ==========================================
+``synth-slice``        synthesis of ``dwe_slice`` at SS                     ``synth.v``, ``synth/``
+``floorplan-slice``    outline, memories, scan swap, taps, grid             ``floorplan.odb``, ``floorplan.def``
+``place-slice``        pins, global placement, scan chains, repair,         ``place.odb``, ``place.def``, ``reports/``
+                       detailed placement, setup repair
+``cts-slice``          clock tree, setup and hold repair at SS and FF       ``cts.odb``, ``cts.def``, ``cts.sdc``
+``route-slice``        global route, repair, detailed route, filler cells   ``grt.odb``, ``route.odb``, ``route.def``
+``gds-slice``          final report with extraction, GDS                    ``final.odb``, ``final.def``, ``final.gds``,
+                                                                            ``final.v``, ``final.spef``, ``final.sdc``
+``views-slice``        abstract LEF, timing views at SS, TT and FF          ``views/dwe_slice.lef``, ``dwe_slice_SS.lib``
+``synth-top``          synthesis of ``dwe_top`` against the slice view      ``synth.v``
+``floorplan-top``      as for the slice, with four slices and the keep-out  ``floorplan.odb``, ``floorplan.def``
+``place-top``          as for the slice                                     ``place.odb``, ``place.def``, ``reports/``
+``cts-top``,           as for the slice, with the slices' views and the     as for the slice
+``route-top``,         slice GDS merged into the top's
 ``gds-top``
-``signoff``          whole sign-off of both levels of the base and of     ``build/signoff/NAME``
-                     the bin, one at a time, and the own checks on each
-                     bin's layouts (``signoff-base``, ``signoff-eco``,
-                     ``signoff-slice``, ``signoff-top``,
-                     ``signoff-slice-eco``, ``signoff-top-eco``)
-``views-top``        abstract LEF, timing views at SS, TT and FF          ``views/dwe_top.lef``, ``dwe_top_SS.lib``
-``views``            hand-off views of both levels of both bins           ``build/handoff/BIN/LEVEL/``
-                     (see Views)
-``images``           pictures of the placed and routed levels             ``place.png``, ``final.png``
-``check-floorplan``  floorplan and scan targets on both placed levels
-``supply-points``    the slice's feed points for sign-off (see Grid)      ``signoff/dwe_slice.sources.toml``
-``ir-estimate-slice`` static drop of the slice's grid on a saved stage    ``ir_estimate/``
-==================== ==================================================== ==========================================
+``signoff``            whole sign-off of both levels of the base and of     ``build/signoff/NAME``
+                       the bin, one at a time, and the own checks on each
+                       bin's layouts (``signoff-base``, ``signoff-eco``,
+                       ``signoff-slice``, ``signoff-top``,
+                       ``signoff-slice-eco``, ``signoff-top-eco``)
+``views-top``          abstract LEF, timing views at SS, TT and FF          ``views/dwe_top.lef``, ``dwe_top_SS.lib``
+``views``              hand-off views of both levels of both bins           ``build/handoff/BIN/LEVEL/``
+                       (see Views)
+``images``             pictures of the placed and routed levels             ``place.png``, ``final.png``
+``check-floorplan``    floorplan and scan targets on both placed levels
+``supply-points``      the slice's feed points for sign-off (see Grid)      ``signoff/dwe_slice.sources.toml``
+``ir-estimate-slice``  static drop of the slice's grid on a saved stage     ``ir_estimate/``
+``eco-slice``,         ECO round of each level of the 1.47 GHz bin          ``build/LEVEL_eco/``: ``final.*``,
+``eco-top``            on the base's routed level (``eco.mk``)              ``reports/eco_summary.txt``
+``views-eco``          abstract LEF and timing views of the bin             ``build/LEVEL_eco/views/``
+``own-checks``         the own checks on one bin's layouts                  ``build/checks``, ``build/checks_eco``
+                       (``CHECK_BIN=base`` or ``eco``)
+====================== ==================================================== ==========================================
 
 ``reports/place_summary.txt`` holds the figures of the run table (slack at SS
 with ideal clocks, cells, SLVT share, utilization), ``place_endpoints.txt``
@@ -192,7 +197,7 @@ large clock buffer at the top of the channel between banks 4 and 3, so the
 M5 pitch went to 1.8 um:
 
 ============================================== =========== ===========
-Grid (estimate, clock tree stage or routed)   VDD (mV)    VSS (mV)
+Grid (estimate, clock tree stage or routed)    VDD (mV)    VSS (mV)
 ============================================== =========== ===========
 first grid, fed along the pins                 29.0        28.9
 first grid, fed at 28.08 um crossings          63.9        61.4
@@ -700,20 +705,20 @@ The rounds ran on copies of the base's final layouts of s20 and t29, with
 is timed on the flow's SPEF and on sign-off's extraction, the result on the
 flow's extraction of the routed result (``reports/final_summary.txt``).
 
-=============================== ============ ============ ============ ============
-Figure                          slice before slice after  top before   top after
-=============================== ============ ============ ============ ============
-setup WNS at SS, flow SPEF      -13.0        +11.6        -18.0        +16.2
-setup WNS at SS, sign-off SPEF  -10.6                     -55.8
-hold WNS at FF, flow SPEF       +4.1         +11.2        +7.7         +11.1
-cells added                                  694                       285
-cells resized                                1,540                     85
-cells moved                                  105                       18
-touched cells (share)                        2,339 (2.04%)             388 (0.70%)
-SLVT share                      8.3%         9.1%         7.9%         7.9%
-router violations                            0                         0
-time of the stage                            696 s                     324 s
-=============================== ============ ============ ============ ============
+=============================== ============== ============== ============== ==============
+Figure                          slice before   slice after    top before     top after
+=============================== ============== ============== ============== ==============
+setup WNS at SS, flow SPEF      -13.0          +11.6          -18.0          +16.2
+setup WNS at SS, sign-off SPEF  -10.6                         -55.8
+hold WNS at FF, flow SPEF       +4.1           +11.2          +7.7           +11.1
+cells added                                    694                           285
+cells resized                                  1,540                         85
+cells moved                                    105                           18
+touched cells (share)                          2,339 (2.04%)                 388 (0.70%)
+SLVT share                      8.3%           9.1%           7.9%           7.9%
+router violations                              0                             0
+time of the stage                              696 s                         324 s
+=============================== ============== ============== ============== ==============
 
 Most of the stage's time is sign-off's extraction of the start (about
 10 minutes for the slice), which is kept until the base changes. The round

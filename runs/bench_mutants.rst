@@ -24,22 +24,22 @@ by the 16-row band under K = 31.
 
 Surviving in that run, with the reason found by reading the RTL:
 
-====== ============================================== ==========================================================
+====== ============================================== ===========================================================
 Number Change                                         Reason
-====== ============================================== ==========================================================
-s8     ``slice_egress`` ``out_last`` stuck at 1        caught since the top checks ``out_last`` (see `The slice's
+====== ============================================== ===========================================================
+s8     ``slice_egress`` ``out_last`` stuck at 1       caught since the top checks ``out_last`` (see `The slice's
                                                       band end`_)
-s91    ``turn_reader`` ``chunk == 0`` stuck at 1       every later chunk reloads the same band end
-s94    ``turn_arbiter`` grant without ``!test_mode``   differs only with ``test_mode`` at 1 or a same-word access,
+s91    ``turn_reader`` ``chunk == 0`` stuck at 1      every later chunk reloads the same band end
+s94    ``turn_arbiter`` grant without ``!test_mode``  differs only with ``test_mode`` at 1 or a same-word access,
                                                       which functional use never has
-s97    ``slice_egress`` reset value of               never read before the first load rewrites it
+s97    ``slice_egress`` reset value of                never read before the first load rewrites it
        ``out_layer_end``
-s99    ``hpass_lane`` ``!head_shadow`` stuck at 1      the queue head is never a shadow chunk when it matters
-s107   ``slice_ingress`` ``layer_wait`` after a         only for pixel words with no layer in progress, which the
+s99    ``hpass_lane`` ``!head_shadow`` stuck at 1     the queue head is never a shadow chunk when it matters
+s107   ``slice_ingress`` ``layer_wait`` after a       only for pixel words with no layer in progress, which the
        second descriptor word                         top's decoder never sends
-s109   ``vpass_lane`` lane 3 ``op_valid`` stuck at 1   the accumulator is cleared by each output's first phase
-t19    ``dwe_top`` ``idle_seen[3]`` stuck at 1         the reorder buffer's layer end comes after slice 3 is idle
-====== ============================================== ==========================================================
+s109   ``vpass_lane`` lane 3 ``op_valid`` stuck at 1  the accumulator is cleared by each output's first phase
+t19    ``dwe_top`` ``idle_seen[3]`` stuck at 1        the reorder buffer's layer end comes after slice 3 is idle
+====== ============================================== ===========================================================
 
 Coverage of the top's RTL with this bench: 99.57% of lines and 98.82% of
 branches. The landing check of commit dbeeb23 ran the same checks at both

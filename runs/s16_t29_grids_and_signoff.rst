@@ -1,5 +1,5 @@
 s16 to s21 and t21 to t29: grids, supply pins and the sign-offs
-=============================================================
+===============================================================
 
 The slice's first sign-off (s14) dropped 1.93% on VDD and 2.09% on VSS
 against its 1% share, with the supplies fed along the whole M6 pins. The

@@ -1,5 +1,5 @@
 s25, t33, s26 and t34: sign-off of the base and the bin's ECO rounds
-===================================================================
+====================================================================
 
 s24 and t32 are the base's final layouts. The slice's whole sign-off (s25)
 ran first, then the top's (t33) on the top that holds that slice, so that
