@@ -61,3 +61,5 @@ t33,2026-12-26,dwe_top,sign-off (t32 layout with s24; SIGNOFF PASS),+37.4,0.0,+1
 s27,2026-12-26,dwe_slice,sign-off of the 1.47 GHz bin (s26 layout; SIGNOFF PASS),+24.6,0.0,+12.0,0,0,17697,114511
 s28,2026-12-26,dwe_slice,sign-off of the 1.47 GHz bin (s26 layout; make signoff from a clean clone of 05d572f; SIGNOFF PASS),+24.6,0.0,+12.0,0,0,17697,114511
 t35,2026-12-26,dwe_top,sign-off of the 1.47 GHz bin (t34 layout with s26; make signoff from a clean clone of 05d572f; SIGNOFF PASS),+22.4,0.0,+18.1,0,0,7628,43555
+s29,2026-12-26,dwe_slice,sign-off of the 1.42 GHz base (s24 layout; make signoff from a clean clone of 05d572f; SIGNOFF PASS),+37.6,0.0,+9.3,0,0,17653,113944
+t36,2026-12-26,dwe_top,sign-off of the 1.42 GHz base (t32 layout with s24; make signoff from a clean clone of 05d572f; SIGNOFF PASS),+37.4,0.0,+16.3,0,0,7611,43339

@@ -4,120 +4,122 @@ Giluwe-DWE is the strip-band depthwise convolution engine of the NPU. It
 filters each channel of an INT8 image with a 1xK horizontal kernel and then a
 Kx1 vertical kernel, for any K from 3 to 31, and requantizes the result to
 INT8. It takes layers and returns results over 256-bit AXI4-Stream ports on
-the fabric clock (1.0 GHz) and computes on the main clock (1.42 GHz, 703 ps;
-1.47 GHz, 680 ps, in the premium bin). It is built in ASAP7 as four identical
-hardened slices (`dwe_slice`, four lanes each) under one top level
-(`dwe_top`), with 60 SRAM macros.
+the fabric clock (1.0 GHz) and computes on the main clock. It is built in
+ASAP7 as four identical hardened slices (`dwe_slice`, four lanes each) under
+one top level (`dwe_top`), with 60 SRAM macros, and ships in two bins: the
+1.42 GHz base (`core_clk` at 703 ps) and the 1.47 GHz bin (680 ps), which is
+the base's routed layout after one timing ECO round at each level.
 
-![dwe_top, routed](doc/images/dwe_top_final.png)
+<img src="doc/images/dwe_top_final.png" alt="dwe_top, routed (run t32)" width="480">
 
-The picture shows the routed top of run t32: four slices, the spine with the
-reorder banks at its ends and the thermal keep-out, the south strip with
-every pin, and the M9 supply straps. `doc/images` also holds the placed top
-and the placed and routed slice (s24). They were drawn by `make images`
-(`flow/common/save_image.tcl`) at 0.25 um a pixel and scaled to 900 pixels
-wide.
+The routed top of run t32 (610.2 x 406.89 um): four slices, the spine with
+the reorder banks at its ends and the thermal keep-out, the south strip with
+every pin, and the M9 supply straps. Drawn by `make images`
+(`flow/common/save_image.tcl`); `doc/images` also holds the placed top and
+the placed and routed slice (s24). The bin's ECO rounds change 0.6% of the
+cells and none of what the picture shows.
 
-## RTL freeze
+## Release 1.0
 
-The RTL was frozen at commit 2ce3847. One change followed, for the review
-finding that the slice's `out_last` served no function (FR-4 in
-`doc/design_review.rst`): the reorder buffer checks it against its own band
-count (commit 1ce6f5b). Every layout and sign-off figure below comes from
-that RTL. A later change to `rtl/` needs a reason from a report, a review
-finding or a failing test, named in its commit message.
+Release 1.0 is commit 05d572f: the RTL (frozen at 2ce3847, with the one
+change of 1ce6f5b), flow, constraints, sign-off configurations and checks of
+both bins. The commits after it add run records and documents, and one fix
+to the clock-skew check's self-test (commit 9df0e0a), whose two small cases
+expected the text of a 60 ps limit.
+
+- The **1.42 GHz base is signed off**: the whole sign-offs s25 (slice, on
+  commit b797e87) and t33 (top, on commit 3102dc0) end in SIGNOFF PASS on the
+  layouts s24 and t32, and every own check passes on them. The release
+  commit's `make` builds those layouts again byte for byte (landing check,
+  below).
+- The **1.47 GHz bin is signed off**: the whole sign-offs of its ECO layouts
+  s26 and t34 end in SIGNOFF PASS, the slice in s27 (commit 219a98e) and in
+  s28, the top in t35, both from a clean clone of commit 05d572f with
+  `make signoff`, and every own check passes on s26 and t34
+  (`make own-checks CHECK_BIN=eco`).
+- `make signoff` from the clean clone ran the bin's half (`signoff-eco`:
+  s28, t35, own checks). Its base half
+  (`signoff-base`) ran next: s29 (slice) and t36 (top) end in SIGNOFF PASS,
+  and the own checks pass on s24 and t32. Compared report by report, every
+  sign-off figure of s28, s29 and t36 equals that of s27, s25 and t33, but
+  the simulator's own time, and so the figures in the table below.
 
 ## Targets and results
 
-Figures come from the runs named beside them (`runs/runs.csv`, the records
-in `runs/` and the sign-off's own figures in `runs/signoff.csv`). s24 and
-t32 are the routed slice and top that `make` builds from commit a44e98d and
-later (the landing check rebuilt both DEFs byte for byte). s25 is the
-slice's whole sign-off of s24 and t33 the top's whole sign-off of t32.
-Figures that rest on the kit's abstract, typical-only SRAM views are
-estimates.
+Each figure names the run that made it (`runs/runs.csv`, the records in
+`runs/`, and the sign-off's own figures in `runs/signoff.csv`) and the
+commit it was run on. Layout runs: s24 and t32 (base, built by commit
+a44e98d and, byte for byte, by 05d572f), s26 and t34 (the bin's ECO rounds,
+rebuilt byte for byte at 05d572f). Sign-off runs: s25 (b797e87), t33
+(3102dc0), s27 (219a98e), s28, t35, s29 and t36 (05d572f). Figures that rest on the
+kit's abstract, typical-only SRAM views are estimates (see
+`doc/integration.rst`, Estimates).
 
 | target | specification | 1.42 GHz base | run | 1.47 GHz bin | run |
 | --- | --- | --- | --- | --- | --- |
-| main clock, slice, setup at SS with OCV | 703 ps (680 ps in the bin), slack >= 0 | +37.6 ps (sign-off); +33.3 ps in the flow's report | s25 | +18.9 ps in the round's report (start +14.7 ps on sign-off's parasitics) | s26 |
-| hold, slice, every corner and mode | >= 0 | +9.3 ps at FF | s25 | +12.2 ps at FF | s26 |
-| main clock, top, setup at SS with OCV | 703 ps (680 ps), slack >= 0 | +37.4 ps (sign-off); +25.3 ps in the flow's report | t33 | +15.5 ps in the round's report (start -23.7 ps on sign-off's parasitics) | t34 |
-| hold, top, every corner and mode | >= 0 | +16.3 ps | t33 | +18.2 ps at FF | t34 |
-| flat timing, both levels together | slack >= 0 | setup +25.3 ps at SS, hold +9.3 ps at FF, both modes | s24 with t32 (`make flat-timing`) | setup +15.5 ps at SS, hold +12.2 ps at FF, both modes | s26 with t34 (`make flat-timing-eco`) |
-| touched cells of an ECO round | at most 4% of the level's cells | | | slice 632 (0.55%), top 257 (0.59%) | t34 |
-| routing, both levels | no overflow, no router marker | 0 markers; global routes at most 25 tracks over the router's derated capacity, none over the real one | s24, t32 | 0 markers | t34 |
-| K = 8 rate | >= 15.2 channel-pixels a cycle (stall-free 16) | 15.28 (the bench fails below 15.2) | bench `+test=workload` | same RTL | |
-| K = 31 rate | >= 3.8 (stall-free 4) | 3.95 (the bench fails below 3.8) | bench `+test=workload` | same RTL | |
-| cells, slice | about 72,000; sign-off fits 110,000 | 103,567 synthesized, 113,944 routed | s24 | 114,511 routed | s26 |
-| cells, top | about 30,000 | 28,191 synthesized, 43,339 routed (6,380 hold buffers, 18,922 in t29) | t32 | 43,555 routed | t34 |
-| SLVT share | at most 28% per level | slice 16.3%, top 8.9% | s24, t32 (`make slvt-share`) | slice 16.2%, top 8.8% | t34 |
-| die area | slice at most 40,817 um2, top 248,285 um2 | 297.0 x 137.43 um (40,817), 610.2 x 406.89 um (248,285) | s25, t33 (`goals`) | frozen | |
-| slice utilization | 63% | 63.4% placed, 64.7% routed | s24 | | |
-| channel between slices | at most 12 um | 11.88 um | t32 (`make check-floorplan`) | frozen | |
-| slice routing layers | M1-M6 | M1-M6, supply pins on M6, nothing on M7 | s24 | frozen | |
-| static IR drop, slice share, fed at the top's M7 crossings | 1% | 0.66% on VDD, 0.61% on VSS (4.6 mV) | s25 | | |
-| static IR drop, top share, fed along the M9 pins | 2% | 0.84% on VDD, 0.89% on VSS (6.3 mV), each slice loaded with s25's 187.4 mW at its 775 crossing pins | t33 | | |
-| IR drop of a rail, slice and top together | 3% | VDD 0.66% + 0.84% = 1.50%, VSS 0.61% + 0.89% = 1.50% | s25, t33 | | |
-| clock skew, any clock of a level | 80 ps (the share of the crossings' bound at 680 ps) | slice 22.8 ps, top 66.3 ps at SS (88.2 ps in t29) | s24, t32 (`make clock-skew`) | not measured | |
-| clock-path slew at TT | 60 ps (sign-off's ceiling) | slice 44.7 ps, top 47.0 ps | s24, t32 (`make clock-slew`) | | |
-| scan shift through every chain | no mismatch | 8 slice chains (2,692 or 2,693 flops) and 38 top chains, 0 mismatches | s24, t32 (`make scan-shift`) | | |
-| four-state reset run | no unknown control output | none unknown | `make xcheck` | same RTL | |
-| testbench | every run passes | 12 of 12 runs | s25, landing check | same RTL | |
-| coverage | 90% of lines and branches | slice 100% and 99.7%; top's RTL 99.6% and 98.8% | s25, landing check | same RTL | |
-| mutants | 26 of 30 and 14 of 20 caught | slice 30 of 30 and 14 of 20; top 29 of 30 and 20 of 20 | s25, landing check | same RTL | |
-| power on the workload | (estimate) | slice 187.4 mW, top 795.1 mW with the slices | s25, t33 | | |
+| main clock period | 703 ps base, 680 ps bin | 703 ps | s25, t33 | 680 ps | s27, s28, t35 |
+| setup at SS with OCV, slice | slack >= 0 | +37.6 ps | s25 | +24.6 ps | s27, s28 |
+| hold, every corner and mode, slice | slack >= 0 | +9.3 ps at FF | s25 | +12.0 ps at FF | s27, s28 |
+| setup at SS with OCV, top | slack >= 0 | +37.4 ps | t33 | +22.4 ps | t35 |
+| hold, every corner and mode, top | slack >= 0 | +16.3 ps | t33 | +18.1 ps at FF | t35 |
+| flat timing, both levels together, both modes | slack >= 0 | setup +25.3 ps at SS, hold +9.3 ps at FF | s24 with t32 (`make flat-timing`) | setup +15.5 ps at SS, hold +12.2 ps at FF | s26 with t34 (`make own-checks CHECK_BIN=eco`) |
+| cells touched by an ECO round | at most 4% of the level's cells | | | slice 0.55% (632 cells), top 0.59% (257 cells) | s28, t35 (`goals`) |
+| SLVT share | at most 28% per level | slice 16.3%, top 8.9% | s24, t32 (`make slvt-share`) | slice 16.2%, top 8.8% | s26, t34 |
+| routing | no overflow, no router marker | 0 markers | s25, t33 | 0 markers | s28, t35 |
+| K = 8 rate | >= 15.2 channel-pixels a cycle (stall-free 16) | 15.28 | s25, t33 (`bench`) | 15.26 (fabric at 1 GHz against 680 ps) | s28, t35 |
+| K = 31 rate | >= 3.8 (stall-free 4) | 3.95 | s25, t33 | 3.95 | s28, t35 |
+| cells, slice | about 72,000; sign-off fits 110,000 synthesized | 103,567 synthesized, 113,944 routed | s25 | 114,511 routed | s28 |
+| cells, top | about 30,000 | 28,191 synthesized, 43,339 routed | t33 | 43,555 routed | t35 |
+| die area | slice at most 40,817 um2, top 248,285 um2 | 297.0 x 137.43 um, 610.2 x 406.89 um | s25, t33 (`goals`) | the same (frozen) | s28, t35 (`frozen`) |
+| static drop, slice share, fed at the top's M7 crossings | 1% | 0.66% VDD, 0.61% VSS | s25 | 0.68% VDD, 0.63% VSS | s28 |
+| static drop, top share, fed along the M9 pins | 2% | 0.84% VDD, 0.89% VSS (slices at 187.4 mW each) | t33 | 0.86% VDD, 0.92% VSS (slices at 193.1 mW each) | t35 |
+| static drop of a rail, slice and top together | 3% | 1.50% VDD, 1.50% VSS | s25 + t33 | 1.54% VDD, 1.55% VSS | s28 + t35 |
+| clock skew, any clock of a level | 80 ps | slice 22.8 ps, top 66.3 ps at SS | s24, t32 (`make clock-skew`) | slice 22.8 ps, top 66.4 ps at SS | s26, t34 |
+| clock-path slew at TT | 60 ps (sign-off's ceiling) | slice 44.7 ps, top 47.0 ps | s24, t32 (`make clock-slew`) | slice 44.7 ps, top 47.0 ps | s26, t34 |
+| scan shift through every chain | no mismatch | 8 slice and 38 top chains, 0 mismatches | s24, t32 (`make scan-shift`) | the same | s26, t34 |
+| four-state reset run | no unknown control output | none unknown | `make xcheck` on the RTL | none unknown (the same RTL) | `make own-checks CHECK_BIN=eco` |
+| testbench | every run passes | all runs pass | s25, t33 (`bench`) | all runs pass | s28, t35 |
+| coverage | 90% of lines and branches | slice 100% and 99.7%, top's RTL 99.6% and 98.8% | s25, t33 | the same figures (same RTL and bench) | s28, t35 |
+| mutants | 26 of 30 and 14 of 20 caught | slice 30 and 14, top 29 and 20 | s25, t33 | the same figures | s28, t35 |
+| power on the workload, TT (estimate) | | slice 187.4 mW, top 795.1 mW | s25, t33 | slice 193.1 mW, top 819.1 mW | s28, t35 |
 
-## Status
+## Hand-off
 
-The 1.42 GHz base is **signed off**: the slice's whole sign-off s25 and the
-top's t33 both end in SIGNOFF PASS, on the layouts s24 and t32 that `make`
-builds, and every own check passes on them. The 1.47 GHz bin is **not signed
-off**: its ECO rounds (s26, t34) meet 680 ps in the rounds' own reports and
-in flat timing, and a partial sign-off of s26 (`frozen`, `placement`,
-`electrical`, `parasitics`, `slack`, `corners`) passed at 680 ps, but the
-whole sign-offs of the bin have not run. The sign-off's pending list
-(`signoff/pending`) is empty, since nothing fails in the base's whole runs;
-what is still open is listed below.
+`make views` builds the hand-off set of both levels of both bins in
+`build/handoff/base/LEVEL/` and `build/handoff/eco/LEVEL/`: GDS, LEF,
+Liberty at SS, TT and FF, the routed netlist, SPEF for each corner (the
+sign-off's extraction) and stand-alone constraints of the `func` and
+`shift` modes, with a manifest of each bin. `doc/integration.rst` tells chip
+integration how to place, feed, clock, reset, constrain and test the engine,
+and which views belong to which bin.
 
-Done:
-- the specification, the interface specification and the review table,
-  with the findings of the first full pass (FR-1 to FR-6);
-- the RTL of both levels at full size (LANES = 4), every unit and all 60
-  macros; the reference model and the top-level testbench, whose twelve runs
-  pass;
-- synthesis, floorplan, grid, scan with a scan enable tree built by one
-  script for both levels, clock tree, routing, GDS and hand-off views
-  (`make views`, with stand-alone constraints) at both levels with no router
-  marker;
-- the slice's whole sign-off s25: SIGNOFF PASS; the top's whole sign-off
-  t33: SIGNOFF PASS, its drop 0.84% and 0.89% with each slice loaded with its
-  own run's power at its crossing pins, `levels` on s25;
-- the own checks (scan shift through all 38 chains, four-state reset
-  simulation, SLVT share, clock slew, flat timing, clock skew and insertion
-  delay) in `make signoff`, each with its self-test, passing on s24 and t32;
-  coverage and mutants in the landing check;
-- the bin's ECO stage (`eco/`, `eco.mk`, `make flat-timing-eco`) with its
-  own constraints and sign-off configurations, run on the base's final
-  layouts.
+## Open items
 
-Open:
-- `make signoff` from a clean checkout has not run as one command: the
-  whole runs s25 and t33 ran from checkouts of commits b797e87 and 3102dc0
-  on the layouts that the landing check rebuilt byte for byte, and the own
-  checks ran on the same layouts;
-- the top's drop is judged with its supplies fed along its whole M9 pins,
-  since no bump map has been given;
-- seven mutants survive the bench (slice: six control mutants that the
-  bench's analysis finds equivalent or out of reach from the ports; top: one
-  redundant idle guard), each with its reason in `runs/bench_mutants.rst`;
-- the bin: the whole sign-off of both ECO configurations, its hand-off set
-  in `make views` with stand-alone constraints, its own checks, and `make
-  signoff` over both bins; release 1.0 is not declared;
-- the landing check's time was measured beside the slice's sign-off, not
-  alone (27 minutes);
-- the slices' registers are clocked 29 ps after the top's own at SS, because
-  the slice view's clock tree path is shorter than the flat latency; the
-  skew (66.3 ps) is within the 80 ps limit.
+The rows of `signoff/pending` (the project's own rows; no sign-off check
+fails) and what else is not done:
+
+- Seven mutants survive the bench, each with the reason found in the RTL
+  (`runs/bench_mutants.rst`): slice s91, s94, s97, s99, s107 and s109, top
+  t19. The bars are met (slice 30 of 30 and 14 of 20, top 29 of 30 and 20 of
+  20, s25, t33, s28, t35).
+- The top's drop is judged with its supplies held along its whole M9 pins,
+  since no bump map has been given: 0.84% and 0.89% in the base (t33), 0.86%
+  and 0.92% in the bin (t35), against 2%. The chip's bumps must give the
+  same or a lower drop.
+- The slices' registers are clocked 29 ps after the top's own at SS (t32),
+  because the slice view's clock-tree path is shorter than the flat latency;
+  the skew, 66.3 ps (66.4 ps in the bin), is within the 80 ps limit.
+- Figures that rest on the memories' typical-only views are estimates: every
+  SS and FF timing figure of a memory path, the Liberty views at SS and FF,
+  the memories' share of power and drop.
+- The kit has one set of extraction rules, so the hand-off's SPEF files of
+  the three corners hold the same parasitics.
+- The bin's `[frozen]` tables keep logic, ports, pins, pin order, outline and
+  clock tree, not placement: the memories' placement and the power grid are
+  checked by the ECO round itself, not by the sign-off's `frozen` check. The
+  slice's round moved no start cell (s26) and the top's four (t34), so
+  placement could be kept with those four named under `except`.
+- The landing check was measured beside a sign-off run, not alone: 72 minutes on a clean clone of 05d572f beside t35 (27 minutes on a44e98d, before the bin was in it).
 
 ## Repository
 
@@ -125,12 +127,12 @@ Open:
 | --- | --- |
 | `rtl/` | RTL, one module per file |
 | `tb/` | reference model, top-level testbench, macro models |
-| `constraints/` | SDC of each level in the `func` and `shift` modes |
+| `constraints/` | SDC of each level in the `func` and `shift` modes, for the base and (`*_eco_*`) the bin |
 | `flow/` | floorplan, grid, scan, clock tree and routing scripts and settings |
 | `eco/` | the timing ECO round of the 1.47 GHz bin (`eco.mk` holds its targets) |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | sign-off configuration, locked limits and open items |
-| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configurations of both levels and both bins, locked limits, the pending list of open items, report excerpts |
+| `scripts/` | the project's own checks and the hand-off's stand-alone constraints and manifest |
 | `doc/` | specification, interface specification, review table, layout notes, integration notes |
 | `runs/` | run table and run records |
 | `tests/cases/` | inputs of the own checks' self-tests |
@@ -156,7 +158,9 @@ The landing check is
 which `.ci/run` calls after installing what it uses. It runs the sign-off
 command's `lock`, `design`, `bench`, `mutants` and `coverage` checks (the
 slice's bench runs are the top's, so they run once, at the top), the flow at
-full size through GDS and the hand-off views (`make views`) at both levels,
+full size through GDS at both levels, the bin's ECO rounds and the hand-off
+views of both bins (`make views`, with the sign-off's extraction of each
+level and the stand-alone constraints timed against the originals),
 sign-off's early constraint check on each placed level, the floorplan and
 scan check, the placement and supply check, the check of the slice's feed
 points and the routed-layout gate (router markers and negative slack must be
@@ -165,14 +169,22 @@ the routed netlists with the RTL. The function checks of both levels run
 side by side and beside the flow, and the checks after the flow run side by
 side. `build/ci/times.txt` gives each part's time.
 
-On a clean checkout of commit a44e98d, with an empty HOME, the landing
-check passed in 27 minutes (function checks 1,602 s, flow 705 s, checks
-after the flow 388 s), against 48 minutes before (commit 213cefb). It ran
-beside the slice's whole sign-off, so it was not measured alone. Its DEFs of
-both levels were the same, byte for byte, as those of s24 and t32. Later
-commits change records, documents and the sign-off's pending list only.
+On a clean clone of commit 05d572f, with an empty HOME, the landing check
+passed in 72 minutes (function checks 1,918 s, flow and views 3,811 s,
+checks after the flow 478 s). It ran beside the release run's top sign-off
+t35, so it was not measured alone; the flow part grew from 705 s (commit
+a44e98d) with the ECO rounds (about 17 minutes) and the four extractions for
+the hand-off SPEF (about 12 minutes side by side). Its layouts were the same
+as s24, t32, s26 and t34, DEF and netlist byte for byte, and its hand-off
+files of the bin the same by SHA-256. Later commits change records and
+documents only.
 
-The whole sign-off of both levels and the own checks run with `make
-signoff`, outside the landing check. A whole run took 92 minutes for the slice
-(s25, at `-j 4`, beside the landing check) and 68 minutes for the top
-(t33, at `-j 8`). `make signoff` runs them at `SIGNOFF_JOBS` (4).
+The whole sign-offs of both levels of both bins and the own checks on each
+bin's layouts run with `make signoff`, outside the landing check, one whole
+run at a time (`SIGNOFF_JOBS`, 8 by default; `SIGNOFF_ARGS=--record` adds the
+figures to `runs/signoff.csv`). At `-j 10` a slice run took 61 to 66 minutes
+and a top run 65 to 69 minutes, and the whole `make signoff` from the clean
+clone 4 hours 30 minutes; a slice run needs about 20 GB of memory.
+`make own-checks CHECK_BIN=eco` runs the own checks on the bin alone, and
+`make standalone-sdc-selftest` and `make own-checks-selftest` their
+self-tests.
