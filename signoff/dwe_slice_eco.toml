@@ -5,6 +5,9 @@ name = "dwe_slice_eco"
 design = "designs/dwe_slice_eco.json"
 
 [vars]
+# the functional constraints of the bin; the base's file in its place must
+# fail the period goal below
+func_sdc = "constraints/dwe_slice_eco_func.sdc"
 base = "build/dwe_slice"
 eco = "build/dwe_slice_eco"
 
@@ -15,7 +18,7 @@ gds = "$eco/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/dwe_slice_eco_func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"
@@ -72,3 +75,10 @@ keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 figure = "eco_touched_pct"
 value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max = 4
+
+# The bin's own clock: the locked limits bound core_clk at the base's
+# 0.703 ns, so the bin's configuration holds its constraints to 0.680 ns
+# itself.
+[[goal]]
+figure = "period_core_clk_ns"
+max = 0.680
