@@ -528,7 +528,11 @@ Each round runs in one session of the layout tool (``eco/eco_round.tcl``):
 #. The final database and the bin's functional constraints are read at the
    slow and the fast corner, as in the level's routing stages, with two sets
    of parasitics of the start: the flow's SPEF and sign-off's own extraction
-   of the base's layout (its ``parasitics`` check, run by the stage).
+   of the base's layout (its ``parasitics`` check). Started from the flow's
+   own base, the round takes the base's hand-off extraction
+   (``build/LEVEL/extraction``, made once for ``make views``), which is the
+   same file but for its date line; started from a folder of copies, the
+   stage runs the extraction itself.
 #. Fillers are removed and an incremental global route is opened.
 #. The scan enable tree is repaired for slew with its case analysis lifted,
    since the functional constraints hide it from the timer while sign-off
@@ -539,8 +543,11 @@ Each round runs in one session of the layout tool (``eco/eco_round.tcl``):
    allows only sizes, buffers, inverter pairs and clones, and the clock tree
    is not touched.
 #. Hold is repaired at the fast corner, with a capped number of buffers.
-#. Every cell that the repairs did not add, resize or move is locked for
-   detailed placement, so that only changed cells are legalized.
+#. A start cell that a repair moved without resizing it is put back on its
+   start site and orientation, and every cell that the repairs did not add or
+   resize is locked for detailed placement, so that only added and resized
+   cells are legalized. A resized cell that grew may then stand on the
+   nearest free site beside its start.
 #. The wires of every net whose terminals changed or moved are removed, the
    global route is closed, and the detailed router reroutes those nets.
 #. Fillers are placed again and the supplies connected.
@@ -565,8 +572,12 @@ touched cells               at most 4% of the base's standard cells (taps, fille
                             cells, a cell that is resized and moved twice
 SLVT share                  at most 28% of the level's standard cells after the round
 routing                     no violation left by the detailed router, every net routed
-memories and power grid     every macro of the same master, place, orientation and
-                            status, and every supply net with the same special wires
+memories                    every macro of the same master, place, orientation and
+                            status
+power grid                  every supply net with the same shapes as at the start,
+                            each compared by layer or via, rectangle and shape type
+placement                   every start cell that the round did not resize on its
+                            start site and orientation
 hold buffers                at most 0.5% of the cells, and two thirds of the budget
                             that setup repair left
 utilization                 at most 2 points above the base's
@@ -610,8 +621,12 @@ Target                Work                                             Results i
 ``views-eco``         views of both levels
 ``flat-timing-eco``   flat timing of the pair at 680 ps, SS and FF,    ``build/flat_timing_eco/``
                       both modes
-``eco-selftest``      the round must fail on a budget of 0.2% and on
-                      an SLVT cap of 1%
+``eco-selftest``      the round must fail on a budget of 0.2%, on an
+                      SLVT cap of 1%, on two untouched start cells
+                      that trade places and on one more M5 shape in
+                      the grid (the last two added by a script that
+                      the round sources after its legalization,
+                      ``ECO_TEST_HOOK``)
 ===================== ================================================ ==========================================
 
 =========================== ======= =====================================================
@@ -623,7 +638,9 @@ Variable                    Default Meaning
 ``ECO_BUDGET_PCT``          4       touched cells, percent of the base's cells
 ``ECO_SLVT_PCT``            28      SLVT share after the round, percent
 ``ECO_SETUP_MARGIN``        15      setup slack that the repair aims for, ps
-``ECO_SIGNOFF_PARASITICS``  1       1 times the start on sign-off's extraction too
+``ECO_SIGNOFF_PARASITICS``  1       1 times the start on sign-off's extraction too (the
+                                    base's hand-off extraction when the round starts
+                                    from the flow's own base)
 ``ECO_HOLD_MARGIN``         (empty) hold margin in ps, the level's own if empty
 ``ECO_HOLD_BUFFER_PCT``     0.5     hold buffers, percent of the base's cells
 ``ECO_UTILIZATION_GROWTH``  2       utilization above the base's, points
@@ -654,14 +671,35 @@ whole run of the slice (``report`` under the slice's ``[[macro]]``, variable
 be set with ``-D``.
 
 ``[frozen]`` compares the result with the base's final DEF and keeps the
-logic, ports, pins, pin order, outline and clock tree. The placement is not
-kept: the round's detailed placement may move a start cell beside an added
-one (four in t34, none in s26), which ``placement`` would count, and no
-``except`` names them yet. The memories' placement and the grid are checked
-by the round itself, not by ``frozen``. A goal holds the touched cells, by
-sign-off's own figures, to 4% of the start's cells (``placed_cells`` less
-the added ones, plus the removed ones), so a run that is to judge it must
-include the ``placement`` check.
+logic, ports, pins, pin order, outline, clock tree and placement. The round
+moves no start cell that it does not resize (above), so ``placement`` holds
+in the slice with no exception; at the top, ``except`` names the four cells
+that the round resized to a wider cell and the legalization set one site or
+two rows beside their start (t34), each with its old and new cell in a
+comment. At the top, ``layers`` holds V7, M8, V8 and M9: the top's signals
+end on M7, so those layers carry the grid alone, and any change of their
+wires or vias fails ``frozen``.
+
+The slice's grid shares every layer with signals: its rails are on M1 and
+M2, its straps on M5 and M6, and the vias between them are those that
+signals use too. Sign-off's ``layers`` compares every wire of a layer, so it
+cannot hold the slice's grid, whose layers the router rewires on every
+round. The round keeps it instead: it lists every shape of each supply net
+(layer or via, rectangle, shape type) before the repairs and after the
+router, and fails, writing no database, on any shape gone or new
+(``power grid shapes of NET changed``). The router never edits special
+wires, so the lists are equal on every round so far. The top's M1 to M7 grid
+is held the same way.
+
+A goal holds the touched cells, by sign-off's own figures, to 4% of the
+start's cells (``placed_cells`` less the added ones, plus the removed ones),
+so a run that is to judge it must include the ``placement`` check.
+
+The bin's clock is held by the bin's configuration itself: the locked limits
+bound ``core_clk`` at the base's 0.703 ns, so each bin configuration has a
+goal on ``period_core_clk_ns`` of at most 0.680. The functional constraints
+are the variable ``func_sdc``, so that a run can put the base's file in
+their place; such a run must fail that goal (Runs on record, below).
 
 Rounds on the final base, s26 and t34
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -67,19 +67,49 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Every shape of each supply net: layer, rectangle and, for a via, its name.
+# The slice's grid shares M1, M2, M5 and M6 with signals, so sign-off's
+# frozen layers cannot hold it there; the round compares these lists
+# before and after instead.
 proc grid_shapes {block} {
   set shapes [dict create]
   foreach net [$block getNets] {
     if {![$net isSpecial]} continue
-    set count 0
+    set list {}
     foreach swire [$net getSWires] {
-      incr count [llength [$swire getWires]]
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set what "via [$via getName]"
+        } else {
+          set what "[[$box getTechLayer] getName]"
+        }
+        lappend list [list $what [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box getWireShapeType]]
+      }
     }
-    dict set shapes [$net getName] $count
+    dict set shapes [$net getName] [lsort $list]
   }
   return $shapes
 }
 set start_grid [grid_shapes $block]
+
+# how many entries of list a are not in list b
+proc missing_count {a b} {
+  set seen [dict create]
+  foreach item $b {
+    dict set seen $item 1
+  }
+  set count 0
+  foreach item $a {
+    if {![dict exists $seen $item]} {
+      incr count
+    }
+  }
+  return $count
+}
 
 # terminals of each signal net, to find the wires that must go
 proc net_terminals {block} {
@@ -203,15 +233,26 @@ record hold_margin_ps $hold_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent -warn_on_max_buffer_count \
   -max_utilization $max_utilization -verbose
 
-# Only the cells that the repairs added, resized or moved are legalized. Every
-# other cell is locked where it stands, or the placer would shift whole rows
-# around each change.
-set kept {}
+# Only the cells that the repairs added or resized are legalized. A start
+# cell that a repair moved without resizing it goes back to its start site,
+# and every other cell is locked where it stands, or the placer would shift
+# whole rows around each change.
 set change [changes]
 set movable [dict create]
-foreach name [concat [dict get $change added] [dict get $change resized] [dict get $change moved]] {
+foreach name [concat [dict get $change added] [dict get $change resized]] {
   dict set movable $name 1
 }
+set restored 0
+foreach name [dict get $change moved] {
+  if {[dict exists $movable $name]} continue
+  lassign [dict get $start_cells $name] start_master x y orient
+  set inst [$block findInst $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  incr restored
+}
+record cells_restored $restored
+set kept {}
 foreach inst [$block getInsts] {
   if {[dict exists $movable [$inst getName]]} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -224,6 +265,12 @@ foreach inst $kept {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# a self-test's bad input: a script that changes the layout after the
+# legalization, which the checks below must catch (tests/cases/eco-round)
+if {[env_var_exists_and_non_empty ECO_TEST_HOOK]} {
+  source $::env(ECO_TEST_HOOK)
+}
 
 # wires of nets whose terminals changed or moved
 set change [changes]
@@ -306,9 +353,32 @@ dict for {name where} $start_macros {
   }
 }
 set end_grid [grid_shapes $block]
-if {$end_grid ne $start_grid} {
-  lappend faults "power grid shapes changed"
+dict for {net shapes} $start_grid {
+  if {![dict exists $end_grid $net]} {
+    lappend faults "supply net $net removed"
+  } elseif {[dict get $end_grid $net] ne $shapes} {
+    set lost [missing_count $shapes [dict get $end_grid $net]]
+    set gained [missing_count [dict get $end_grid $net] $shapes]
+    lappend faults "power grid shapes of $net changed: $lost of [llength $shapes] gone, $gained new"
+  }
 }
+foreach net [dict keys $end_grid] {
+  if {![dict exists $start_grid $net]} {
+    lappend faults "supply net $net added"
+  }
+}
+record grid_shapes [tcl::mathop::+ {*}[lmap {net shapes} $start_grid {llength $shapes}]]
+# placement: only added and resized cells may stand elsewhere than at the start
+set moved_resized {}
+foreach name [dict get $change moved] {
+  if {[lsearch -exact [dict get $change resized] $name] >= 0} {
+    lappend moved_resized $name
+  } else {
+    lappend faults "start cell $name moved without being resized"
+  }
+}
+record moved_resized [list [lsort $moved_resized]]
+record removed [list [lsort [dict get $change removed]]]
 if {$touched > $budget} {
   lappend faults "$touched touched cells over the budget of $budget"
 }

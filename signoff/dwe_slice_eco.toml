@@ -67,7 +67,7 @@ reason = "scan chains are stitched in the layout after the first global placemen
 
 [frozen]
 start = "$base/final.def"
-keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 # One round may touch 4% of the start's standard cells. placed_cells counts
 # the final layout, which has the added cells and lacks the removed ones.

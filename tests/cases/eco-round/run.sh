@@ -1,6 +1,10 @@
 #!/bin/bash
 # The slice's ECO round must stop, and write no database, when its budget of
-# touched cells or its SLVT cap is set below what the round needs.
+# touched cells or its SLVT cap is set below what the round needs, when a
+# start cell that it did not resize stands elsewhere after the round, and
+# when its power grid gained or lost a shape. The last two are bad inputs
+# given by a script that the round sources after its legalization
+# (ECO_TEST_HOOK). The four rounds run side by side.
 set -u
 here=$(dirname "$0")
 build=${BUILD:-build}
@@ -25,14 +29,26 @@ done
 makefiles="-f Makefile"
 grep -q "^include eco.mk" Makefile || makefiles="$makefiles -f eco.mk"
 
-expect tight_budget fail "touched cells over the budget" \
+eco_case() {
+  local name=$1
+  shift
   make --no-print-directory $makefiles eco-slice BUILD="$build" ECO_BASE="$work/base" \
-  ECO_BUILD="$work/tight_budget" ECO_THREADS=4 ECO_SIGNOFF_PARASITICS=0 ECO_BUDGET_PCT=0.2
-expect slvt_cap fail "SLVT share" \
-  make --no-print-directory $makefiles eco-slice BUILD="$build" ECO_BASE="$work/base" \
-  ECO_BUILD="$work/slvt_cap" ECO_THREADS=4 ECO_SIGNOFF_PARASITICS=0 ECO_SLVT_PCT=1
-
-for case in tight_budget slvt_cap; do
+    ECO_BUILD="$work/$name" ECO_THREADS=4 ECO_SIGNOFF_PARASITICS=0 "$@"
+}
+expect tight_budget fail "touched cells over the budget" eco_case tight_budget ECO_BUDGET_PCT=0.2 \
+  > "$work/tight_budget.verdict" &
+expect slvt_cap fail "SLVT share" eco_case slvt_cap ECO_SLVT_PCT=1 > "$work/slvt_cap.verdict" &
+ECO_TEST_HOOK=$(realpath "$here/swap_cells.tcl") \
+  expect moved_cell fail "moved without being resized" eco_case moved_cell > "$work/moved_cell.verdict" &
+ECO_TEST_HOOK=$(realpath "$here/grid_shape.tcl") \
+  expect grid_shape fail "power grid shapes of" eco_case grid_shape > "$work/grid_shape.verdict" &
+wait
+# the cases ran in subshells: their verdict lines give the count
+for case in tight_budget slvt_cap moved_cell grid_shape; do
+  cat "$work/$case.verdict"
+  grep -q "as it must" "$work/$case.verdict" || failures=$((failures + 1))
+done
+for case in tight_budget slvt_cap moved_cell grid_shape; do
   if [ -e "$work/$case/dwe_slice_eco/orfs/results/asap7/dwe_slice/eco/6_1_fill.odb" ]; then
     echo "selftest: $case wrote a database"
     failures=$((failures + 1))
