@@ -276,8 +276,12 @@ views-top: gds-top
 	fi
 
 # Hand-off views of both levels of the 1.42 GHz base (HANDOFF/base/LEVEL) and
-# of the 1.47 GHz bin (HANDOFF/eco/LEVEL): GDS, LEF, Liberty at SS, TT and FF,
-# netlist, SPEF per corner and the stand-alone constraints of both modes.
+# of the 1.47 GHz bin (HANDOFF/eco/LEVEL): GDS, the routed database (.odb and
+# DEF), LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, the
+# stand-alone constraints of both modes, and the summary and report.json of
+# the whole sign-off run that signed the layout off (committed copies in
+# signoff/reports, named with their run and commit in its index.csv; the
+# manifest fails if a report's input digests are not of this layout).
 # The SPEF is sign-off's own extraction of the routed level (the kit gives
 # one set of extraction rules, so the three corners' files hold the same
 # parasitics). Each stand-alone SDC is timed against the original at SS.
@@ -310,15 +314,21 @@ else \
 fi
 endef
 
+# Each level's extraction is a target of its own, so that make -j runs them
+# beside the other stages; the ECO rounds time their start on the base's.
 .PHONY: views views-top views-base views-bin handoff-parasitics
+.PHONY: extraction-base-slice extraction-base-top extraction-eco-slice extraction-eco-top
+extraction-base-slice: gds-slice
+	@$(call handoff_parasitics,base,dwe_slice)
+extraction-base-top: gds-top
+	@$(call handoff_parasitics,base,dwe_top)
+extraction-eco-slice: eco-slice
+	@$(call handoff_parasitics,eco,dwe_slice)
+extraction-eco-top: eco-top
+	@$(call handoff_parasitics,eco,dwe_top)
 views-base: views-slice views-top
 views-bin: views-eco
-handoff-parasitics: views-base views-bin
-	@( $(call handoff_parasitics,base,dwe_slice) ) & \
-	( $(call handoff_parasitics,base,dwe_top) ) & \
-	( $(call handoff_parasitics,eco,dwe_slice) ) & \
-	( $(call handoff_parasitics,eco,dwe_top) ) & \
-	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+handoff-parasitics: views-base views-bin extraction-base-slice extraction-base-top extraction-eco-slice extraction-eco-top
 
 views: handoff-parasitics
 	@for bin in $(HANDOFF_BINS); do \
@@ -332,8 +342,14 @@ views: handoff-parasitics
 	      cp $$src/extraction/parasitics/$$corner.spef $$out/$${level}_$$corner.spef; \
 	    done; \
 	    cp $$src/final.v $$out/$$level.v; \
-	    for file in $$level.gds $$level.lef $${level}_SS.lib $${level}_TT.lib $${level}_FF.lib $$level.v \
-	                $${level}_SS.spef $${level}_TT.spef $${level}_FF.spef; do \
+	    cp $$src/final.odb $$out/$$level.odb; \
+	    cp $$src/final.def $$out/$$level.def; \
+	    config=$$level; [ $$bin = eco ] && config=$${level}_eco; \
+	    cp signoff/reports/$$config.summary.txt $$out/$${level}_signoff_summary.txt; \
+	    cp signoff/reports/$$config.report.json $$out/$${level}_signoff_report.json; \
+	    for file in $$level.gds $$level.odb $$level.def $$level.lef $${level}_SS.lib $${level}_TT.lib $${level}_FF.lib $$level.v \
+	                $${level}_SS.spef $${level}_TT.spef $${level}_FF.spef \
+	                $${level}_signoff_summary.txt $${level}_signoff_report.json; do \
 	      test -s $$out/$$file || { echo "views: $$out/$$file is missing or empty"; exit 1; }; \
 	    done; \
 	  done; \
@@ -359,7 +375,12 @@ views: handoff-parasitics
 	@python3 scripts/standalone_sdc.py lint \
 	  $(foreach level,dwe_slice dwe_top,$(foreach mode,func shift,$(HANDOFF)/base/$(level)/$(level)_$(mode).sdc \
 	  $(HANDOFF)/eco/$(level)/$(level)_eco_$(mode).sdc))
-	@python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_BINS)
+	@python3 scripts/handoff_manifest.py $(HANDOFF) signoff/reports/index.csv $(HANDOFF_BINS)
+
+# the manifest's check of the committed sign-off reports, on good and bad folders
+.PHONY: handoff-manifest-selftest
+handoff-manifest-selftest:
+	@BUILD=$(BUILD) bash tests/cases/handoff-manifest/run.sh
 
 # the stand-alone constraints' check on good and bad files, base and bin
 .PHONY: standalone-sdc-selftest

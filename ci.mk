@@ -48,10 +48,14 @@ ci-layout: ci-flow
 	  echo "layout checks $$(( $$(date +%s) - start )) s" >> $(CI_OUT)/times.txt; \
 	  exit $$status
 
+# The flow's targets run three at a time where their inputs allow: the
+# slice's ECO round and the base extractions beside the top's layout. Each
+# target's output is printed whole when it ends (-O).
+CI_FLOW_JOBS ?= 3
 ci-flow:
 	@mkdir -p $(CI_OUT)
 	@start=$$(date +%s); \
-	  $(MAKE) --no-print-directory gds-slice views-slice gds-top views; status=$$?; \
+	  $(MAKE) --no-print-directory -j $(CI_FLOW_JOBS) -O gds-slice views-slice gds-top views; status=$$?; \
 	  echo "flow $$(( $$(date +%s) - start )) s" >> $(CI_OUT)/times.txt; \
 	  exit $$status
 
@@ -64,6 +68,7 @@ ci-checks:
 	$(MAKE) --no-print-directory check-place check-place-selftest
 	$(MAKE) --no-print-directory equivalence-slice equivalence-top
 	$(MAKE) --no-print-directory check-supply-points check-supply-points-selftest
+	$(MAKE) --no-print-directory handoff-manifest-selftest
 
 # router markers and negative slack of each routed level must be listed in signoff/pending
 ci-layout-gate:

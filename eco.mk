@@ -31,6 +31,10 @@ $(1)_ECO_FLOW     = $(ORFS) NUM_CORES=$(ECO_THREADS) DESIGN_CONFIG=$(abspath flo
 $(1)_ECO_INPUTS  := eco/eco_round.tcl eco.mk tools/tools.mk flow/$(1)/config.mk flow/$(1)/route.mk \
                     flow/common/report_stage.tcl constraints/$(1)_func.sdc constraints/$(1)_eco_func.sdc \
                     signoff/$(1)_eco.toml
+# The round times its start on sign-off's extraction. Started from the
+# flow's own base, it takes the base's hand-off extraction (make views), the
+# same parasitics, so that the landing check extracts each base level once.
+$(1)_ECO_EXTRACTION = $$(if $$(and $$(ECO_FROM_FLOW),$$(filter 1,$$(ECO_SIGNOFF_PARASITICS))),$(BUILD)/$(1)/extraction.key)
 $(1)_ECO_SIGNOFF := signoff run signoff/$(1)_eco.toml --only parasitics -j 4 -D base=$(ECO_BASE)/$(1) \
                     -D eco=$(ECO_BASE)/$(1) $(if $(filter dwe_top,$(1)),-D slice=$(ECO_BUILD)/dwe_slice_eco) \
                     --out $(ECO_BUILD)/$(1)_eco/start_signoff
@@ -44,7 +48,7 @@ define eco_stage
 @mkdir -p $($(1)_ECO_OUT)
 @exec 9>>$($(1)_ECO_OUT)/.lock; flock 9; \
 export STAGE_SETTINGS="$(ECO_SETTINGS)"; \
-if $(STAGE) check $($(1)_ECO_OUT)/eco.key $($(1)_ECO_OUT)/final.gds $($(1)_ECO_START)/gds.key $($(1)_ECO_INPUTS) $(2); then \
+if $(STAGE) check $($(1)_ECO_OUT)/eco.key $($(1)_ECO_OUT)/final.gds $($(1)_ECO_START)/gds.key $($(1)_ECO_INPUTS) $($(1)_ECO_EXTRACTION) $(2); then \
   echo "$(1): ECO round is up to date"; \
 else \
   echo "$(1): ECO round"; \
@@ -53,7 +57,11 @@ else \
   mkdir -p $($(1)_ECO_RESULTS) $($(1)_ECO_OUT)/reports; \
   start=$$(date +%s); \
   spef_dir=""; \
-  if [ "$(ECO_SIGNOFF_PARASITICS)" = 1 ]; then \
+  if [ "$(ECO_SIGNOFF_PARASITICS)" = 1 ] && [ -n "$(ECO_FROM_FLOW)" ]; then \
+    spef_dir=$(abspath $(BUILD)/$(1)/extraction/parasitics); \
+    echo "$(1): the start on sign-off's extraction of the base (its hand-off SPEF)"; \
+    test -s $$spef_dir/SS.spef -a -s $$spef_dir/FF.spef || { echo "$(1): no extraction of the base in $$spef_dir"; exit 1; }; \
+  elif [ "$(ECO_SIGNOFF_PARASITICS)" = 1 ]; then \
     spef_dir=$(abspath $($(1)_ECO_OUT)/start_signoff/parasitics); \
     if STAGE_SETTINGS= $(STAGE) check $($(1)_ECO_OUT)/start_signoff.key $$spef_dir/SS.spef $($(1)_ECO_START)/gds.key signoff/$(1)_eco.toml; then \
       echo "$(1): sign-off's extraction of the start is up to date"; \
@@ -90,7 +98,7 @@ else \
   test -s $($(1)_ECO_OUT)/reports/final_summary.txt; \
   cat $($(1)_ECO_OUT)/reports/final_summary.txt; \
   echo "eco_seconds $$(( $$(date +%s) - start ))" | tee $($(1)_ECO_OUT)/reports/eco_time.txt; \
-  $(STAGE) save $($(1)_ECO_OUT)/eco.key $($(1)_ECO_OUT)/final.gds $($(1)_ECO_START)/gds.key $($(1)_ECO_INPUTS) $(2); \
+  $(STAGE) save $($(1)_ECO_OUT)/eco.key $($(1)_ECO_OUT)/final.gds $($(1)_ECO_START)/gds.key $($(1)_ECO_INPUTS) $($(1)_ECO_EXTRACTION) $(2); \
 fi
 endef
 
@@ -120,13 +128,14 @@ fi
 endef
 
 .PHONY: eco-slice views-slice-eco eco-top views-top-eco views-eco flat-timing-eco
-eco-slice: $(if $(ECO_FROM_FLOW),gds-slice)
+ECO_BASE_EXTRACTION = $(and $(ECO_FROM_FLOW),$(filter 1,$(ECO_SIGNOFF_PARASITICS)))
+eco-slice: $(if $(ECO_FROM_FLOW),gds-slice) $(if $(ECO_BASE_EXTRACTION),extraction-base-slice)
 	$(call eco_stage,dwe_slice)
 
 views-slice-eco: eco-slice
 	$(call eco_views,dwe_slice,SLICE_TIMING_VIEWS)
 
-eco-top: views-slice-eco $(if $(ECO_FROM_FLOW),gds-top)
+eco-top: views-slice-eco $(if $(ECO_FROM_FLOW),gds-top) $(if $(ECO_BASE_EXTRACTION),extraction-base-top)
 	$(call eco_stage,dwe_top,$(dwe_slice_ECO_OUT)/views/views.key $(dwe_slice_ECO_OUT)/final.gds flow/dwe_top/final_rc.tcl)
 
 views-top-eco: eco-top

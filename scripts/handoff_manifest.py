@@ -1,11 +1,26 @@
 #!/usr/bin/env python3
-"""Manifest of each bin's hand-off folder: what each file is, its size and SHA-256.
+"""Manifest of each bin's hand-off folder: what each file is, its size and
+SHA-256, and the run and commit that made it.
 
-Usage: handoff_manifest.py HANDOFF BIN... ; writes HANDOFF/BIN/MANIFEST.txt and
-fails if a level's folder lacks one of the expected views.
+Usage: handoff_manifest.py HANDOFF INDEX BIN...
+
+INDEX is signoff/reports/index.csv (scripts/report_index.py writes it): for
+each bin and level, the whole sign-off run whose summary and report.json the
+hand-off carries, the commit it ran on, the layout run it signed off, and
+the digests of that run's GDS files. The built layout's files count as that
+layout run only when the report's digest of the level's final.def equals the
+handed-off DEF, and the GDS (and, at the top, the slice's GDS) equals the
+signed-off one but for the stream's time stamps: the index holds each
+signed-off GDS's SHA-256, which must be the report's, and its digest with the
+time stamps of its library and structure headers set to zero, which must be
+the handed-off file's. Writes HANDOFF/BIN/MANIFEST.txt; fails if a level's folder
+lacks one of the expected files, a report is not a SIGNOFF PASS, or a
+report belongs to another layout.
 """
 
+import csv
 import hashlib
+import json
 import os
 import subprocess
 import sys
@@ -20,6 +35,8 @@ LEVELS = ("dwe_slice", "dwe_top")
 def expected(level, suffix):
     views = [
         (f"{level}.gds", "layout, streamed from the routed database"),
+        (f"{level}.odb", "routed database (OpenDB)"),
+        (f"{level}.def", "routed database as DEF, for other tools"),
         (f"{level}.lef", "abstract" + (": supply pins on M6, nothing on M7" if level == "dwe_slice" else "")),
         (f"{level}.v", "routed netlist"),
     ]
@@ -30,6 +47,26 @@ def expected(level, suffix):
     for mode in ("func", "shift"):
         views.append((f"{level}{suffix}_{mode}.sdc", f"stand-alone constraints of the {mode} mode"))
     return views
+
+
+def gds_content_sha256(path):
+    """SHA-256 of a GDS stream with the dates of BGNLIB and BGNSTR set to zero."""
+    with open(path, "rb") as handle:
+        data = bytearray(handle.read())
+    offset, size = 0, len(data)
+    while offset + 4 <= size:
+        length = (data[offset] << 8) | data[offset + 1]
+        kind = data[offset + 2]
+        if length < 4 or offset + length > size:
+            raise ValueError(f"{path}: broken GDS record at byte {offset}")
+        if kind in (0x01, 0x05):  # BGNLIB, BGNSTR: twelve 2-byte date fields
+            data[offset + 4:offset + length] = bytes(length - 4)
+        if kind == 0x04:  # ENDLIB
+            break
+        offset += length
+    else:
+        raise ValueError(f"{path}: no ENDLIB record")
+    return hashlib.sha256(data).hexdigest()
 
 
 def sha256(path):
@@ -50,29 +87,107 @@ def commit():
     return head.stdout.strip() + (" with uncommitted changes" if dirty.stdout.strip() else "")
 
 
+REPORTS = (
+    ("signoff_summary.txt", "summary of the whole sign-off run, as the sign-off command printed it"),
+    ("signoff_report.json", "report.json of the whole sign-off run: verdict, figures, checks, input digests"),
+)
+
+
+def read_index(path):
+    rows = {}
+    with open(path, newline="") as handle:
+        for row in csv.DictReader(line for line in handle if not line.startswith("#")):
+            rows[(row["bin"], row["level"])] = row
+    return rows
+
+
+def check_report(handoff, name, level, suffix, row, faults):
+    """The committed report must be a pass of this layout; gives nothing back."""
+    folder = os.path.join(handoff, name, level)
+    try:
+        with open(os.path.join(folder, f"{level}_signoff_report.json")) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        faults.append(f"{name}/{level}: sign-off report unreadable: {error}")
+        return
+    if report.get("verdict") != "PASS":
+        faults.append(f"{name}/{level}: sign-off report {row['signoff_run']} is {report.get('verdict')}, not PASS")
+    inputs = report.get("inputs", {})
+    def_key = f"build/{level}{suffix}/final.def"
+    gds_pairs = [(f"build/{level}{suffix}/final.gds", f"{level}.gds", "gds")]
+    if level == "dwe_top":
+        gds_pairs.append((f"build/dwe_slice{suffix}/final.gds", os.path.join("..", "dwe_slice", "dwe_slice.gds"),
+                          "slice_gds"))
+    path = os.path.join(folder, f"{level}.def")
+    if def_key not in inputs:
+        faults.append(f"{name}/{level}: sign-off report {row['signoff_run']} has no digest of {def_key}")
+    elif not os.path.isfile(path):
+        faults.append(f"{name}/{level}: {path} is missing")
+    elif inputs[def_key] != sha256(path):
+        faults.append(f"{name}/{level}: sign-off report {row['signoff_run']} is of another layout: "
+                      f"its {def_key} differs from {path}")
+    for key, file, column in gds_pairs:
+        path = os.path.normpath(os.path.join(folder, file))
+        if key not in inputs:
+            faults.append(f"{name}/{level}: sign-off report {row['signoff_run']} has no digest of {key}")
+        elif inputs[key] != row.get(f"{column}_sha256"):
+            faults.append(f"{name}/{level}: the index's {column}_sha256 is not the digest of {key} "
+                          f"in sign-off report {row['signoff_run']}")
+        elif not os.path.isfile(path):
+            faults.append(f"{name}/{level}: {path} is missing")
+        else:
+            try:
+                content = gds_content_sha256(path)
+            except (OSError, ValueError) as error:
+                faults.append(f"{name}/{level}: {error}")
+                continue
+            if content != row.get(f"{column}_content_sha256"):
+                faults.append(f"{name}/{level}: sign-off report {row['signoff_run']} is of another layout: "
+                              f"its {key} differs from {path} beyond the stream's time stamps")
+
+
 def main():
-    if len(sys.argv) < 3:
+    if len(sys.argv) < 4:
         print(__doc__.strip())
         return 2
-    handoff, bins = sys.argv[1], sys.argv[2:]
+    handoff, index, bins = sys.argv[1], sys.argv[2], sys.argv[3:]
     faults = []
     source = commit()
+    try:
+        runs = read_index(index)
+    except (OSError, KeyError, csv.Error) as error:
+        print(f"views: index {index} unreadable: {error}")
+        return 1
     for name in bins:
         if name not in BINS:
             faults.append(f"unknown bin {name}")
             continue
         about, suffix = BINS[name]
         lines = [f"# generated by scripts/handoff_manifest.py (make views); do not edit",
-                 f"# hand-off views of {about}",
-                 f"# built from commit {source}",
-                 "# file  bytes  sha256  what"]
+                 f"# hand-off of {about}",
+                 f"# built by make views from commit {source}; the sign-off reports are committed copies",
+                 "# file  bytes  sha256  run  commit  what"]
         for level in LEVELS:
+            row = runs.get((name, level))
+            if row is None:
+                faults.append(f"{name}/{level}: no row in {index}")
+                continue
+            built = f"layout {row['layout_run']}, signed off in {row['signoff_run']}"
             for file, what in expected(level, suffix):
                 path = os.path.join(handoff, name, level, file)
                 if not os.path.isfile(path) or os.path.getsize(path) == 0:
                     faults.append(f"{path} is missing or empty")
                     continue
-                lines.append(f"{level}/{file}  {os.path.getsize(path)}  {sha256(path)}  {what}")
+                lines.append(f"{level}/{file}  {os.path.getsize(path)}  {sha256(path)}  {built}  {source}  {what}")
+            for file, what in REPORTS:
+                file = f"{level}_{file}"
+                path = os.path.join(handoff, name, level, file)
+                if not os.path.isfile(path) or os.path.getsize(path) == 0:
+                    faults.append(f"{path} is missing or empty")
+                    continue
+                lines.append(f"{level}/{file}  {os.path.getsize(path)}  {sha256(path)}  "
+                             f"sign-off {row['signoff_run']} of {row['config']}  {row['commit']}  {what}")
+            check_report(handoff, name, level, suffix, row, faults)
         with open(os.path.join(handoff, name, "MANIFEST.txt"), "w") as handle:
             handle.write("\n".join(lines) + "\n")
         print(os.path.join(handoff, name, "MANIFEST.txt"))
