@@ -377,6 +377,34 @@ views: handoff-parasitics
 	  $(HANDOFF)/eco/$(level)/$(level)_eco_$(mode).sdc))
 	@python3 scripts/handoff_manifest.py $(HANDOFF) signoff/reports/index.csv $(HANDOFF_BINS)
 
+# Further draws of sign-off's DRC windows on a level's final GDS, one run a
+# seed, each in its own folder, and the union of the windows that the draws
+# checked: make drc-draws DRC_CONFIG=dwe_top DRC_SEEDS="1 2 3 4"
+DRC_CONFIG ?= dwe_slice
+DRC_SEEDS  ?= 1 2 3 4
+DRC_JOBS   ?= 8
+DRC_DRAWS  := $(BUILD)/drc_draws
+# a Python with the klayout module
+PYTHON_EXE ?= python3
+drc_die = $(if $(filter dwe_top%,$(1)),610.2 406.89,297.0 137.43)
+.PHONY: drc-draws drc-union drc-windows-selftest
+drc-draws:
+	@mkdir -p $(DRC_DRAWS)
+	@for seed in $(DRC_SEEDS); do \
+	  echo "$(DRC_CONFIG): drc, seed $$seed"; \
+	  signoff run signoff/$(DRC_CONFIG).toml --only drc --seed $$seed -j $(DRC_JOBS) \
+	    --out $(DRC_DRAWS)/$(DRC_CONFIG)_seed$$seed > $(DRC_DRAWS)/$(DRC_CONFIG)_seed$$seed.log 2>&1; \
+	  tail -1 $(DRC_DRAWS)/$(DRC_CONFIG)_seed$$seed.log; \
+	done
+
+# DRC_RUNS: the run folders (sign-off's --out) of one level, whole runs too
+drc-union:
+	@die="$(call drc_die,$(DRC_CONFIG))"; \
+	$(PYTHON_EXE) scripts/drc_windows.py --width $${die% *} --height $${die#* } $(DRC_RUNS)
+
+drc-windows-selftest:
+	@BUILD=$(BUILD) bash tests/cases/drc-windows/run.sh
+
 # the manifest's check of the committed sign-off reports, on good and bad folders
 .PHONY: handoff-manifest-selftest
 handoff-manifest-selftest:
