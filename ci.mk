@@ -68,7 +68,7 @@ ci-checks:
 	$(MAKE) --no-print-directory check-place check-place-selftest
 	$(MAKE) --no-print-directory equivalence-slice equivalence-top
 	$(MAKE) --no-print-directory check-supply-points check-supply-points-selftest
-	$(MAKE) --no-print-directory handoff-manifest-selftest
+	$(MAKE) --no-print-directory handoff-manifest-selftest drc-windows-selftest
 
 # router markers and negative slack of each routed level must be listed in signoff/pending
 ci-layout-gate:
