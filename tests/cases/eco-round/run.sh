@@ -1,10 +1,10 @@
 #!/bin/bash
 # The slice's ECO round must stop, and write no database, when its budget of
-# touched cells or its SLVT cap is set below what the round needs, when a
-# start cell that it did not resize stands elsewhere after the round, and
-# when its power grid gained or lost a shape. The last two are bad inputs
-# given by a script that the round sources after its legalization
-# (ECO_TEST_HOOK). The four rounds run side by side.
+# touched cells (0.2%, and 0) or its SLVT cap is set below what the round
+# needs, when a start cell that it did not resize stands elsewhere after the
+# round, and when its power grid gained or lost a shape. The last two are bad
+# inputs given by a script that the round sources after its legalization
+# (ECO_TEST_HOOK). The five rounds run side by side.
 set -u
 here=$(dirname "$0")
 build=${BUILD:-build}
@@ -38,17 +38,22 @@ eco_case() {
 expect tight_budget fail "touched cells over the budget" eco_case tight_budget ECO_BUDGET_PCT=0.2 \
   > "$work/tight_budget.verdict" &
 expect slvt_cap fail "SLVT share" eco_case slvt_cap ECO_SLVT_PCT=1 > "$work/slvt_cap.verdict" &
+# On s24, timed on the flow's SPEF, the round needs 164 cells (0.14%), so
+# the 0.2% budget above no longer binds (a listed miss of this self-test); a
+# budget of 0 is below any round that changes a cell.
+expect zero_budget fail "touched cells over the budget of 0" eco_case zero_budget ECO_BUDGET_PCT=0 \
+  > "$work/zero_budget.verdict" &
 ECO_TEST_HOOK=$(realpath "$here/swap_cells.tcl") \
   expect moved_cell fail "moved without being resized" eco_case moved_cell > "$work/moved_cell.verdict" &
 ECO_TEST_HOOK=$(realpath "$here/grid_shape.tcl") \
   expect grid_shape fail "power grid shapes of" eco_case grid_shape > "$work/grid_shape.verdict" &
 wait
 # the cases ran in subshells: their verdict lines give the count
-for case in tight_budget slvt_cap moved_cell grid_shape; do
+for case in tight_budget slvt_cap zero_budget moved_cell grid_shape; do
   cat "$work/$case.verdict"
   grep -q "as it must" "$work/$case.verdict" || failures=$((failures + 1))
 done
-for case in tight_budget slvt_cap moved_cell grid_shape; do
+for case in tight_budget slvt_cap zero_budget moved_cell grid_shape; do
   if [ -e "$work/$case/dwe_slice_eco/orfs/results/asap7/dwe_slice/eco/6_1_fill.odb" ]; then
     echo "selftest: $case wrote a database"
     failures=$((failures + 1))
