@@ -397,10 +397,11 @@ drc-draws:
 	  tail -1 $(DRC_DRAWS)/$(DRC_CONFIG)_seed$$seed.log; \
 	done
 
-# DRC_RUNS: the run folders (sign-off's --out) of one level, whole runs too
+# DRC_RUNS: the run folders (sign-off's --out) of one level, whole runs too;
+# DRC_UNION_ARGS=--save keeps each run's window list, so its clips can go
 drc-union:
 	@die="$(call drc_die,$(DRC_CONFIG))"; \
-	$(PYTHON_EXE) scripts/drc_windows.py --width $${die% *} --height $${die#* } $(DRC_RUNS)
+	$(PYTHON_EXE) scripts/drc_windows.py --width $${die% *} --height $${die#* } $(DRC_UNION_ARGS) $(DRC_RUNS)
 
 drc-windows-selftest:
 	@BUILD=$(BUILD) bash tests/cases/drc-windows/run.sh

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Union of the DRC windows that sign-off's draws checked on one level.
 
-Usage: drc_windows.py --width UM --height UM [--out FILE] RUN...
+Usage: drc_windows.py --width UM --height UM [--out FILE] [--save] RUN...
 
 Each RUN is the --out folder of a sign-off run that held the drc check. The
 check cuts the die into a grid of windows of at most 10 um (ceil(W/10) by
@@ -14,6 +14,10 @@ of one run in one window, and on a count that differs from the run's own note
 ("the deck ran on N of the die's M windows"). It also gives each run's judged
 markers (drc_violations) and the markers of the rules that stock blocks break
 too (drc_stock_markers), from its report.json.
+
+With --save, each run's placed windows go to RUN/drc/windows.txt, one
+"column row" a line, so that its clips can be deleted; a later call reads
+that list where the clips are gone.
 """
 
 import argparse
@@ -61,6 +65,7 @@ def main():
     parser.add_argument("--width", type=float, required=True, help="die width, um")
     parser.add_argument("--height", type=float, required=True, help="die height, um")
     parser.add_argument("--out", help="write the table here as well")
+    parser.add_argument("--save", action="store_true", help="write each run's windows to RUN/drc/windows.txt")
     parser.add_argument("runs", nargs="+")
     args = parser.parse_args()
     columns, rows = math.ceil(args.width / 10 - 1e-9), math.ceil(args.height / 10 - 1e-9)
@@ -87,16 +92,28 @@ def main():
         if of != total:
             faults.append(f"{name}: the run counts {of} windows, this grid {total}")
         clips = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
+        saved = os.path.join(run, "drc", "windows.txt")
         seen = set()
-        for clip in clips:
-            try:
-                where = place(clip, columns, rows, args.width, args.height)
-            except (ValueError, RuntimeError) as error:
-                faults.append(str(error))
-                continue
-            if where in seen:
-                faults.append(f"{name}: {os.path.basename(clip)} falls in window {where} twice")
-            seen.add(where)
+        if clips:
+            for clip in clips:
+                try:
+                    where = place(clip, columns, rows, args.width, args.height)
+                except (ValueError, RuntimeError) as error:
+                    faults.append(str(error))
+                    continue
+                if where in seen:
+                    faults.append(f"{name}: {os.path.basename(clip)} falls in window {where} twice")
+                seen.add(where)
+            if args.save:
+                with open(saved, "w") as handle:
+                    handle.write("".join(f"{c} {r}\n" for c, r in sorted(seen)))
+        elif os.path.isfile(saved):
+            with open(saved) as handle:
+                listed = [tuple(int(v) for v in line.split()) for line in handle if line.strip()]
+            seen = set(listed)
+            clips = listed
+            if len(seen) != len(listed) or any(not (0 <= c < columns and 0 <= r < rows) for c, r in seen):
+                faults.append(f"{name}: {saved} lists a window twice or off the grid")
         if len(clips) != drawn or len(seen) != drawn:
             faults.append(f"{name}: {len(clips)} clips placed on {len(seen)} windows, the run drew {drawn}")
         new = len(seen - union)

@@ -54,6 +54,13 @@ layout = db.Layout(); layout.create_cell('die'); layout.write('$work/empty/drc/w
 printf '{"checks": {"drc": {"status": "pass", "notes": ["the deck ran on 1 of the die'"'"'s 4 windows"], "figures": {"drc_violations": {"value": 0}, "drc_stock_markers": {"value": 0}}}}}\n' > "$work/empty/report.json"
 expect empty fail "no layer spans a clipped window" "$python" scripts/drc_windows.py --width 20 --height 20 "$work/empty"
 
+# a saved list stands in for the clips once they are gone
+expect save pass "union share" "$python" scripts/drc_windows.py --width 20 --height 20 --save "$work/more"
+rm "$work/more/drc/"window*.gds
+expect saved pass "more  2  2  2  50.0%" "$python" scripts/drc_windows.py --width 20 --height 20 "$work/more"
+echo "5 5" >> "$work/more/drc/windows.txt"
+expect saved_bad fail "off the grid" "$python" scripts/drc_windows.py --width 20 --height 20 "$work/more"
+
 expect no_report fail "no drc check" "$python" scripts/drc_windows.py --width 20 --height 20 "$work"
 
 verdict drc-windows
