@@ -296,7 +296,9 @@ handoff_vars   = $(if $(filter eco,$(1)),-D base=$(BUILD)/$(2) -D eco=$(BUILD)/$
                  $(if $(filter dwe_top,$(2)),-D slice=$(BUILD)/dwe_slice_eco))
 
 # sign-off's extraction of a routed level, kept until the layout changes; a
-# shell command: $(1) bin, $(2) level
+# shell command: $(1) bin, $(2) level. Its check times each mode and corner
+# on the result, EXTRACTION_JOBS sessions at a time.
+EXTRACTION_JOBS ?= 3
 define handoff_parasitics
 dir=$(call handoff_dir,$(1),$(2))/extraction; \
 exec 9>>$(call handoff_dir,$(1),$(2))/.lock; flock 9; \
@@ -305,7 +307,7 @@ if STAGE_SETTINGS= $(STAGE) check $$dir.key $$dir/parasitics/SS.spef $(call hand
 else \
   echo "$(2) ($(1)): sign-off's extraction"; \
   rm -f $$dir.key; \
-  signoff run $(call handoff_toml,$(1),$(2)) --only parasitics -j 1 $(call handoff_vars,$(1),$(2)) --out $$dir \
+  signoff run $(call handoff_toml,$(1),$(2)) --only parasitics -j $(EXTRACTION_JOBS) $(call handoff_vars,$(1),$(2)) --out $$dir \
     > $$dir.log 2>&1 || true; \
   for corner in SS TT FF; do \
     test -s $$dir/parasitics/$$corner.spef || { tail -5 $$dir.log; echo "$(2) ($(1)): no $$corner parasitics"; exit 1; }; \
