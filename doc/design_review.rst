@@ -282,3 +282,81 @@ its findings, each with the run that shows the fix.
        ``make views`` writes and times the stand-alone files of both levels of
        both bins (equal worst slacks on s24, t32, s26 and t34), the bin's with
        the base's text in place of its ``source`` line
+
+Findings of the hand-off review of release 1.0
+----------------------------------------------
+
+Release 1.0 (commit 05d572f) was read as chip integration reads a hand-off:
+the configurations of both bins, the constraints, the flow, the ECO round,
+``make views`` and its manifest, the run records, the pictures and the
+sign-off summaries. HR-1 to HR-5 are its findings; the runs that show each
+fix are named in the status column and recorded in
+``runs/s30_t37_release_1_0_1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Status
+   * - HR-1
+     - The bin's configurations include the locked limits, which bound
+       ``core_clk`` at 0.703 ns; 680 ps stood only in the bin's SDC files.
+       Only the design's target (``sdc``, ``target/core_clk``) held a bin
+       file at 703 ps to account.
+     - serious
+     - Each bin configuration has a goal of its own on
+       ``period_core_clk_ns``, at most 0.680 ns. The functional SDC is the
+       variable ``func_sdc``, so that a run can put the base's file in its
+       place.
+     - run with the base's constraints: slice and top fail the goal at
+       0.703 ns while ``slack`` passes; s30 and t37 pass it at 0.68
+   * - HR-2
+     - The bin's ``[frozen]`` tables kept logic, ports, pins, pin order,
+       outline and clock tree, not placement or any grid layer; the top's
+       round moved four start cells (t34).
+     - serious
+     - The round puts back any start cell that a repair moved without
+       resizing it, legalizes only added and resized cells, fails on a start
+       cell elsewhere, and compares every supply shape before and after.
+       Both configurations keep ``placement``; the top's ``except`` names
+       the four cells that it resized to wider ones. The top keeps V7, M8,
+       V8 and M9 under ``layers``, which carry its grid alone. The slice's
+       grid shares all its layers with signals, so the round's shape
+       comparison holds it (layout notes, ECO round).
+     - rounds of b958056: s26 and t34 again, DEF byte for byte, no cell put
+       back, no supply shape changed; ``frozen`` 7 of 7 (s30) and 12 of 12
+       (t37); ``make eco-selftest`` fails the moved and the grid case
+   * - HR-3
+     - ``make views`` handed over neither level's routed database nor the
+       report of the run that signed it off.
+     - serious
+     - Each bin and level's folder holds ``LEVEL.odb``, ``LEVEL.def`` and the
+       summary and ``report.json`` of its whole sign-off, committed in
+       ``signoff/reports`` with an index of run, commit and GDS digests. The
+       manifest names each file's run and commit, and fails unless each
+       report is a PASS of the handed-off DEF and, but for the stream's time
+       stamps, of its GDS.
+     - ``make views`` with s30's and t37's reports (and s29's and t36's for
+       the base); manifest self-test
+   * - HR-4
+     - Sign-off's DRC draws a fifth of each die's windows of 10 um: 509 of the
+       top's 2,542 and 84 of the slice's 420.
+     - serious
+     - Further draws with other seeds on the final GDS of each level,
+       ``make drc-draws``, and the union of the windows checked,
+       ``make drc-union`` (``scripts/drc_windows.py``). A marker would be
+       fixed at its cause in the flow.
+     - slice: 250 of 420 windows (59.5%) on the base, 185 (44.0%) on the bin,
+       no marker; the top's further draws are open (20.0%, no marker)
+   * - HR-5
+     - The landing check was measured only beside a sign-off run.
+     - minor
+     - The ECO rounds take the base's hand-off extraction instead of
+       extracting each base level a second time, and the flow runs three
+       targets at a time where their inputs allow. Measured alone on a clean
+       clone with an empty HOME.
+     - timed alone on a clean clone of the release commit (run record)

@@ -288,8 +288,14 @@ bin and level:
      - the base's levels after one ECO round each (runs s26 and t34)
 
 Each bin's folder has a ``MANIFEST.txt`` (written by
-``scripts/handoff_manifest.py``) with every file's size and SHA-256 and the
-commit it was built from. A level's folder holds:
+``scripts/handoff_manifest.py``) with every file's size and SHA-256, the run
+that made it and the commit: the layout run and the commit that ``make
+views`` built from for the layout's files, the sign-off run and its commit
+for the two report files. The manifest is written only when each level's
+report is a SIGNOFF PASS whose input digests are those of the handed-off DEF
+and, but for the stream's time stamps, of its GDS (and, at the top, of the
+slice's GDS); a rebuilt GDS differs from the signed-off one in its dates
+alone. A level's folder holds:
 
 .. list-table::
    :header-rows: 1
@@ -300,6 +306,14 @@ commit it was built from. A level's folder holds:
    * - GDS
      - ``LEVEL.gds``
      - the top's holds the slices
+   * - routed database
+     - ``LEVEL.odb`` (OpenDB), ``LEVEL.def``
+     - the database that the GDS was streamed from; the top's holds each
+       slice as a block of its abstract, which is the slice's ``LEVEL.lef``
+   * - sign-off summary and report
+     - ``LEVEL_signoff_summary.txt``, ``LEVEL_signoff_report.json``
+     - of the whole sign-off run that signed the layout off (verdict, every
+       check with its items and figures, the digests of its inputs)
    * - LEF (abstract)
      - ``LEVEL.lef``
      - the slice's has its supply pins on M6 and nothing on M7
@@ -318,6 +332,33 @@ commit it was built from. A level's folder holds:
    * - SDC, ``func`` and ``shift``
      - ``LEVEL_MODE.sdc`` (base), ``LEVEL_eco_MODE.sdc`` (bin)
      - stand-alone (see Constraints by mode)
+
+Databases and reports by bin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bin and level
+     - Database (layout run)
+     - Report (whole sign-off run, commit)
+   * - base, ``dwe_slice``
+     - s24
+     - s29, commit 05d572f (the same figures as s25, commit b797e87)
+   * - base, ``dwe_top``
+     - t32, with s24 in each slice
+     - t36, commit 05d572f (the same figures as t33, commit 3102dc0)
+   * - bin, ``dwe_slice``
+     - s26
+     - s30, commit 96a1b16 (the same figures as s27 and s28, under the
+       configuration that keeps placement and holds 0.680 ns)
+   * - bin, ``dwe_top``
+     - t34, with s26 in each slice
+     - t37, commit 96a1b16 (the same configuration changes, and the
+       top's grid layers kept)
+
+``signoff/reports/index.csv`` holds the same table for ``make views``,
+with the digests of each run's GDS; ``scripts/report_index.py`` writes a
+row from a report and the GDS it signed off.
 
 The base's views must not be used for the bin, or the reverse: the rounds
 resize and add cells on the paths that limit each bin, so only the netlist,

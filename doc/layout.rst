@@ -419,9 +419,19 @@ ECO rounds (see Timing ECO of the 1.47 GHz bin).
 
 ``make views`` builds the views of both levels of both bins and gathers the
 hand-off set of each in ``build/handoff/BIN/LEVEL/`` (``base`` and ``eco``):
-the GDS (the top's with the slices merged), the abstract LEF, Liberty at SS,
-TT and FF, the routed netlist, SPEF for each corner and the stand-alone
-constraints of both modes, with a ``MANIFEST.txt`` for each bin. The SPEF is
+the GDS (the top's with the slices merged), the routed database (``.odb``
+and DEF), the abstract LEF, Liberty at SS, TT and FF, the routed netlist,
+SPEF for each corner, the stand-alone constraints of both modes, and the
+summary and ``report.json`` of the whole sign-off that signed the layout off
+(committed copies in ``signoff/reports``), with a ``MANIFEST.txt`` for each
+bin that names each file's run and commit. ``scripts/handoff_manifest.py``
+fails unless each report is a SIGNOFF PASS of the handed-off DEF and, but
+for the stream's time stamps, of its GDS (``make
+handoff-manifest-selftest`` shows it failing on six bad folders). After a
+new whole sign-off, ``scripts/report_index.py`` writes its row of
+``signoff/reports/index.csv`` from the report and the GDS it signed off.
+Each extraction is a target of its own (``extraction-base-slice`` and so on),
+and the ECO rounds take the base's. The SPEF is
 sign-off's own extraction (``signoff run --only parasitics`` on the level's
 configuration, kept in ``build/LEVEL[_eco]/extraction/`` until the layout
 changes), since sign-off sets via resistances that the flow's extraction
@@ -699,16 +709,19 @@ The bin's clock is held by the bin's configuration itself: the locked limits
 bound ``core_clk`` at the base's 0.703 ns, so each bin configuration has a
 goal on ``period_core_clk_ns`` of at most 0.680. The functional constraints
 are the variable ``func_sdc``, so that a run can put the base's file in
-their place; such a run must fail that goal (Runs on record, below).
+their place; such a run fails that goal (``runs/s30_t37_release_1_0_1.rst``).
 
 Rounds on the final base, s26 and t34
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make eco-slice views-slice-eco eco-top`` on the base's final layouts s24
 and t32, with 8 threads (``ECO_THREADS``). The top's round ran again at
-commit ddd89ae (``make views``), and both rounds in the landing check's dry
-run of commit 05d572f from a clean clone; each wrote the same DEF and
-netlist byte for byte. Slack in ps; the start on
+commit ddd89ae (``make views``), both rounds in the landing check's dry run
+of commit 05d572f from a clean clone, and both again with the round of
+commit b958056, which keeps placement and compares the grid; each wrote the
+same DEF and netlist byte for byte. The stage time below includes the
+start's extraction, which the rounds of b958056 take from the base's
+hand-off extraction (67 s and 74 s for the stage). Slack in ps; the start on
 sign-off's extraction and the result on the flow's, then on sign-off's whole
 run.
 

@@ -834,6 +834,10 @@ and the memory ratio. RTL, floorplan, pins, macros and power grid stay frozen.
 Each ECO round touches at most 4% of the level's standard cells (about 2,900
 in a slice and 1,200 at the top, from the cell estimates) under the same SLVT
 cap. The ECO has its own sign-off configuration with the same limits, the
-680 ps clock, a goal on the touched cells and a ``[frozen]`` table. A fault
-case that leaves the ECO's constraints at 703 ps must fail that sign-off. The
-design has not reached the ECO yet.
+680 ps clock held by a goal of its own on the clock's period (the locked
+limits allow 703 ps), a goal on the touched cells and a ``[frozen]`` table
+that keeps the logic, ports, pins, pin order, outline, clock tree and
+placement, with only the cells that the round resized or removed excepted,
+and at the top the layers that carry the grid alone. A run that leaves the
+ECO's constraints at 703 ps must fail that sign-off. A start cell that the
+round did not resize keeps its site, and every supply shape stays as it was.

@@ -19,30 +19,55 @@ every pin, and the M9 supply straps. Drawn by `make images`
 the placed and routed slice (s24). The bin's ECO rounds change 0.6% of the
 cells and none of what the picture shows.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit 05d572f: the RTL (frozen at 2ce3847, with the one
-change of 1ce6f5b), flow, constraints, sign-off configurations and checks of
-both bins. The commits after it add run records and documents, and one fix
-to the clock-skew check's self-test (commit 9df0e0a), whose two small cases
-expected the text of a 60 ps limit.
+Release 1.0.1 is the commit that adds the bin's whole sign-offs s30 and t37
+to the hand-off (its hash is named in the commit after it, with the landing check's time). Against release 1.0 (commit 05d572f) the
+design, the base's flow and the base's layouts are unchanged; what changed is
+how the bin is held and what the hand-off carries:
 
-- The **1.42 GHz base is signed off**: the whole sign-offs s25 (slice, on
-  commit b797e87) and t33 (top, on commit 3102dc0) end in SIGNOFF PASS on the
-  layouts s24 and t32, and every own check passes on them. The release
-  commit's `make` builds those layouts again byte for byte (landing check,
-  below).
-- The **1.47 GHz bin is signed off**: the whole sign-offs of its ECO layouts
-  s26 and t34 end in SIGNOFF PASS, the slice in s27 (commit 219a98e) and in
-  s28, the top in t35, both from a clean clone of commit 05d572f with
-  `make signoff`, and every own check passes on s26 and t34
-  (`make own-checks CHECK_BIN=eco`).
-- `make signoff` from the clean clone ran the bin's half (`signoff-eco`:
-  s28, t35, own checks). Its base half
-  (`signoff-base`) ran next: s29 (slice) and t36 (top) end in SIGNOFF PASS,
-  and the own checks pass on s24 and t32. Compared report by report, every
-  sign-off figure of s28, s29 and t36 equals that of s27, s25 and t33, but
-  the simulator's own time, and so the figures in the table below.
+- The bin's configurations hold `core_clk` to 0.680 ns themselves (a goal on
+  `period_core_clk_ns`, since the locked limits allow the base's 0.703 ns).
+  Run with the base's functional constraints, both fail that goal at
+  0.703 ns while their timing passes.
+- The bin's ECO round moves no start cell that it does not resize, fails on
+  one that stands elsewhere, and compares every supply shape before and
+  after. Both bin configurations keep `placement` (the top names the four
+  cells that its round resized to wider cells under `except`), and the top
+  keeps its grid-only layers V7, M8, V8 and M9. The rounds rebuilt s26 and
+  t34 with the same DEF, byte for byte.
+- `make views` hands over each level's routed database (`.odb` and DEF) and
+  the summary and `report.json` of the whole sign-off that signed it off, and
+  the manifest names each file's run and commit.
+- Further DRC draws of sign-off's windows with other seeds (`make
+  drc-draws`, `make drc-union`): on the slice, four on the base's GDS and two
+  on the bin's, none with a marker; the slice's windows checked rise from 84
+  of 420 (20%) to 250 (59.5%) on the base, 185 (44.0%) on the bin, and 280
+  (66.7%) on the two together, whose GDS differ only at the round's cells.
+  The top's further draws are not done (open items).
+- The landing check extracts each base level once (the ECO rounds take the
+  base's hand-off extraction) and runs the flow's targets three at a time:
+  its time alone on a clean clone is given under Test.
+
+Status at release 1.0.1:
+
+- The **1.42 GHz base is signed off**: its layouts s24 and t32 are those of
+  release 1.0, rebuilt byte for byte (DEF and netlist), and its whole
+  sign-offs stand: s25 (commit b797e87) and t33 (commit 3102dc0), and s29 and
+  t36 from a clean clone of 05d572f with `make signoff`, each SIGNOFF PASS
+  with the same figures. The hand-off carries s29's and t36's reports.
+- The **1.47 GHz bin is signed off** under the new configurations: the whole sign-offs s30 (slice)
+  and t37 (top), run with `make signoff SIGNOFF_PARTS=signoff-eco
+  SIGNOFF_ARGS=--record` on commit 96a1b16 on the layouts that the new
+  round rebuilt, end in SIGNOFF PASS, and every sign-off figure equals that
+  of s28 and t35 but the simulator's own time. Their `frozen` checks keep
+  placement (and, at the top, the grid layers) and their goals hold
+  `core_clk` at 0.680 ns. The own checks pass on s26 and t34 in the same
+  run. The hand-off carries s30's and t37's reports.
+- `make signoff` from a clean clone of release 1.0.1 has not run (open
+  items). Its base half would repeat s29 and t36 on the same layouts; its
+  bin half ran as s30 and t37, `make signoff SIGNOFF_PARTS=signoff-eco`
+  from a worktree of 96a1b16 with the layouts that `make` had rebuilt.
 
 ## Targets and results
 
@@ -50,48 +75,54 @@ Each figure names the run that made it (`runs/runs.csv`, the records in
 `runs/`, and the sign-off's own figures in `runs/signoff.csv`) and the
 commit it was run on. Layout runs: s24 and t32 (base, built by commit
 a44e98d and, byte for byte, by 05d572f), s26 and t34 (the bin's ECO rounds,
-rebuilt byte for byte at 05d572f). Sign-off runs: s25 (b797e87), t33
-(3102dc0), s27 (219a98e), s28, t35, s29 and t36 (05d572f). Figures that rest on the
+rebuilt byte for byte at 05d572f and by the round of b958056). Sign-off
+runs: s25 (b797e87), t33 (3102dc0), s27 (219a98e), s28, t35, s29 and t36
+(05d572f), s30 and t37 (96a1b16, the bin under the configurations of release
+1.0.1). Figures that rest on the
 kit's abstract, typical-only SRAM views are estimates (see
 `doc/integration.rst`, Estimates).
 
 | target | specification | 1.42 GHz base | run | 1.47 GHz bin | run |
 | --- | --- | --- | --- | --- | --- |
-| main clock period | 703 ps base, 680 ps bin | 703 ps | s25, t33 | 680 ps | s27, s28, t35 |
-| setup at SS with OCV, slice | slack >= 0 | +37.6 ps | s25 | +24.6 ps | s27, s28 |
-| hold, every corner and mode, slice | slack >= 0 | +9.3 ps at FF | s25 | +12.0 ps at FF | s27, s28 |
-| setup at SS with OCV, top | slack >= 0 | +37.4 ps | t33 | +22.4 ps | t35 |
-| hold, every corner and mode, top | slack >= 0 | +16.3 ps | t33 | +18.1 ps at FF | t35 |
+| main clock period | 703 ps base, 680 ps bin | 703 ps | s25, t33 | 680 ps | s27, s28, s30, t35, t37 |
+| setup at SS with OCV, slice | slack >= 0 | +37.6 ps | s25 | +24.6 ps | s27, s28, s30 |
+| hold, every corner and mode, slice | slack >= 0 | +9.3 ps at FF | s25 | +12.0 ps at FF | s27, s28, s30 |
+| setup at SS with OCV, top | slack >= 0 | +37.4 ps | t33 | +22.4 ps | t35, t37 |
+| hold, every corner and mode, top | slack >= 0 | +16.3 ps | t33 | +18.1 ps at FF | t35, t37 |
 | flat timing, both levels together, both modes | slack >= 0 | setup +25.3 ps at SS, hold +9.3 ps at FF | s24 with t32 (`make flat-timing`) | setup +15.5 ps at SS, hold +12.2 ps at FF | s26 with t34 (`make own-checks CHECK_BIN=eco`) |
-| cells touched by an ECO round | at most 4% of the level's cells | | | slice 0.55% (632 cells), top 0.59% (257 cells) | s28, t35 (`goals`) |
+| cells touched by an ECO round | at most 4% of the level's cells | | | slice 0.55% (632 cells), top 0.59% (257 cells) | s28, s30, t35, t37 (`goals`) |
 | SLVT share | at most 28% per level | slice 16.3%, top 8.9% | s24, t32 (`make slvt-share`) | slice 16.2%, top 8.8% | s26, t34 |
-| routing | no overflow, no router marker | 0 markers | s25, t33 | 0 markers | s28, t35 |
-| K = 8 rate | >= 15.2 channel-pixels a cycle (stall-free 16) | 15.28 | s25, t33 (`bench`) | 15.26 (fabric at 1 GHz against 680 ps) | s28, t35 |
-| K = 31 rate | >= 3.8 (stall-free 4) | 3.95 | s25, t33 | 3.95 | s28, t35 |
-| cells, slice | about 72,000; sign-off fits 110,000 synthesized | 103,567 synthesized, 113,944 routed | s25 | 114,511 routed | s28 |
-| cells, top | about 30,000 | 28,191 synthesized, 43,339 routed | t33 | 43,555 routed | t35 |
-| die area | slice at most 40,817 um2, top 248,285 um2 | 297.0 x 137.43 um, 610.2 x 406.89 um | s25, t33 (`goals`) | the same (frozen) | s28, t35 (`frozen`) |
-| static drop, slice share, fed at the top's M7 crossings | 1% | 0.66% VDD, 0.61% VSS | s25 | 0.68% VDD, 0.63% VSS | s28 |
-| static drop, top share, fed along the M9 pins | 2% | 0.84% VDD, 0.89% VSS (slices at 187.4 mW each) | t33 | 0.86% VDD, 0.92% VSS (slices at 193.1 mW each) | t35 |
-| static drop of a rail, slice and top together | 3% | 1.50% VDD, 1.50% VSS | s25 + t33 | 1.54% VDD, 1.55% VSS | s28 + t35 |
+| routing | no overflow, no router marker | 0 markers | s25, t33 | 0 markers | s28, s30, t35, t37 |
+| K = 8 rate | >= 15.2 channel-pixels a cycle (stall-free 16) | 15.28 | s25, t33 (`bench`) | 15.26 (fabric at 1 GHz against 680 ps) | s28, s30, t35, t37 |
+| K = 31 rate | >= 3.8 (stall-free 4) | 3.95 | s25, t33 | 3.95 | s28, s30, t35, t37 |
+| cells, slice | about 72,000; sign-off fits 110,000 synthesized | 103,567 synthesized, 113,944 routed | s25 | 114,511 routed | s28, s30 |
+| cells, top | about 30,000 | 28,191 synthesized, 43,339 routed | t33 | 43,555 routed | t35, t37 |
+| die area | slice at most 40,817 um2, top 248,285 um2 | 297.0 x 137.43 um, 610.2 x 406.89 um | s25, t33 (`goals`) | the same (frozen) | s30, t37 (`frozen`) |
+| static drop, slice share, fed at the top's M7 crossings | 1% | 0.66% VDD, 0.61% VSS | s25 | 0.68% VDD, 0.63% VSS | s28, s30 |
+| static drop, top share, fed along the M9 pins | 2% | 0.84% VDD, 0.89% VSS (slices at 187.4 mW each) | t33 | 0.86% VDD, 0.92% VSS (slices at 193.1 mW each) | t35, t37 |
+| static drop of a rail, slice and top together | 3% | 1.50% VDD, 1.50% VSS | s25 + t33 | 1.54% VDD, 1.55% VSS | s28 + t35, s30 + t37 |
 | clock skew, any clock of a level | 80 ps | slice 22.8 ps, top 66.3 ps at SS | s24, t32 (`make clock-skew`) | slice 22.8 ps, top 66.4 ps at SS | s26, t34 |
 | clock-path slew at TT | 60 ps (sign-off's ceiling) | slice 44.7 ps, top 47.0 ps | s24, t32 (`make clock-slew`) | slice 44.7 ps, top 47.0 ps | s26, t34 |
 | scan shift through every chain | no mismatch | 8 slice and 38 top chains, 0 mismatches | s24, t32 (`make scan-shift`) | the same | s26, t34 |
 | four-state reset run | no unknown control output | none unknown | `make xcheck` on the RTL | none unknown (the same RTL) | `make own-checks CHECK_BIN=eco` |
-| testbench | every run passes | all runs pass | s25, t33 (`bench`) | all runs pass | s28, t35 |
-| coverage | 90% of lines and branches | slice 100% and 99.7%, top's RTL 99.6% and 98.8% | s25, t33 | the same figures (same RTL and bench) | s28, t35 |
-| mutants | 26 of 30 and 14 of 20 caught | slice 30 and 14, top 29 and 20 | s25, t33 | the same figures | s28, t35 |
-| power on the workload, TT (estimate) | | slice 187.4 mW, top 795.1 mW | s25, t33 | slice 193.1 mW, top 819.1 mW | s28, t35 |
+| testbench | every run passes | all runs pass | s25, t33 (`bench`) | all runs pass | s28, s30, t35, t37 |
+| coverage | 90% of lines and branches | slice 100% and 99.7%, top's RTL 99.6% and 98.8% | s25, t33 | the same figures (same RTL and bench) | s28, s30, t35, t37 |
+| mutants | 26 of 30 and 14 of 20 caught | slice 30 and 14, top 29 and 20 | s25, t33 | the same figures | s28, s30, t35, t37 |
+| power on the workload, TT (estimate) | | slice 187.4 mW, top 795.1 mW | s25, t33 | slice 193.1 mW, top 819.1 mW | s28, s30, t35, t37 |
 
 ## Hand-off
 
 `make views` builds the hand-off set of both levels of both bins in
-`build/handoff/base/LEVEL/` and `build/handoff/eco/LEVEL/`: GDS, LEF,
-Liberty at SS, TT and FF, the routed netlist, SPEF for each corner (the
-sign-off's extraction) and stand-alone constraints of the `func` and
-`shift` modes, with a manifest of each bin. `doc/integration.rst` tells chip
-integration how to place, feed, clock, reset, constrain and test the engine,
-and which views belong to which bin.
+`build/handoff/base/LEVEL/` and `build/handoff/eco/LEVEL/`: GDS, the routed
+database (`.odb` and DEF), LEF, Liberty at SS, TT and FF, the routed netlist,
+SPEF for each corner (the sign-off's extraction), stand-alone constraints of
+the `func` and `shift` modes, and the summary and `report.json` of the whole
+sign-off that signed the layout off: s29 and t36 for the base, s30 and t37 for
+the bin. Each bin's manifest names every file's run and commit, and `make
+views` fails unless each report is a SIGNOFF PASS of the handed-off DEF and,
+but for the stream's time stamps, of its GDS. `doc/integration.rst` tells
+chip integration how to place, feed, clock, reset, constrain and test the
+engine, and which views, database and report belong to which bin.
 
 ## Open items
 
@@ -114,12 +145,26 @@ fails) and what else is not done:
   the memories' share of power and drop.
 - The kit has one set of extraction rules, so the hand-off's SPEF files of
   the three corners hold the same parasitics.
-- The bin's `[frozen]` tables keep logic, ports, pins, pin order, outline and
-  clock tree, not placement: the memories' placement and the power grid are
-  checked by the ECO round itself, not by the sign-off's `frozen` check. The
-  slice's round moved no start cell (s26) and the top's four (t34), so
-  placement could be kept with those four named under `except`.
-- The landing check was measured beside a sign-off run, not alone: 72 minutes on a clean clone of 05d572f beside t35 (27 minutes on a44e98d, before the bin was in it).
+- The top's further DRC draws are not done. Its windows checked stay at
+  509 of 2,542 (20%), the same windows in t33, t35, t36 and t37 (a draw
+  depends on its seed, not on the GDS), with no marker. A top draw of 509
+  windows needs about 11 core-hours (a core-minute and a third a window, as
+  on the slice); the one started beside s30 was ended by the out-of-memory
+  killer, and one beside t37 was stopped after 36 windows, since it slowed
+  the sign-off. Four draws on the base's top and two on the bin's remain to
+  be run, one at a time with nothing beside them.
+- `make signoff` has not run from a clean clone of release 1.0.1 (about
+  four hours at `-j 14`); the bin's half ran as s30 and t37 from a worktree,
+  and the base's layouts and runs are those of release 1.0.
+- The ECO round's self-test (`make eco-selftest`) keeps a case that no
+  longer fails: on s24 the round needs 164 cells (0.14%) when timed on the
+  flow's SPEF, below the case's 0.2% budget, so it passes and writes a
+  database. The case stays in as a listed miss; a budget of 0 fails as it
+  must, as do the SLVT cap, the moved cell and the changed grid.
+- The slice's grid shares M1, M2, M5 and M6 with signals, so sign-off's
+  `frozen` check holds only the top's grid layers (V7, M8, V8, M9); the
+  slice's grid, and the top's below M8, are held by the ECO round's own
+  comparison of every supply shape.
 
 ## Repository
 
@@ -167,17 +212,15 @@ points and the routed-layout gate (router markers and negative slack must be
 listed in `signoff/pending`), each with its self-test, and equivalence of
 the routed netlists with the RTL. The function checks of both levels run
 side by side and beside the flow, and the checks after the flow run side by
-side. `build/ci/times.txt` gives each part's time.
+side, with the self-tests of the hand-off manifest and of the DRC window
+union. `build/ci/times.txt` gives each part's time.
 
-On a clean clone of commit 05d572f, with an empty HOME, the landing check
-passed in 72 minutes (function checks 1,918 s, flow and views 3,811 s,
-checks after the flow 478 s). It ran beside the release run's top sign-off
-t35, so it was not measured alone; the flow part grew from 705 s (commit
-a44e98d) with the ECO rounds (about 17 minutes) and the four extractions for
-the hand-off SPEF (about 12 minutes side by side). Its layouts were the same
-as s24, t32, s26 and t34, DEF and netlist byte for byte, and its hand-off
-files of the bin the same by SHA-256. Later commits change records and
-documents only.
+The ECO rounds take the base's hand-off extraction, so each base level is
+extracted once, and the flow's targets run three at a time (`CI_FLOW_JOBS`):
+the slice's ECO round and the extractions beside the top's layout. On a
+clean clone of commit 05d572f, before these changes, the landing check took
+72 minutes beside a sign-off run, and 69 minutes (4,167 s) as the landing
+check of 136ec25 after that session. This commit's landing check is timed alone on a clean clone with an empty HOME; the figure follows in the next commit.
 
 The whole sign-offs of both levels of both bins and the own checks on each
 bin's layouts run with `make signoff`, outside the landing check, one whole
