@@ -48,14 +48,23 @@ ci-layout: ci-flow
 	  echo "layout checks $$(( $$(date +%s) - start )) s" >> $(CI_OUT)/times.txt; \
 	  exit $$status
 
-# The flow's targets run three at a time where their inputs allow: the
-# slice's ECO round and the base extractions beside the top's layout. Each
-# target's output is printed whole when it ends (-O).
-CI_FLOW_JOBS ?= 3
+# The flow runs as three make calls: the slice with its extraction, then the
+# top's layout beside the slice's ECO round and the bin's slice extraction,
+# then the rest of the views. Each call is serial, since make -j would hand
+# its job server to the flow's own make, which then runs a stage's goals at
+# once; the levels' locks keep the two calls in the middle apart.
 ci-flow:
 	@mkdir -p $(CI_OUT)
-	@start=$$(date +%s); \
-	  $(MAKE) --no-print-directory -j $(CI_FLOW_JOBS) -O gds-slice views-slice gds-top views; status=$$?; \
+	@start=$$(date +%s); status=0; \
+	  $(MAKE) --no-print-directory gds-slice views-slice extraction-base-slice || status=$$?; \
+	  if [ $$status -eq 0 ]; then \
+	    ( $(MAKE) --no-print-directory gds-top views-top extraction-base-top > $(CI_OUT)/flow_top.log 2>&1 ) & top=$$!; \
+	    eco=0; $(MAKE) --no-print-directory views-slice-eco extraction-eco-slice > $(CI_OUT)/flow_eco_slice.log 2>&1 || eco=$$?; \
+	    wait $$top || status=$$?; \
+	    cat $(CI_OUT)/flow_eco_slice.log $(CI_OUT)/flow_top.log; \
+	    [ $$eco -eq 0 ] || status=$$eco; \
+	  fi; \
+	  if [ $$status -eq 0 ]; then $(MAKE) --no-print-directory views || status=$$?; fi; \
 	  echo "flow $$(( $$(date +%s) - start )) s" >> $(CI_OUT)/times.txt; \
 	  exit $$status
 

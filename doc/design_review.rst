@@ -356,7 +356,7 @@ fix are named in the status column and recorded in
      - The landing check was measured only beside a sign-off run.
      - minor
      - The ECO rounds take the base's hand-off extraction instead of
-       extracting each base level a second time, and the flow runs three
-       targets at a time where their inputs allow. Measured alone on a clean
-       clone with an empty HOME.
+       extracting each base level a second time, the extractions time three
+       sessions at a time, and the top's layout runs beside the slice's ECO
+       round. Measured alone on a clean clone with an empty HOME.
      - timed alone on a clean clone of the release commit (run record)

@@ -140,7 +140,10 @@ Hand-off
 --------
 
 ``make -j 3 -O views`` on the working build (commit b490c54 with documents
-not yet committed) rebuilt the bin's rounds, views and hand-off extractions
+not yet committed; every base stage was up to date, so only the bin's
+rounds, views and extractions ran, and the flow's own make ran each of
+their goal lists with the job server, which the landing check no longer
+does) rebuilt the bin's rounds, views and hand-off extractions
 and wrote both manifests, rc 0, in 41 minutes beside the eco self-test and
 DRC draws; most of it was the bin's two extractions, which then timed six
 sessions one at a time (``EXTRACTION_JOBS`` is 3 since commit 1ad0b9e). Each

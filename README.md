@@ -21,8 +21,10 @@ cells and none of what the picture shows.
 
 ## Release 1.0.1
 
-Release 1.0.1 is the commit that adds the bin's whole sign-offs s30 and t37
-to the hand-off (its hash is named in the commit after it, with the landing check's time). Against release 1.0 (commit 05d572f) the
+Release 1.0.1 is the commit that runs the landing check's flow as side-by-side
+make calls, after the one that adds the bin's whole sign-offs s30 and t37 to
+the hand-off (915a5de); its hash is named in the commit after it, with the
+landing check's time. Against release 1.0 (commit 05d572f) the
 design, the base's flow and the base's layouts are unchanged; what changed is
 how the bin is held and what the hand-off carries:
 
@@ -46,7 +48,8 @@ how the bin is held and what the hand-off carries:
   (66.7%) on the two together, whose GDS differ only at the round's cells.
   The top's further draws are not done (open items).
 - The landing check extracts each base level once (the ECO rounds take the
-  base's hand-off extraction) and runs the flow's targets three at a time:
+  base's hand-off extraction) and runs the top's layout beside the slice's
+  ECO round and extractions:
   its time alone on a clean clone is given under Test.
 
 Status at release 1.0.1:
@@ -216,8 +219,11 @@ side, with the self-tests of the hand-off manifest and of the DRC window
 union. `build/ci/times.txt` gives each part's time.
 
 The ECO rounds take the base's hand-off extraction, so each base level is
-extracted once, and the flow's targets run three at a time (`CI_FLOW_JOBS`):
-the slice's ECO round and the extractions beside the top's layout. On a
+extracted once, and the flow runs as three make calls, the middle two side
+by side: the top's layout beside the slice's ECO round and the bin's slice
+extraction. The flow's stages are not run with `make -j`, which hands its
+job server to the flow's own make; that then runs a stage's goals at once,
+and the first dry run of 915a5de failed so in the slice's floorplan. On a
 clean clone of commit 05d572f, before these changes, the landing check took
 72 minutes beside a sign-off run, and 69 minutes (4,167 s) as the landing
 check of 136ec25 after that session. This commit's landing check is timed alone on a clean clone with an empty HOME; the figure follows in the next commit.
