@@ -359,4 +359,5 @@ fix are named in the status column and recorded in
        extracting each base level a second time, the extractions time three
        sessions at a time, and the top's layout runs beside the slice's ECO
        round. Measured alone on a clean clone with an empty HOME.
-     - timed alone on a clean clone of the release commit (run record)
+     - 51 minutes alone on a clean clone of ede9ac1 with an empty HOME
+       (69 minutes for 136ec25)

@@ -195,5 +195,27 @@ the same windows in t36 and t35 (their union is 509), none with a marker.
 Landing check
 -------------
 
-The landing check of the release commit is timed alone on a clean clone
-with an empty HOME; its figure follows in the commit after it.
+A clean clone of commit 915a5de failed its landing check two minutes in:
+``make -j 3`` had handed its job server to the flow's own make, which then
+ran the slice floorplan's goals at once (``cannot stat
+2_4_floorplan_pdn.odb``). Commit ede9ac1 runs the flow as serial make calls,
+the top's layout beside the slice's ECO round and the bin's slice
+extraction.
+
+``.ci/run`` on a clean clone of ede9ac1, with an empty HOME and nothing else
+running on the machine, passed in 3,062 s (51 minutes), against 4,167 s for
+the landing check of 136ec25:
+
+=============================== =========== =========
+Part                            release 1.0 ede9ac1
+=============================== =========== =========
+function checks (beside flow)   1,918 s     1,965 s
+flow, ECO rounds and views      3,811 s     2,487 s
+checks after the flow           478 s       572 s
+whole                           4,167 s     3,062 s
+=============================== =========== =========
+
+(Release 1.0's parts are those of the dry run of 05d572f beside t35; its
+whole time is that of the landing check of 136ec25, the same flow, alone.) The four layouts were those of s24, t32,
+s26 and t34, DEF and netlist byte for byte, and ``make views`` wrote both
+manifests against s29, t36, s30 and t37.

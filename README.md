@@ -21,10 +21,10 @@ cells and none of what the picture shows.
 
 ## Release 1.0.1
 
-Release 1.0.1 is the commit that runs the landing check's flow as side-by-side
-make calls, after the one that adds the bin's whole sign-offs s30 and t37 to
-the hand-off (915a5de); its hash is named in the commit after it, with the
-landing check's time. Against release 1.0 (commit 05d572f) the
+Release 1.0.1 is commit ede9ac1: the commit that adds the bin's whole
+sign-offs s30 and t37 to the hand-off (915a5de), with the landing check's
+flow run as side-by-side make calls. The commits after it change records,
+documents and the pending list's project rows only. Against release 1.0 (commit 05d572f) the
 design, the base's flow and the base's layouts are unchanged; what changed is
 how the bin is held and what the hand-off carries:
 
@@ -50,7 +50,8 @@ how the bin is held and what the hand-off carries:
 - The landing check extracts each base level once (the ECO rounds take the
   base's hand-off extraction) and runs the top's layout beside the slice's
   ECO round and extractions:
-  its time alone on a clean clone is given under Test.
+  51 minutes alone on a clean clone of ede9ac1 with an empty HOME, against
+  69 minutes for 136ec25.
 
 Status at release 1.0.1:
 
@@ -226,7 +227,13 @@ job server to the flow's own make; that then runs a stage's goals at once,
 and the first dry run of 915a5de failed so in the slice's floorplan. On a
 clean clone of commit 05d572f, before these changes, the landing check took
 72 minutes beside a sign-off run, and 69 minutes (4,167 s) as the landing
-check of 136ec25 after that session. This commit's landing check is timed alone on a clean clone with an empty HOME; the figure follows in the next commit.
+check of 136ec25 after that session. On a clean clone of the release
+commit ede9ac1 with an empty HOME and nothing else running, it passed in
+51 minutes (3,062 s: function checks 1,965 s beside the flow and views
+2,487 s, then the checks after the flow 572 s). Its four layouts were those
+of s24, t32, s26 and t34, DEF and netlist byte for byte, and `make views`
+wrote both manifests, so each hand-off GDS equals the signed-off one but for
+its dates.
 
 The whole sign-offs of both levels of both bins and the own checks on each
 bin's layouts run with `make signoff`, outside the landing check, one whole
