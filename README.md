@@ -62,8 +62,10 @@ Status at release 1.0.1:
   with the same figures. The hand-off carries s29's and t36's reports.
 - The **1.47 GHz bin is signed off** under the new configurations: the whole sign-offs s30 (slice)
   and t37 (top), run with `make signoff SIGNOFF_PARTS=signoff-eco
-  SIGNOFF_ARGS=--record` on commit 96a1b16 on the layouts that the new
-  round rebuilt, end in SIGNOFF PASS, and every sign-off figure equals that
+  SIGNOFF_ARGS=--record` on commit 96a1b16 (whose RTL, constraints,
+  configurations and layout scripts the release keeps; later commits change
+  the extraction's thread count, the landing check and the DRC union) on
+  the layouts that the new round rebuilt, end in SIGNOFF PASS, and every sign-off figure equals that
   of s28 and t35 but the simulator's own time. Their `frozen` checks keep
   placement (and, at the top, the grid layers) and their goals hold
   `core_clk` at 0.680 ns. The own checks pass on s26 and t34 in the same
