@@ -184,13 +184,26 @@ that stock blocks break too, which the check counts and does not judge,
 were 74,400 to 76,343 a draw. No marker was judged, so nothing in the flow
 or either bin's layouts changes.
 
-The top's draws are not done. A first one (seed 1, ``-j 8``, lowest
+On the top, one further draw ran after the landing check's dry run, with
+nothing beside it: seed 1 on the base's GDS, ``-j 13``, 3,371 s, ``drc``
+passed (no judged marker; 360,018 markers in the 17 rules that stock blocks
+break too). With the default draw (t36) the top's windows checked are 767
+of 2,542:
+
+=========================== ======== ========= ======= ============== ==============
+Run (top)                   windows  new       union   share of 2,542 judged markers
+=========================== ======== ========= ======= ============== ==============
+t36 (base, default draw)    509      509       509     20.0%          0
+seed 1                      509      258       767     30.2%          0
+=========================== ======== ========= ======= ============== ==============
+
+The other five draws of the top are not done. Earlier, a first one (seed 1, ``-j 8``, lowest
 priority) beside s30 was ended by the kernel's out-of-memory killer after
 31 minutes, when the slice's run and its compiles held 45 of 47 GB; it had
 the highest score. A second (seed 1, ``-j 6``) beside t37 checked 36 of 509
 windows in 28 minutes and was stopped, since it slowed the sign-off. The
-top's windows checked stay those of its default draw: 509 of 2,542 (20.0%),
-the same windows in t36 and t35 (their union is 509), none with a marker.
+default draws of t36 and t35 checked the same 509 windows (their union is
+509), none with a marker.
 
 Landing check
 -------------
