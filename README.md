@@ -61,8 +61,9 @@ Status at release 1.0.1:
 - The **1.42 GHz base is signed off**: its layouts s24 and t32 are those of
   release 1.0, rebuilt byte for byte (DEF and netlist), and its whole
   sign-offs stand: s25 (commit b797e87) and t33 (commit 3102dc0), and s29 and
-  t36 from a clean clone of 05d572f with `make signoff`, each SIGNOFF PASS
-  with the same figures. The hand-off carries s29's and t36's reports.
+  t36 from a clean clone of 05d572f with `make signoff`, and s31 and t38
+  from a clean clone of the release commit, each SIGNOFF PASS with the same
+  figures. The hand-off carries s29's and t36's reports.
 - The **1.47 GHz bin is signed off** under the new configurations: the whole sign-offs s30 (slice)
   and t37 (top), run with `make signoff SIGNOFF_PARTS=signoff-eco
   SIGNOFF_ARGS=--record` on commit 96a1b16 (whose RTL, constraints,
@@ -73,10 +74,13 @@ Status at release 1.0.1:
   placement (and, at the top, the grid layers) and their goals hold
   `core_clk` at 0.680 ns. The own checks pass on s26 and t34 in the same
   run. The hand-off carries s30's and t37's reports.
-- `make signoff` from a clean clone of release 1.0.1 has not run (open
-  items). Its base half would repeat s29 and t36 on the same layouts; its
-  bin half ran as s30 and t37, `make signoff SIGNOFF_PARTS=signoff-eco`
-  from a worktree of 96a1b16 with the layouts that `make` had rebuilt.
+- `make signoff` from a clean clone of release 1.0.1 (no `build/`, empty
+  HOME, `SIGNOFF_JOBS=12`) ran three of its four whole runs: s31 and t38
+  (base) and s32 (the bin's slice), each SIGNOFF PASS with every figure of
+  s29, t36 and s30 but the simulator's own time, and the base's own checks
+  passed. Its layouts equal the release's (DEF, netlist, and GDS but for
+  stream dates). The run was ended before the bin's top and the bin's own
+  checks (open items; `runs/s31_s32_clean_clone_signoff_and_drc.rst`).
 
 ## Targets and results
 
@@ -87,7 +91,8 @@ a44e98d and, byte for byte, by 05d572f), s26 and t34 (the bin's ECO rounds,
 rebuilt byte for byte at 05d572f and by the round of b958056). Sign-off
 runs: s25 (b797e87), t33 (3102dc0), s27 (219a98e), s28, t35, s29 and t36
 (05d572f), s30 and t37 (96a1b16, the bin under the configurations of release
-1.0.1). Figures that rest on the
+1.0.1), s31, t38 and s32 (ede9ac1 from a clean clone, every figure equal to
+s29's, t36's and s30's but the simulator's time). Figures that rest on the
 kit's abstract, typical-only SRAM views are estimates (see
 `doc/integration.rst`, Estimates).
 
@@ -161,9 +166,12 @@ fails) and what else is not done:
   978 of 2,542 (38.5%) on the base and 1,133 (44.6%) on the two GDS
   together (`runs/drc_top_draws_and_views.rst`). A draw takes 56 minutes at
   `-j 13` alone.
-- `make signoff` has not run from a clean clone of release 1.0.1 (about
-  four hours at `-j 14`); the bin's half ran as s30 and t37 from a worktree,
-  and the base's layouts and runs are those of release 1.0.
+- `make signoff` from a clean clone of release 1.0.1 has not run to its
+  end: s31, t38, s32 and the base's own checks passed with the README's
+  figures; the bin's top run and the bin's own checks from the clean clone
+  were not run (the bin's top ran as t37 from a worktree of 96a1b16). The
+  base's half took 3 hours 12 minutes and the bin's slice 79 minutes at
+  `-j 12`, with DRC draws beside.
 - The ECO round's self-test (`make eco-selftest`) keeps a case that no
   longer fails: on s24 the round needs 164 cells (0.14%) when timed on the
   flow's SPEF, below the case's 0.2% budget, so it passes and writes a
@@ -243,8 +251,9 @@ The whole sign-offs of both levels of both bins and the own checks on each
 bin's layouts run with `make signoff`, outside the landing check, one whole
 run at a time (`SIGNOFF_JOBS`, 8 by default; `SIGNOFF_ARGS=--record` adds the
 figures to `runs/signoff.csv`). At `-j 10` a slice run took 61 to 66 minutes
-and a top run 65 to 69 minutes, and the whole `make signoff` from the clean
-clone 4 hours 30 minutes; a slice run needs about 20 GB of memory.
+and a top run 65 to 69 minutes, and the whole `make signoff` from a clean
+clone of 05d572f 4 hours 30 minutes; a slice run needs about 20 GB of
+memory.
 `make own-checks CHECK_BIN=eco` runs the own checks on the bin alone, and
 `make standalone-sdc-selftest` and `make own-checks-selftest` their
 self-tests.
