@@ -164,7 +164,7 @@ fails) and what else is not done:
   marker; with the default draw (the same windows in t33, t35, t36 and t37:
   a draw depends on its seed, not on the GDS) the top's windows checked are
   978 of 2,542 (38.5%) on the base and 1,133 (44.6%) on the two GDS
-  together (`runs/drc_top_draws_and_views.rst`). A draw takes 56 minutes at
+  together (`runs/s31_s32_clean_clone_signoff_and_drc.rst`). A draw takes 56 minutes at
   `-j 13` alone.
 - `make signoff` from a clean clone of release 1.0.1 has not run to its
   end: s31, t38, s32 and the base's own checks passed with the README's
