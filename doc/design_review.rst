@@ -351,8 +351,9 @@ fix are named in the status column and recorded in
        ``make drc-union`` (``scripts/drc_windows.py``). A marker would be
        fixed at its cause in the flow.
      - slice: 250 of 420 windows (59.5%) on the base, 185 (44.0%) on the bin,
-       no marker; top: seeds 1, 2 (base) and 5 (bin), 978 of 2,542 (38.5%)
-       on the base, 1,133 (44.6%) on both, no marker; three top draws open
+       no marker; top: seeds 1, 2 (base) and 5, 6 (bin), 978 of 2,542
+       (38.5%) on the base, 957 (37.6%) on the bin, 1,290 (50.7%) on both,
+       no marker; two base draws of the top open
    * - HR-5
      - The landing check was measured only beside a sign-off run.
      - minor

@@ -82,26 +82,28 @@ The top's DRC draws
 -------------------
 
 Sign-off's ``drc`` check with ``--seed`` (``make drc-draws``, each draw in
-its own ``--out``), at ``-j 6`` and the lowest priority beside ``make
-signoff`` from a clean clone of release 1.0.1 (``-j 12``). ``make drc-union`` places each draw's clips on the die's grid of
-10 um windows:
+its own ``--out``). Seeds 2 and 5 ran at ``-j 6`` and the lowest priority
+beside ``make signoff`` from the clean clone (``-j 12``); seed 6 ran at
+``-j 13`` after that run had been ended, with nothing else running. ``make
+drc-union`` places each draw's clips on the die's grid of 10 um windows:
 
-=========================== ======== ========= ======= ============== ============== ============
-Run (top)                   windows  new       union   share of 2,542 judged markers time
-=========================== ======== ========= ======= ============== ============== ============
+=========================== ======== ========= ======= ============== ============== ==============
+Run (top)                   windows  new       union   share of 2,542 judged markers ``drc`` time
+=========================== ======== ========= ======= ============== ============== ==============
 t36 (base, default draw)    509      509       509     20.0%          0              in t36
 seed 1 (base)               509      258       767     30.2%          0              3,365 s alone
 seed 2 (base)               509      211       978     38.5%          0              6,251 s beside
 bin seed 5                  509      155       1,133   44.6%          0              5,385 s beside
-=========================== ======== ========= ======= ============== ============== ============
+bin seed 6                  509      157       1,290   50.7%          0              3,341 s alone
+=========================== ======== ========= ======= ============== ============== ==============
 
 On the bin's GDS alone, the default draw (the same windows in t36 and t37;
-a draw depends on its seed, not on the GDS) and seed 5 give 749 windows
-(29.5%). The markers of the rules that stock blocks break too, which the
-check counts and does not judge, were 358,644 to 367,200 a draw. No marker
-was judged, so nothing in the flow or either bin's layouts changes.
+a draw depends on its seed, not on the GDS) and seeds 5 and 6 give 957
+windows (37.6%). The markers of the rules that stock blocks break too,
+which the check counts and does not judge, were 356,374 to 367,200 a draw.
+No marker was judged, so nothing in the flow or either bin's layouts
+changes.
 
-Three draws are not done: seeds 3 and 4 on the base's GDS and seed 6 on the
-bin's. Beside ``make signoff`` each draw took 90 to 105 minutes, and
-alone 56 minutes at ``-j 13``; the queue was ended after seed 5, to give
-``make signoff`` the whole machine.
+The bin's two further draws are done. Two of the base's four are not:
+seeds 3 and 4, about 56 minutes each at ``-j 13`` alone (90 to 105 minutes
+beside a sign-off run).

@@ -46,10 +46,11 @@ how the bin is held and what the hand-off carries:
   on the bin's, none with a marker; the slice's windows checked rise from 84
   of 420 (20%) to 250 (59.5%) on the base, 185 (44.0%) on the bin, and 280
   (66.7%) on the two together, whose GDS differ only at the round's cells.
-  On the top, two further draws on the base's GDS (seeds 1 and 2) and one
-  on the bin's (seed 5), none with a marker: the windows checked rise from
-  509 of 2,542 (20.0%) to 978 (38.5%) on the base, 749 (29.5%) on the bin
-  and 1,133 (44.6%) on the two together; three remain (open items).
+  On the top, two further draws on the base's GDS (seeds 1 and 2) and two
+  on the bin's (seeds 5 and 6), none with a marker: the windows checked rise
+  from 509 of 2,542 (20.0%) to 978 (38.5%) on the base, 957 (37.6%) on the
+  bin and 1,290 (50.7%) on the two together; two base draws remain (open
+  items).
 - The landing check extracts each base level once (the ECO rounds take the
   base's hand-off extraction) and runs the top's layout beside the slice's
   ECO round and extractions:
@@ -159,13 +160,14 @@ fails) and what else is not done:
   the memories' share of power and drop.
 - The kit has one set of extraction rules, so the hand-off's SPEF files of
   the three corners hold the same parasitics.
-- Three of the top's further DRC draws are not done: seeds 3 and 4 on the
-  base's GDS and seed 6 on the bin's. Seeds 1, 2 and 5 ran, none with a
+- Two of the top's further DRC draws are not done: seeds 3 and 4 on the
+  base's GDS. Seeds 1 and 2 (base) and 5 and 6 (bin) ran, none with a
   marker; with the default draw (the same windows in t33, t35, t36 and t37:
   a draw depends on its seed, not on the GDS) the top's windows checked are
-  978 of 2,542 (38.5%) on the base and 1,133 (44.6%) on the two GDS
-  together (`runs/s31_s32_clean_clone_signoff_and_drc.rst`). A draw takes 56 minutes at
-  `-j 13` alone.
+  978 of 2,542 (38.5%) on the base, 957 (37.6%) on the bin and 1,290
+  (50.7%) on the two GDS together
+  (`runs/s31_s32_clean_clone_signoff_and_drc.rst`). A draw takes 56 minutes
+  at `-j 13` alone.
 - `make signoff` from a clean clone of release 1.0.1 has not run to its
   end: s31, t38, s32 and the base's own checks passed with the README's
   figures; the bin's top run and the bin's own checks from the clean clone
