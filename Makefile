@@ -423,14 +423,18 @@ standalone-sdc-selftest:
 # failed part does not stop the rest; the target fails at the end, naming it.
 SIGNOFF_PARTS ?= signoff-base signoff-eco
 .PHONY: signoff signoff-base signoff-eco signoff-slice signoff-top signoff-slice-eco signoff-top-eco
+# The closing line names the parts that ran (signoff-base is the base,
+# signoff-eco the bin; each is both levels' whole runs and its own checks).
 signoff:
-	@failed=""; \
+	@failed=""; passed=""; \
 	for part in $(SIGNOFF_PARTS); do \
 	  echo "== $$part"; \
-	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	  if $(MAKE) --no-print-directory $$part; then passed="$$passed $$part"; \
+	  else failed="$$failed $$part"; fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
-	echo "signoff passed: base and bin, both levels, own checks"
+	if [ -z "$$passed$$failed" ]; then echo "signoff failed: SIGNOFF_PARTS names no part"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed (passed:$${passed:- none})"; exit 1; fi; \
+	echo "signoff passed:$$passed (each part: both levels' whole runs, then its own checks)"
 
 signoff-base: signoff-top
 	$(MAKE) --no-print-directory own-checks CHECK_BIN=base
