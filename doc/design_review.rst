@@ -350,10 +350,11 @@ fix are named in the status column and recorded in
        ``make drc-draws``, and the union of the windows checked,
        ``make drc-union`` (``scripts/drc_windows.py``). A marker would be
        fixed at its cause in the flow.
-     - slice: 250 of 420 windows (59.5%) on the base, 185 (44.0%) on the bin,
-       no marker; top: seeds 1, 2 (base) and 5, 6 (bin), 978 of 2,542
-       (38.5%) on the base, 957 (37.6%) on the bin, 1,290 (50.7%) on both,
-       no marker; two base draws of the top open
+     - slice: seeds 1 to 4 (base) and 5, 6 (bin), 250 of 420 windows
+       (59.5%) on the base, 185 (44.0%) on the bin, no marker; top: seeds
+       1 to 4 (base) and 5, 6 (bin), 1,311 (51.6%) of 2,542 on the base, 957
+       (37.6%) on the bin, 1,551 (61.0%) on both, no marker
+       (``runs/s31_t39_clean_clone_signoff_and_drc.rst``)
    * - HR-5
      - The landing check was measured only beside a sign-off run.
      - minor

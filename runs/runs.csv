@@ -68,3 +68,5 @@ t37,2026-12-27,dwe_top,sign-off of the 1.47 GHz bin (t34 layout with s26 rebuilt
 s31,2026-12-27,dwe_slice,sign-off of the 1.42 GHz base (s24 layout rebuilt; make signoff from a clean clone of ede9ac1; SIGNOFF PASS),+37.6,0.0,+9.3,0,0,17653,113944
 t38,2026-12-27,dwe_top,sign-off of the 1.42 GHz base (t32 layout with s24 rebuilt; make signoff from a clean clone of ede9ac1; SIGNOFF PASS),+37.4,0.0,+16.3,0,0,7611,43339
 s32,2026-12-27,dwe_slice,sign-off of the 1.47 GHz bin (s26 layout rebuilt by the round; make signoff from a clean clone of ede9ac1; SIGNOFF PASS; the bin's top not run),+24.6,0.0,+12.0,0,0,17697,114511
+s33,2026-12-27,dwe_slice,sign-off of the 1.47 GHz bin (s26 layout rebuilt by the round; make signoff SIGNOFF_PARTS=signoff-eco from a second clean clone of ede9ac1; SIGNOFF PASS),+24.6,0.0,+12.0,0,0,17697,114511
+t39,2026-12-27,dwe_top,sign-off of the 1.47 GHz bin (t34 layout with s26, both rebuilt by the rounds; levels on s33; make signoff SIGNOFF_PARTS=signoff-eco from a second clean clone of ede9ac1; SIGNOFF PASS),+22.4,0.0,+18.1,0,0,7628,43555

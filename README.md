@@ -24,7 +24,8 @@ cells and none of what the picture shows.
 Release 1.0.1 is commit ede9ac1: the commit that adds the bin's whole
 sign-offs s30 and t37 to the hand-off (915a5de), with the landing check's
 flow run as side-by-side make calls. The commits after it change records,
-documents and the pending list's project rows only. Against release 1.0 (commit 05d572f) the
+documents, the pending list's project rows and the closing line of `make
+signoff` only. Against release 1.0 (commit 05d572f) the
 design, the base's flow and the base's layouts are unchanged; what changed is
 how the bin is held and what the hand-off carries:
 
@@ -46,11 +47,11 @@ how the bin is held and what the hand-off carries:
   on the bin's, none with a marker; the slice's windows checked rise from 84
   of 420 (20%) to 250 (59.5%) on the base, 185 (44.0%) on the bin, and 280
   (66.7%) on the two together, whose GDS differ only at the round's cells.
-  On the top, two further draws on the base's GDS (seeds 1 and 2) and two
+  On the top, four further draws on the base's GDS (seeds 1 to 4) and two
   on the bin's (seeds 5 and 6), none with a marker: the windows checked rise
-  from 509 of 2,542 (20.0%) to 978 (38.5%) on the base, 957 (37.6%) on the
-  bin and 1,290 (50.7%) on the two together; two base draws remain (open
-  items).
+  from 509 of 2,542 (20.0%) to 1,311 (51.6%) on the base, 957 (37.6%) on the
+  bin and 1,551 (61.0%) on the two together
+  (`runs/s31_t39_clean_clone_signoff_and_drc.rst`).
 - The landing check extracts each base level once (the ECO rounds take the
   base's hand-off extraction) and runs the top's layout beside the slice's
   ECO round and extractions:
@@ -63,8 +64,8 @@ Status at release 1.0.1:
   release 1.0, rebuilt byte for byte (DEF and netlist), and its whole
   sign-offs stand: s25 (commit b797e87) and t33 (commit 3102dc0), and s29 and
   t36 from a clean clone of 05d572f with `make signoff`, and s31 and t38
-  from a clean clone of the release commit, each SIGNOFF PASS with the same
-  figures. The hand-off carries s29's and t36's reports.
+  from a clean clone of the release commit with `make signoff`, each
+  SIGNOFF PASS with the same figures. The hand-off carries s29's and t36's reports.
 - The **1.47 GHz bin is signed off** under the new configurations: the whole sign-offs s30 (slice)
   and t37 (top), run with `make signoff SIGNOFF_PARTS=signoff-eco
   SIGNOFF_ARGS=--record` on commit 96a1b16 (whose RTL, constraints,
@@ -74,14 +75,19 @@ Status at release 1.0.1:
   of s28 and t35 but the simulator's own time. Their `frozen` checks keep
   placement (and, at the top, the grid layers) and their goals hold
   `core_clk` at 0.680 ns. The own checks pass on s26 and t34 in the same
-  run. The hand-off carries s30's and t37's reports.
-- `make signoff` from a clean clone of release 1.0.1 (no `build/`, empty
-  HOME, `SIGNOFF_JOBS=12`) ran three of its four whole runs: s31 and t38
-  (base) and s32 (the bin's slice), each SIGNOFF PASS with every figure of
-  s29, t36 and s30 but the simulator's own time, and the base's own checks
-  passed. Its layouts equal the release's (DEF, netlist, and GDS but for
-  stream dates). The run was ended before the bin's top and the bin's own
-  checks (open items; `runs/s31_s32_clean_clone_signoff_and_drc.rst`).
+  run. s33 and t39, from a clean clone of the release commit with `make
+  signoff`, end in SIGNOFF PASS with the same figures. The hand-off carries
+  s30's and t37's reports.
+- `make signoff` from clean clones of release 1.0.1 (no `build/`, empty
+  HOME, no lock folder, `SIGNOFF_JOBS=12`, `--record`) ran each of its
+  parts whole: `signoff-base` in a first clone (s31, t38 and the base's own
+  checks; the run was then ended in the bin's part, after its slice s32)
+  and `signoff-eco` in a second (s33, t39 and the bin's own checks, 2 hours
+  35 minutes). Every whole run is SIGNOFF PASS with every figure of s29,
+  t36, s30 and t37 but the simulator's own time, the own checks pass with
+  the figures below, and the layouts equal the release's (DEF, netlist, and
+  GDS but for stream dates). It did not run as one uninterrupted command
+  (`runs/s31_t39_clean_clone_signoff_and_drc.rst`).
 
 ## Targets and results
 
@@ -92,38 +98,39 @@ a44e98d and, byte for byte, by 05d572f), s26 and t34 (the bin's ECO rounds,
 rebuilt byte for byte at 05d572f and by the round of b958056). Sign-off
 runs: s25 (b797e87), t33 (3102dc0), s27 (219a98e), s28, t35, s29 and t36
 (05d572f), s30 and t37 (96a1b16, the bin under the configurations of release
-1.0.1), s31, t38 and s32 (ede9ac1 from a clean clone, every figure equal to
-s29's, t36's and s30's but the simulator's time). Figures that rest on the
+1.0.1), s31, t38 and s32 (ede9ac1 from a clean clone), s33 and t39 (ede9ac1
+from a second clean clone); every figure of s31 to t39 equals that of s29,
+t36, s30 or t37 but the simulator's time. Figures that rest on the
 kit's abstract, typical-only SRAM views are estimates (see
 `doc/integration.rst`, Estimates).
 
 | target | specification | 1.42 GHz base | run | 1.47 GHz bin | run |
 | --- | --- | --- | --- | --- | --- |
-| main clock period | 703 ps base, 680 ps bin | 703 ps | s25, t33 | 680 ps | s27, s28, s30, t35, t37 |
-| setup at SS with OCV, slice | slack >= 0 | +37.6 ps | s25 | +24.6 ps | s27, s28, s30 |
-| hold, every corner and mode, slice | slack >= 0 | +9.3 ps at FF | s25 | +12.0 ps at FF | s27, s28, s30 |
-| setup at SS with OCV, top | slack >= 0 | +37.4 ps | t33 | +22.4 ps | t35, t37 |
-| hold, every corner and mode, top | slack >= 0 | +16.3 ps | t33 | +18.1 ps at FF | t35, t37 |
+| main clock period | 703 ps base, 680 ps bin | 703 ps | s25, t33 | 680 ps | s27, s28, s30, s33, t35, t37, t39 |
+| setup at SS with OCV, slice | slack >= 0 | +37.6 ps | s25 | +24.6 ps | s27, s28, s30, s33 |
+| hold, every corner and mode, slice | slack >= 0 | +9.3 ps at FF | s25 | +12.0 ps at FF | s27, s28, s30, s33 |
+| setup at SS with OCV, top | slack >= 0 | +37.4 ps | t33 | +22.4 ps | t35, t37, t39 |
+| hold, every corner and mode, top | slack >= 0 | +16.3 ps | t33 | +18.1 ps at FF | t35, t37, t39 |
 | flat timing, both levels together, both modes | slack >= 0 | setup +25.3 ps at SS, hold +9.3 ps at FF | s24 with t32 (`make flat-timing`) | setup +15.5 ps at SS, hold +12.2 ps at FF | s26 with t34 (`make own-checks CHECK_BIN=eco`) |
-| cells touched by an ECO round | at most 4% of the level's cells | | | slice 0.55% (632 cells), top 0.59% (257 cells) | s28, s30, t35, t37 (`goals`) |
+| cells touched by an ECO round | at most 4% of the level's cells | | | slice 0.55% (632 cells), top 0.59% (257 cells) | s28, s30, s33, t35, t37, t39 (`goals`) |
 | SLVT share | at most 28% per level | slice 16.3%, top 8.9% | s24, t32 (`make slvt-share`) | slice 16.2%, top 8.8% | s26, t34 |
-| routing | no overflow, no router marker | 0 markers | s25, t33 | 0 markers | s28, s30, t35, t37 |
-| K = 8 rate | >= 15.2 channel-pixels a cycle (stall-free 16) | 15.28 | s25, t33 (`bench`) | 15.26 (fabric at 1 GHz against 680 ps) | s28, s30, t35, t37 |
-| K = 31 rate | >= 3.8 (stall-free 4) | 3.95 | s25, t33 | 3.95 | s28, s30, t35, t37 |
-| cells, slice | about 72,000; sign-off fits 110,000 synthesized | 103,567 synthesized, 113,944 routed | s25 | 114,511 routed | s28, s30 |
-| cells, top | about 30,000 | 28,191 synthesized, 43,339 routed | t33 | 43,555 routed | t35, t37 |
-| die area | slice at most 40,817 um2, top 248,285 um2 | 297.0 x 137.43 um, 610.2 x 406.89 um | s25, t33 (`goals`) | the same (frozen) | s30, t37 (`frozen`) |
-| static drop, slice share, fed at the top's M7 crossings | 1% | 0.66% VDD, 0.61% VSS | s25 | 0.68% VDD, 0.63% VSS | s28, s30 |
-| static drop, top share, fed along the M9 pins | 2% | 0.84% VDD, 0.89% VSS (slices at 187.4 mW each) | t33 | 0.86% VDD, 0.92% VSS (slices at 193.1 mW each) | t35, t37 |
-| static drop of a rail, slice and top together | 3% | 1.50% VDD, 1.50% VSS | s25 + t33 | 1.54% VDD, 1.55% VSS | s28 + t35, s30 + t37 |
+| routing | no overflow, no router marker | 0 markers | s25, t33 | 0 markers | s28, s30, s33, t35, t37, t39 |
+| K = 8 rate | >= 15.2 channel-pixels a cycle (stall-free 16) | 15.28 | s25, t33 (`bench`) | 15.26 (fabric at 1 GHz against 680 ps) | s28, s30, s33, t35, t37, t39 |
+| K = 31 rate | >= 3.8 (stall-free 4) | 3.95 | s25, t33 | 3.95 | s28, s30, s33, t35, t37, t39 |
+| cells, slice | about 72,000; sign-off fits 110,000 synthesized | 103,567 synthesized, 113,944 routed | s25 | 114,511 routed | s28, s30, s33 |
+| cells, top | about 30,000 | 28,191 synthesized, 43,339 routed | t33 | 43,555 routed | t35, t37, t39 |
+| die area | slice at most 40,817 um2, top 248,285 um2 | 297.0 x 137.43 um, 610.2 x 406.89 um | s25, t33 (`goals`) | the same (frozen) | s30, s33, t37, t39 (`frozen`) |
+| static drop, slice share, fed at the top's M7 crossings | 1% | 0.66% VDD, 0.61% VSS | s25 | 0.68% VDD, 0.63% VSS | s28, s30, s33 |
+| static drop, top share, fed along the M9 pins | 2% | 0.84% VDD, 0.89% VSS (slices at 187.4 mW each) | t33 | 0.86% VDD, 0.92% VSS (slices at 193.1 mW each) | t35, t37, t39 |
+| static drop of a rail, slice and top together | 3% | 1.50% VDD, 1.50% VSS | s25 + t33 | 1.54% VDD, 1.55% VSS | s28 + t35, s30 + t37, s33 + t39 |
 | clock skew, any clock of a level | 80 ps | slice 22.8 ps, top 66.3 ps at SS | s24, t32 (`make clock-skew`) | slice 22.8 ps, top 66.4 ps at SS | s26, t34 |
 | clock-path slew at TT | 60 ps (sign-off's ceiling) | slice 44.7 ps, top 47.0 ps | s24, t32 (`make clock-slew`) | slice 44.7 ps, top 47.0 ps | s26, t34 |
 | scan shift through every chain | no mismatch | 8 slice and 38 top chains, 0 mismatches | s24, t32 (`make scan-shift`) | the same | s26, t34 |
 | four-state reset run | no unknown control output | none unknown | `make xcheck` on the RTL | none unknown (the same RTL) | `make own-checks CHECK_BIN=eco` |
-| testbench | every run passes | all runs pass | s25, t33 (`bench`) | all runs pass | s28, s30, t35, t37 |
-| coverage | 90% of lines and branches | slice 100% and 99.7%, top's RTL 99.6% and 98.8% | s25, t33 | the same figures (same RTL and bench) | s28, s30, t35, t37 |
-| mutants | 26 of 30 and 14 of 20 caught | slice 30 and 14, top 29 and 20 | s25, t33 | the same figures | s28, s30, t35, t37 |
-| power on the workload, TT (estimate) | | slice 187.4 mW, top 795.1 mW | s25, t33 | slice 193.1 mW, top 819.1 mW | s28, s30, t35, t37 |
+| testbench | every run passes | all runs pass | s25, t33 (`bench`) | all runs pass | s28, s30, s33, t35, t37, t39 |
+| coverage | 90% of lines and branches | slice 100% and 99.7%, top's RTL 99.6% and 98.8% | s25, t33 | the same figures (same RTL and bench) | s28, s30, s33, t35, t37, t39 |
+| mutants | 26 of 30 and 14 of 20 caught | slice 30 and 14, top 29 and 20 | s25, t33 | the same figures | s28, s30, s33, t35, t37, t39 |
+| power on the workload, TT (estimate) | | slice 187.4 mW, top 795.1 mW | s25, t33 | slice 193.1 mW, top 819.1 mW | s28, s30, s33, t35, t37, t39 |
 
 ## Hand-off
 
@@ -160,20 +167,15 @@ fails) and what else is not done:
   the memories' share of power and drop.
 - The kit has one set of extraction rules, so the hand-off's SPEF files of
   the three corners hold the same parasitics.
-- Two of the top's further DRC draws are not done: seeds 3 and 4 on the
-  base's GDS. Seeds 1 and 2 (base) and 5 and 6 (bin) ran, none with a
-  marker; with the default draw (the same windows in t33, t35, t36 and t37:
-  a draw depends on its seed, not on the GDS) the top's windows checked are
-  978 of 2,542 (38.5%) on the base, 957 (37.6%) on the bin and 1,290
-  (50.7%) on the two GDS together
-  (`runs/s31_s32_clean_clone_signoff_and_drc.rst`). A draw takes 56 minutes
-  at `-j 13` alone.
-- `make signoff` from a clean clone of release 1.0.1 has not run to its
-  end: s31, t38, s32 and the base's own checks passed with the README's
-  figures; the bin's top run and the bin's own checks from the clean clone
-  were not run (the bin's top ran as t37 from a worktree of 96a1b16). The
-  base's half took 3 hours 12 minutes and the bin's slice 79 minutes at
-  `-j 12`, with DRC draws beside.
+- Sign-off's DRC has checked part of each die, not all of it: with the
+  further draws, 1,311 (51.6%) of the top's 2,542 windows on the base's GDS,
+  957 (37.6%) on the bin's and 1,551 (61.0%) on the two together; 250 of the
+  slice's 420 (59.5%) on the base, 185 (44.0%) on the bin and 280 (66.7%)
+  together. No draw found a marker. A top draw took 38 to 56 minutes at
+  `-j 13` alone.
+- `make signoff` from a clean clone of release 1.0.1 ran as two commands in
+  two clones (`signoff-base` whole in the first, `signoff-eco` whole in the
+  second), not as one.
 - The ECO round's self-test (`make eco-selftest`) keeps a case that no
   longer fails: on s24 the round needs 164 cells (0.14%) when timed on the
   flow's SPEF, below the case's 0.2% budget, so it passes and writes a
@@ -254,8 +256,11 @@ bin's layouts run with `make signoff`, outside the landing check, one whole
 run at a time (`SIGNOFF_JOBS`, 8 by default; `SIGNOFF_ARGS=--record` adds the
 figures to `runs/signoff.csv`). At `-j 10` a slice run took 61 to 66 minutes
 and a top run 65 to 69 minutes, and the whole `make signoff` from a clean
-clone of 05d572f 4 hours 30 minutes; a slice run needs about 20 GB of
-memory.
+clone of 05d572f 4 hours 30 minutes. From a clean clone of ede9ac1 at `-j
+12`, `make signoff SIGNOFF_PARTS=signoff-eco` took 2 hours 35 minutes, with
+DRC draws beside it for its first 110 minutes (s33 73 minutes, t39 52
+minutes). A slice run needs about
+20 GB of memory.
 `make own-checks CHECK_BIN=eco` runs the own checks on the bin alone, and
 `make standalone-sdc-selftest` and `make own-checks-selftest` their
 self-tests.
