@@ -249,7 +249,10 @@ commit ede9ac1 with an empty HOME and nothing else running, it passed in
 2,487 s, then the checks after the flow 572 s). Its four layouts were those
 of s24, t32, s26 and t34, DEF and netlist byte for byte, and `make views`
 wrote both manifests, so each hand-off GDS equals the signed-off one but for
-its dates.
+its dates. A clean clone of a017338 (the same flow and checks), run the same
+way, passed in 32 minutes (1,943 s: function checks 1,363 s beside the flow
+and views 1,588 s, then the checks after the flow 353 s), its four layouts'
+DEF again those of s24, t32, s26 and t34.
 
 The whole sign-offs of both levels of both bins and the own checks on each
 bin's layouts run with `make signoff`, outside the landing check, one whole
