@@ -260,6 +260,9 @@ module dwe_slice #(
   logic                 shadow_we;
   logic [2:0]           shadow_block;
   logic [7:0]           shadow_mask;
+  logic                 shadow_fold;
+  logic [2:0]           shadow_fold_block;
+  logic [7:0]           shadow_fold_mask;
   logic [LANES*128-1:0] shadow_data;
   logic                 transfer;
   logic [6:0]           transfer_keep;
@@ -306,6 +309,9 @@ module dwe_slice #(
     .shadow_block  (shadow_block),
     .shadow_mask   (shadow_mask),
     .shadow_data   (shadow_data),
+    .shadow_fold       (shadow_fold),
+    .shadow_fold_block (shadow_fold_block),
+    .shadow_fold_mask  (shadow_fold_mask),
     .transfer      (transfer),
     .transfer_keep (transfer_keep),
     .issue         (issue),
@@ -332,6 +338,9 @@ module dwe_slice #(
       .shadow_block  (shadow_block),
       .shadow_mask   (shadow_mask),
       .shadow_data   (shadow_data[128*l +: 128]),
+      .shadow_fold       (shadow_fold),
+      .shadow_fold_block (shadow_fold_block),
+      .shadow_fold_mask  (shadow_fold_mask),
       .transfer      (transfer),
       .transfer_keep (transfer_keep),
       .issue         (issue),

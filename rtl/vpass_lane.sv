@@ -12,6 +12,9 @@ module vpass_lane #(
   input  logic [2:0]     shadow_block,
   input  logic [7:0]     shadow_mask,
   input  logic [127:0]   shadow_data,
+  input  logic           shadow_fold,
+  input  logic [2:0]     shadow_fold_block,
+  input  logic [7:0]     shadow_fold_mask,
   input  logic           transfer,
   input  logic [6:0]     transfer_keep,
 
@@ -41,6 +44,8 @@ module vpass_lane #(
     always_ff @(posedge clk) begin
       if (shadow_we && shadow_block == e / 8) begin
         shadow[e] <= shadow_data[16*(e%8) +: 16] & {16{shadow_mask[e%8]}};
+      end else if (shadow_we && shadow_fold && shadow_fold_block == e / 8) begin
+        shadow[e] <= shadow_data[16*(e%8) +: 16] & {16{shadow_fold_mask[e%8]}};
       end
       if (transfer) begin
         window[e] <= transfer_keep[e/8] ? shadow[e] : 16'd0;
