@@ -110,8 +110,10 @@ is in effect the ports are closed, which the fabric sees as back-pressure, and
 they reopen within 64 ``fab_clk`` cycles after the later release. A reset by
 ``core_rst_n`` alone leaves an egress beat that was already offered in place
 until it is taken. The interface specification, section Resets, gives the
-exact port behaviour. With ``test_mode`` at 1 the reset ports act directly and
-the internal reset synchronizers are bypassed.
+exact port behaviour. With ``test_mode`` at 1 only the two flip-flops of each
+reset synchronizer are bypassed. The core logic is still reset through the
+handshake between the two domains, so a reset through the ports needs both
+clocks running in test mode too.
 
 Port timing
 -----------
@@ -247,7 +249,7 @@ Test
      - shift enable, also the test enable of every clock gate
    * - ``test_mode``
      - 1
-     - selects the reset ports in place of the reset synchronizers
+     - bypasses the reset synchronizers' flip-flops and disables every memory
    * - ``scan_in``
      - 38
      - chain inputs
@@ -259,9 +261,12 @@ Chains 0 to 31 run through the slices on ``core_clk``, chain ``8s + c`` being
 chain ``c`` of ``u_slice<s>``. Chains 32 to 35 hold the top's ``core_clk``
 flip-flops and chains 36 and 37 its ``fab_clk`` flip-flops. For shift,
 ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at 10 ns. In
-functional use both are held at 0. In the layouts of runs s24 and t32 the
-slice chains hold 2,692 or 2,693 flops, chains 32 to 35 hold 2,282 or 2,283
-and chains 36 and 37 hold 1,745, so a full load takes 2,693 shift cycles;
+functional use both are held at 0. With ``test_mode`` at 1 the enable of every
+memory (band-row, kernel, corner-turn and reorder memories) is held off, so
+the memories' outputs are unknown to pattern generation and results are not
+valid in test mode. In the layouts of runs s24 and t32 the slice chains hold
+2,692 or 2,693 flops, chains 32 to 35 hold 2,282 or 2,283 and chains 36 and
+37 hold 1,745, so a full load takes 2,693 shift cycles;
 the bin's ECO adds no flop and keeps the chains (``make scan-shift``, and
 ``make own-checks CHECK_BIN=eco`` on s26 and t34). The kit's scan
 flip-flops have an inverted output only, so a chain may return its load

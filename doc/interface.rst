@@ -31,7 +31,7 @@ Port                Dir   Width     Description
 ``m_axis_tlast``    out   1         marks the last beat of a layer or an error beat
 ``m_axis_tuser``    out   2         first-beat and error flags
 ``scan_en``         in    1         scan shift enable
-``test_mode``       in    1         selects the reset ports in place of the reset synchronizers
+``test_mode``       in    1         test mode, bypasses the reset synchronizers' flip-flops and disables every memory
 ``scan_in``         in    38        scan chain inputs
 ``scan_out``        out   38        scan chain outputs
 =================== ===== ========= =============================================
@@ -46,7 +46,12 @@ once.
 Scan chains 0 to 31 run through the slices (chain ``8s + c`` is chain ``c``
 of ``u_slice<s>``). Chains 32 to 35 hold the top's ``core_clk`` flip-flops and
 chains 36 and 37 its ``fab_clk`` flip-flops. In functional use ``scan_en`` and
-``test_mode`` are held at 0.
+``test_mode`` are held at 0. With ``test_mode`` at 1 only the two flip-flops
+of each reset synchronizer are bypassed. The core logic is still reset
+through the handshake between the domains, so a reset through the ports needs
+both clocks running in test mode too. The enable of every memory is held off
+as well, so the memories' outputs are unknown to pattern generation and
+results are not valid in test mode.
 
 Ingress beats
 -------------
@@ -149,7 +154,8 @@ loop first:
 A strip row of ``L(j) = xb(j) - xa(j) + 1`` pixels takes ``ceil(L(j) / 2)``
 beats. Each row starts on a new beat, and when ``L(j)`` is odd the second
 pixel of the row's last beat is ignored. ``s_axis_tlast`` is 1 on the last
-pixel beat of the layer and 0 on every other beat.
+pixel beat of the layer and 0 on every other beat. Each strip is computed from
+the pixel beats sent for it.
 
 Egress order
 ~~~~~~~~~~~~
@@ -170,7 +176,8 @@ When ``w(j)`` is odd, bytes 16 to 31 of the row's last beat are 0.
 
 ``m_axis_tuser[0]`` is 1 on the first beat of each layer and of each error
 beat, and 0 otherwise. ``m_axis_tlast`` is 1 on the last beat of each layer.
-``m_axis_tuser[1]`` on that beat is the layer's error flag (see `Errors`_).
+``m_axis_tuser[1]`` on that beat is the layer's error flag (see `Errors`_), and
+0 on every other beat of a layer.
 
 Arithmetic
 ----------
@@ -223,14 +230,15 @@ Case                                                Outcome
 descriptor outside the accepted values              one error beat, then discard until the next descriptor
 beat of kind 3                                      discarded
 kernel beat after the layer's first pixel beat      discarded
-descriptor before the layer's last pixel beat       discarded
+descriptor before the layer's last pixel beat       discarded unchecked, with no error beat
 pixel beat whose ``s_axis_tlast`` is wrong          used as a pixel beat
 slice word whose ``out_last`` is wrong              placed by the reorder buffer's own count
+``s_axis_tlast`` on a beat other than a pixel beat  ignored
 =================================================== ====================================================
 
-Every case but the first sets the error flag of the layer in progress. A
-layer is in progress from its accepted descriptor up to its last pixel beat.
-A slice word with a wrong ``out_last`` counts for the layer whose output it
+Every case but the first and the last sets the error flag of the layer in
+progress. A layer is in progress from its accepted descriptor up to its last
+pixel beat. A slice word with a wrong ``out_last`` counts for the layer whose output it
 carries. The flag is returned in ``m_axis_tuser[1]`` on the layer's last beat.
 
 The reorder buffer derives each band's rows and columns from the descriptor.
@@ -323,35 +331,39 @@ reset during a transfer between the clocks  the transfer is lost with the rest o
 Slice interface
 ---------------
 
-``dwe_slice`` holds lanes ``l`` = 0 to 3. In slice ``s`` lane ``l`` computes
-channel ``16g + 4s + l`` of each group ``g``. Every input is captured by a
-register inside the slice and every output comes from one, with one
-exception: ``out_ready`` also steers the load of the output register, so
-that a word leaves in the same cycle as it is taken. The top drives
-``out_ready`` from a register next to the slice.
+``dwe_slice`` holds lanes ``l`` = 0 to ``LANES - 1``, with ``LANES`` from 2 to
+4 (4 in ``dwe_top``). Lane ``l`` takes byte ``l`` of each half of a pixel word
+and the kernels at memory address ``4g + l`` of each group ``g``. In slice
+``s`` of ``dwe_top`` lane ``l`` computes channel ``16g + 4s + l``. Every input
+is captured by a register inside the slice and every output comes from one,
+with one exception: ``out_ready`` also steers the load of the output
+register, so that a word leaves in the same cycle as it is taken. The top
+drives ``out_ready`` from a register next to the slice.
 
-================== ===== ======= ===============================================
-Port               Dir   Width   Description
-================== ===== ======= ===============================================
-``core_clk``       in    1       clock
-``rst_n``          in    1       reset, active low, synchronous to ``core_clk``
-``in_valid``       in    1       input word valid
-``in_ready``       out   1       input word ready
-``in_kind``        in    2       0 pixel, 1 descriptor, 2 kernel header, 3 kernel data
-``in_data``        in    64      input word
-``out_valid``      out   1       output word valid
-``out_ready``      in    1       output word ready
-``out_last``       out   1       last word of a band, checked by the top
-``out_data``       out   32      one INT8 result of each lane, lane ``l`` in byte ``l``
-``st_idle``        out   1       no layer in the slice, every output of the last one taken
-``scan_en``        in    1       scan shift enable
-``test_mode``      in    1       test mode
-``scan_in``        in    8       scan chain inputs
-``scan_out``       out   8       scan chain outputs
-================== ===== ======= ===============================================
+================== ===== ========= ===============================================
+Port               Dir   Width     Description
+================== ===== ========= ===============================================
+``core_clk``       in    1         clock
+``rst_n``          in    1         reset, active low, synchronous to ``core_clk``, at least two cycles
+``in_valid``       in    1         input word valid
+``in_ready``       out   1         input word ready
+``in_kind``        in    2         0 pixel, 1 descriptor, 2 kernel header, 3 kernel data
+``in_data``        in    64        input word
+``out_valid``      out   1         output word valid
+``out_ready``      in    1         output word ready
+``out_last``       out   1         last word of a band, checked by the top
+``out_data``       out   8 x LANES one INT8 result of each lane, lane ``l`` in byte ``l``
+``st_idle``        out   1         no layer in the slice, every output of the last one taken
+``scan_en``        in    1         scan shift enable
+``test_mode``      in    1         test mode, disables every memory of the slice
+``scan_in``        in    8         scan chain inputs
+``scan_out``       out   8         scan chain outputs
+================== ===== ========= ===============================================
 
 A word is transferred at a rising edge of ``core_clk`` at which valid and
-ready are both 1.
+ready are both 1. ``rst_n`` is registered like every other input, so the
+slice's logic is reset from the second edge with ``rst_n`` low, and an input
+word taken at either of the first two edges is lost.
 
 Input words
 ~~~~~~~~~~~
@@ -382,6 +394,8 @@ For each group, strip and band, a slice sends one word for each output pixel of
 the band, column by column (``x0(j)`` to ``x0(j) + w(j) - 1``) and from the top
 row to the bottom row within a column. ``out_last`` marks the band's last word.
 The top compares it with its own count of the band and flags a difference in
-the layer's error flag (see `Errors`_).
+the layer's error flag (see `Errors`_). ``out_valid``, ``out_last`` and
+``out_data`` hold until the word is taken.
 ``st_idle`` is 1 after reset and falls within two cycles of the first
-descriptor word. It rises again once the last word of the layer has been taken.
+descriptor word. It rises again within two cycles after the last word of the
+layer has been taken.

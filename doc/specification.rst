@@ -426,8 +426,13 @@ Resets.
 
 Every register is reset synchronously except inside the reset synchronizers,
 because the kit's scan flip-flops have no asynchronous reset. The
-synchronizers stay out of the scan chains, and ``test_mode`` selects the port
-reset in their place.
+synchronizers stay out of the scan chains, and ``test_mode`` bypasses their
+two flip-flops. The core logic is still reset through the handshake of
+``port_gate``, whose synchronizers have no reset and are also outside the
+chains, so a reset through the ports needs both clocks running in test mode
+too. ``test_mode`` also holds the enable of every memory off (band-row,
+kernel, corner-turn and reorder memories), so the memories' outputs are
+unknown to pattern generation and results are not valid in test mode.
 
 Ports
 -----
