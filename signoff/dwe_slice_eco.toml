@@ -68,6 +68,16 @@ reason = "scan chains are stitched in the layout after the first global placemen
 [frozen]
 start = "$base/final.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# The round moves no start cell that it does not resize (eco/eco_round.tcl
+# puts such a cell back and fails on one that stands elsewhere). These five
+# it resized, and the legalization set each on the nearest free site:
+#   _138174_, AO21x1 to AO21x2 SLVT, 0.054 um west;
+#   _148990_, AO221x1 to AO221x2 LVT, 0.054 um west;
+#   _181951_, AO21x1 LVT to AO21x2 SLVT, 0.054 um west;
+#   g_vpass[3].u_vpass.op_tap[6][2]$_DFF_P_, SDFHx1 to SDFHx2 SLVT, 0.054 um west;
+#   rebuffer10736, INVx8 to INVx6 SLVT, 1.03 um west and three rows down.
+except = ["_138174_", "_148990_", "_181951_", "g_vpass[3].u_vpass.op_tap[6][2]$_DFF_P_", "rebuffer10736"]
+reason = "cells that the ECO round resized, legalized on the nearest free site; the round moves no other start cell and removes none"
 
 # One round may touch 4% of the start's standard cells. placed_cells counts
 # the final layout, which has the added cells and lacks the removed ones.

@@ -130,17 +130,6 @@ keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placeme
 # The top's signals end on M7 (MAX_ROUTING_LAYER), so M8, M9 and the vias
 # V7 and V8 carry the power grid alone.
 layers = ["V7", "M8", "V8", "M9"]
-# The round moves no start cell that it does not resize (eco/eco_round.tcl
-# puts such a cell back and fails on one that stands elsewhere). These four
-# it resized to a wider cell, which the legalization then set on the
-# nearest free site beside its start:
-#   load_slew12174, BUFx8 LVT to BUFx12f SLVT, 0.76 um west and two rows up;
-#   rebuffer1677, BUFx2 to BUFx3 SLVT, 0.05 um west;
-#   rebuffer6832, BUFx2 to BUFx3 SLVT, 0.05 um east and one row down;
-#   u_reorder_buffer.g_bank[0].queue_read[0]$_DFFE_PP_, SDFHx1 to SDFHx4
-#   SLVT, 0.11 um east and one row down.
-except = ["load_slew12174", "rebuffer1677", "rebuffer6832", "u_reorder_buffer.g_bank[0].queue_read[0]$_DFFE_PP_"]
-reason = "cells that the ECO round resized to a wider cell, legalized on the nearest free site; the round moves no other start cell and removes none"
 
 # One round may touch 4% of the start's standard cells. placed_cells counts
 # the final layout, which has the added cells and lacks the removed ones.
