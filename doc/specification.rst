@@ -207,14 +207,25 @@ For each band and each column of the strip, a lane walks down the column with
 a 32-entry INT16 window. It reads two words (eight rows) a cycle from two
 consecutive banks through the ``turn_reader`` crossbar (8 to 2 x LANES), so
 lanes in step use separate bank pairs. It multiplies eight taps a cycle
-against its vertical kernel and accumulates over ``ceil(K/8)`` phases. The
-next column's first words are fetched while the current column finishes, so a
-column costs exactly ``B x ceil(K/8)`` cycles, also at K = 31. The sum is
-requantized by ``VMULT``, ``VSHIFT`` and ``OUT_ZP`` and saturated to INT8.
+against its vertical kernel and accumulates over ``ceil(K/8)`` phases. The sum
+is requantized by ``VMULT``, ``VSHIFT`` and ``OUT_ZP`` and saturated to INT8.
 
-A band costs ``w x B x ceil(K/8)`` cycles in each pass, so the horizontal
-pass fills the ring rows of the next band in the time that the vertical pass
-takes to read the current one.
+A column's words are read into a shadow window while the lane computes the
+column before it. The first read of a column may go up to two cycles before
+the shadow is copied into the working window, because its data lands after
+the copy, so the reads of successive columns run back to back. A column
+therefore costs ``B x ceil(K/8)`` cycles or its read cycles, whichever is
+more. A column whose ``B + K - 1`` rows start at row ``o`` of a word spans
+``n = ceil((o + B + K - 1) / 4)`` words and takes ``ceil(n / 2)`` read cycles.
+A pair of words that wraps the ring takes two cycles, since both words can
+lie in one bank, unless the ring is a multiple of eight words or the second
+word holds no row of the column. A column longer than an even ring writes its
+last block from its first read instead of reading the same words again.
+
+The next band's setup is computed while the current band is read, and it
+loads in the cycle of the current band's last read, so a band costs ``w``
+times its column cost. The horizontal pass fills the ring rows of the next
+band in that time.
 
 Reorder buffer and egress
 ~~~~~~~~~~~~~~~~~~~~~~~~~
