@@ -1,5 +1,6 @@
 # own checks: scan shift, four-state reset, SLVT share, clock-path slew, flat
-# timing and clock skew, on the files of the last run of each level
+# timing and clock skew, on the files of the last run of each level, and the
+# bench's rate runs
 
 BUILD ?= build
 
@@ -35,9 +36,9 @@ ifneq ($(CHECK_SUFFIX),)
 	done; done
 endif
 
-.PHONY: own-checks scan-shift xcheck slvt-share clock-slew flat-timing clock-skew
+.PHONY: own-checks scan-shift xcheck slvt-share clock-slew flat-timing clock-skew rate-checks
 .PHONY: own-checks-selftest scan-shift-selftest xcheck-selftest slvt-share-selftest clock-slew-selftest \
-        flat-timing-selftest clock-skew-selftest
+        flat-timing-selftest clock-skew-selftest rate-checks-selftest
 
 # Every check runs, and the target fails at the end if any of them failed.
 own-checks:
@@ -79,6 +80,18 @@ xcheck:
 
 xcheck-selftest:
 	@bash tests/cases/xcheck/run.sh
+
+# steady rate of low and short bands at the top's ports, one bench run a test;
+# a miss passes only while signoff/pending lists its open:rate- row
+RATE_TESTS   ?= rate_k8_b1 rate_k31_b1 rate_k17_b2 rate_short
+RATE_REPLACE ?=
+RATE_OUT     ?= $(BUILD)/checks/rate
+rate-checks:
+	@python3 scripts/rate_checks.py --files $(RATE_OUT)/files.f $(RATE_REPLACE) --work $(RATE_OUT) --tests "$(RATE_TESTS)" \
+	  --run "$(call BENCH_SIM,$(RATE_OUT)/files.f,dwe_tb,$(CHECK_SEED),{plusargs})"
+
+rate-checks-selftest:
+	@bash tests/cases/rate-checks/run.sh
 
 # Vt mix of each level, from its final DEF, else its placed DEF
 slvt-share:

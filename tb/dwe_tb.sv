@@ -207,6 +207,10 @@ module dwe_tb;
   longint    first_time [MAX_OUTPUTS];
   longint    last_time [MAX_OUTPUTS];
 
+  // egress time of every beat of one layer, by beat index
+  int        timed_layer = -1;
+  longint    beat_time [int];
+
   function automatic string byte_diff(input logic [255:0] want, input logic [255:0] got);
     string text;
     int shown;
@@ -235,6 +239,8 @@ module dwe_tb;
       if (want.last)
         last_time[want.layer] = $time;
     end
+    if (want.layer == timed_layer)
+      beat_time[want.index] = $time;
   endfunction
 
   always @(negedge fab_rst_n) begin
@@ -636,6 +642,70 @@ module dwe_tb;
     if (figure < goal)
       fail($sformatf("K = %0d rate %.3f channel-pixels a cycle, below the goal of %.2f", d.klen, figure, goal));
   endfunction
+
+  // channel-pixels of the second band to the one before the last, in egress
+  // order, over the time from the second band's first beat to the last
+  // band's first beat, strip changes included
+  function automatic void report_band_rate(input desc_t d, input string name);
+    int     starts [$];
+    longint pixels [$];
+    int     index;
+    int     strips;
+    int     bands;
+    int     rows;
+    int     width;
+    int     last;
+    longint steady;
+    real    cycles;
+    real    figure;
+    real    goal;
+    strips = strip_count(int'(d.width), int'(d.strip_max));
+    bands = ceil_div(int'(d.height), int'(d.band));
+    index = 0;
+    for (int g = 0; g < int'(d.groups); g++) begin
+      for (int j = 0; j < strips; j++) begin
+        width = strip_width(int'(d.width), int'(d.strip_max), j);
+        for (int b = 0; b < bands; b++) begin
+          rows = int'(d.height) - b * int'(d.band);
+          if (rows > int'(d.band))
+            rows = int'(d.band);
+          starts.push_back(index);
+          pixels.push_back(longint'(GROUP_CHANNELS) * width * rows);
+          index += rows * ceil_div(width, 2);
+        end
+      end
+    end
+    last = starts.size() - 1;
+    if (last < 2) begin
+      fail($sformatf("%s: %0d bands, too few for a steady window", name, starts.size()));
+      return;
+    end
+    if (!beat_time.exists(starts[1]) || !beat_time.exists(starts[last])) begin
+      fail($sformatf("%s: no egress time for beat %0d or %0d", name, starts[1], starts[last]));
+      return;
+    end
+    steady = 0;
+    for (int i = 1; i < last; i++)
+      steady += pixels[i];
+    cycles = real'(beat_time[starts[last]] - beat_time[starts[1]]) / real'(core_period);
+    figure = real'(steady) / cycles;
+    goal = 0.95 * 16.0 / real'(ceil_div(int'(d.klen), 8));
+    $display("%s: %s, bands 2 to %0d of %0d (beats %0d to %0d), %0d channel-pixels in %.1f core cycles, goal %.2f",
+             name, desc_text(d), last, starts.size(), starts[1], starts[last], steady, cycles, goal);
+    $display("FIGURE %s_pixels_per_cycle %.3f", name, figure);
+    if (figure < goal)
+      fail($sformatf("%s: rate %.3f channel-pixels a cycle, below the goal of %.2f", name, figure, goal));
+  endfunction
+
+  // one layer with the ports open: ingress valid on every fab_clk edge,
+  // egress always ready
+  task automatic test_rate(input desc_t d);
+    scramble = 1'b0;
+    timed_layer = model.outputs;
+    send_layer(d, 100);
+    wait_done(200000, test_name);
+    report_band_rate(d, test_name);
+  endtask
 
   function automatic desc_t random_layer(input int budget);
     desc_t d;
@@ -1144,6 +1214,15 @@ module dwe_tb;
       "reset_phase": test_reset_phase();
       "strips":      test_strips();
       "zeropoint":   test_zeropoint();
+      "rate_k8_b1":  test_rate(scaled_layer(80, 24, 8, 1, 40, 1));
+      "rate_k31_b1": test_rate(scaled_layer(2 * strip_limit(31, 1), 24, 31, 1, strip_limit(31, 1), 1));
+      "rate_k17_b2": test_rate(scaled_layer(2 * strip_limit(17, 2), 24, 17, 2, strip_limit(17, 2), 1));
+
+      // strips of four columns at K = 3 need 3 beats a row for 4 cycles of
+      // the lanes, 1.07 G beats/s at 703 ps, more than the fabric's 1.0 G,
+      // so they could reach only 15.0 channel-pixels a cycle. Six columns
+      // need 4 beats for 6 cycles (0.95 G beats/s, at most 16.9).
+      "rate_short":  test_rate(scaled_layer(24, 48, 3, 6, 6, 1));
       default:       fail({"unknown test ", test_name});
     endcase
 
