@@ -3,6 +3,9 @@
 # four-state simulation: $(1) file list, $(2) testbench top, $(3) seed, $(4) plusargs
 FOUR_STATE_SIM = poppy sim --threads 4 -f $(1) --top $(2) --seed $(3) $(4)
 
+# the top's testbench on the RTL: $(1) file list, $(2) testbench top, $(3) seed, $(4) plusargs
+BENCH_SIM = poppy sim --threads 4 -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps $(4)
+
 # Netlists run without their cells' specify blocks, so every cell is a zero
 # delay gate; the scan check gives its flop models their own 10 ps.
 NETLIST_SIM = poppy sim --threads 4 -nospecify -f $(1) --top $(2) --seed $(3) $(4)
