@@ -86,8 +86,11 @@ xcheck-selftest:
 RATE_TESTS   ?= rate_k8_b1 rate_k31_b1 rate_k17_b2 rate_short
 RATE_REPLACE ?=
 RATE_OUT     ?= $(BUILD)/checks/rate
+# the base's and the bin's core clock
+RATE_PERIODS ?= 0.703 0.680
 rate-checks:
 	@python3 scripts/rate_checks.py --files $(RATE_OUT)/files.f $(RATE_REPLACE) --work $(RATE_OUT) --tests "$(RATE_TESTS)" \
+	  --periods "$(RATE_PERIODS)" \
 	  --run "$(call BENCH_SIM,$(RATE_OUT)/files.f,dwe_tb,$(CHECK_SEED),{plusargs})"
 
 rate-checks-selftest:

@@ -130,6 +130,7 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--timeout", type=int, default=120, help="seconds a run")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--periods", default="", help="core clock periods in ns, each run at each; default the design's")
     args = parser.parse_args()
     tests = args.tests.split()
     name = "rate checks"
@@ -137,7 +138,9 @@ def main():
     try:
         with open(args.design) as handle:
             design = json.load(handle)
-        period = design["clocks"][0]["period_ns"]
+        periods = args.periods.split() or [str(design["clocks"][0]["period_ns"])]
+        for period in periods:
+            float(period)
         if args.files:
             replacements = dict(item.split("=", 1) for item in args.replace)
             write_files(args.design, design["bench"]["files"], replacements, args.files)
@@ -147,10 +150,13 @@ def main():
         return 1
     keys = pending_keys(args.pending)
 
-    def one(test):
+    runs = [(test, period) for test in tests for period in periods]
+
+    def one(run):
+        test, period = run
         plusargs = f"+test={test} +period_ns={period}"
         command = args.run.replace("{plusargs}", plusargs).replace("{test}", test)
-        log = os.path.join(args.work, f"{test}.log")
+        log = os.path.join(args.work, f"{test}.log" if len(periods) == 1 else f"{test}_{period}ns.log")
         code, note = run_test(command, log, args.timeout)
         if code is None:
             return "FAIL", note, log
@@ -160,23 +166,23 @@ def main():
         return state, message, log
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        results = dict(zip(tests, pool.map(one, tests)))
+        results = dict(zip(runs, pool.map(one, runs)))
 
     failed = []
     misses = []
-    for test in tests:
-        state, message, log = results[test]
+    for test, period in runs:
+        state, message, log = results[(test, period)]
         label = {"PASS": "PASS", "MISS": "listed miss", "FAIL": "FAIL"}[state]
-        print(f"{test}: {label} {message} (log {log})")
+        print(f"{test} at {period} ns: {label} {message} (log {log})")
         if state == "FAIL":
-            failed.append(test)
+            failed.append(f"{test}@{period}")
         elif state == "MISS":
-            misses.append(test)
+            misses.append(f"{test}@{period}")
     if failed:
-        print(f"{name}: FAIL ({len(failed)} of {len(tests)}: {' '.join(failed)})")
+        print(f"{name}: FAIL ({len(failed)} of {len(runs)}: {' '.join(failed)})")
         return 1
     extra = f", listed misses: {' '.join(misses)}" if misses else ""
-    print(f"{name}: PASS ({len(tests) - len(misses)} of {len(tests)} reach their goal{extra})")
+    print(f"{name}: PASS ({len(runs) - len(misses)} of {len(runs)} reach their goal{extra})")
     return 0
 
 
