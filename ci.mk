@@ -78,6 +78,7 @@ ci-checks:
 	$(MAKE) --no-print-directory equivalence-slice equivalence-top
 	$(MAKE) --no-print-directory check-supply-points check-supply-points-selftest
 	$(MAKE) --no-print-directory handoff-manifest-selftest drc-windows-selftest
+	$(MAKE) --no-print-directory rate-checks rate-checks-selftest
 
 # router markers and negative slack of each routed level must be listed in signoff/pending
 ci-layout-gate:
