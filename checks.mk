@@ -36,7 +36,7 @@ ifneq ($(CHECK_SUFFIX),)
 	done; done
 endif
 
-.PHONY: own-checks scan-shift xcheck slvt-share clock-slew flat-timing clock-skew rate-checks
+.PHONY: own-checks scan-shift xcheck slvt-share clock-slew flat-timing clock-skew rate-checks rate-table
 .PHONY: own-checks-selftest scan-shift-selftest xcheck-selftest slvt-share-selftest clock-slew-selftest \
         flat-timing-selftest clock-skew-selftest rate-checks-selftest
 
@@ -88,10 +88,16 @@ RATE_REPLACE ?=
 RATE_OUT     ?= $(BUILD)/checks/rate
 # the base's and the bin's core clock
 RATE_PERIODS ?= 0.703 0.680
+RATE_PERIOD  ?= 0.703
 rate-checks:
 	@python3 scripts/rate_checks.py --files $(RATE_OUT)/files.f $(RATE_REPLACE) --work $(RATE_OUT) --tests "$(RATE_TESTS)" \
 	  --periods "$(RATE_PERIODS)" \
 	  --run "$(call BENCH_SIM,$(RATE_OUT)/files.f,dwe_tb,$(CHECK_SEED),{plusargs})"
+
+# figures only: the steady rate of a grid of K and B
+rate-table:
+	@python3 scripts/rate_table.py --files $(RATE_OUT)/table/files.f --work $(RATE_OUT)/table --period $(RATE_PERIOD) \
+	  --run "$(call BENCH_SIM,$(RATE_OUT)/table/files.f,dwe_tb,$(CHECK_SEED),{plusargs})" | tee $(RATE_OUT)/table.txt
 
 rate-checks-selftest:
 	@bash tests/cases/rate-checks/run.sh

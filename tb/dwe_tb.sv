@@ -707,6 +707,20 @@ module dwe_tb;
     report_band_rate(d, test_name);
   endtask
 
+  // a layer given on the command line (+width= +height= +klen= +band= +strip=)
+  function automatic desc_t plusarg_layer();
+    int width;
+    int height;
+    int klen;
+    int band;
+    int strip;
+    if (!$value$plusargs("width=%d", width) || !$value$plusargs("height=%d", height)
+        || !$value$plusargs("klen=%d", klen) || !$value$plusargs("band=%d", band)
+        || !$value$plusargs("strip=%d", strip))
+      fail("rate_layer needs +width, +height, +klen, +band and +strip");
+    return scaled_layer(width, height, klen, band, strip, 1);
+  endfunction
+
   function automatic desc_t random_layer(input int budget);
     desc_t d;
     int klen;
@@ -1223,6 +1237,7 @@ module dwe_tb;
       // so they could reach only 15.0 channel-pixels a cycle. Six columns
       // need 4 beats for 6 cycles (0.95 G beats/s, at most 16.9).
       "rate_short":  test_rate(scaled_layer(24, 48, 3, 6, 6, 1));
+      "rate_layer":  test_rate(plusarg_layer());
       default:       fail({"unknown test ", test_name});
     endcase
 
