@@ -84,15 +84,65 @@ multiplies eight taps a cycle. Four slices of four lanes give 16 lanes.
 
 The goals at K = 8 and K = 31 are locked limits of the top
 (``bench_k8_pixels_per_cycle`` and ``bench_k31_pixels_per_cycle``). They are
-measured by the top-level testbench's workload run (``+test=workload``) with
-ingress always valid and egress always ready. The run counts the
-channel-pixels of every band after the layer's first band, over the time from
-the layer's first egress beat to its last, so the first band's fill time is
-not credited. It prints ``FIGURE k8_pixels_per_cycle`` and ``FIGURE
-k31_pixels_per_cycle``, each with the reference model's stall-free figure
-beside it, and fails when a measured figure is below its goal. Each measured
-layer uses every lane, at least two strips and at least eight bands. In the
-slice's sign-off run s17 it measured 15.28 at K = 8 and 3.95 at K = 31.
+measured by the top-level testbench's workload run (``+test=workload``) on
+two layers with G = 1: K = 8 with W = 80, H = 64, B = 8 and S = 40, and
+K = 31 with W = 32, H = 64, B = 8 and S = 16. Ingress is always valid and
+egress always ready. The run counts the channel-pixels of every band after
+the layer's first band, over the time from the layer's first egress beat to
+its last, so the first band's fill time is not credited. It prints ``FIGURE
+k8_pixels_per_cycle`` and ``FIGURE k31_pixels_per_cycle``, each with the
+reference model's stall-free figure beside it, and fails when a measured
+figure is below its goal.
+
+Between a layer's first and last band, the lanes sustain at least 95% of the
+peak wherever a column's reads take no more cycles than its
+``B x ceil(K/8)`` (see Vertical pass), the bands are long enough for the
+horizontal pass to stay a band ahead, and the fabric delivers the layer's
+input beats in time. ``make rate-table`` measures a grid of layers two
+strips wide and 24 rows high. On commit a401803, at 703 and at 680 ps, every
+layer with B of 3 or more reached 98.3% of its peak or more, B = 2 reached
+99.7% or more from K = 16, and B = 1 reached 99.8% at K = 31. Bands of one
+row below K = 31 (40% to 93%) and of two rows at K = 3, 8 and 9 (76% to 93%)
+stay below 95%, bound by the read width and by the horizontal pass's turn
+between bands. ``make rate-checks`` measures four layers at 703 and 680 ps,
+from the first beat of the second band to the first beat of the
+last band, and fails below 95% of the peak unless the layer is a listed miss
+(figures of commit b7d26f3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layer (G = 1)
+     - Peak
+     - Measured at 703 ps
+     - Measured at 680 ps
+   * - ``rate_k8_b1``
+     - K = 8, B = 1, W = 80, H = 24, S = 40
+     - 16
+     - 6.40 (listed miss)
+     - 6.40 (listed miss)
+   * - ``rate_k31_b1``
+     - K = 31, B = 1, W = 64, H = 24, S = 32
+     - 4
+     - 3.99
+     - 3.99
+   * - ``rate_k17_b2``
+     - K = 17, B = 2, W = 100, H = 24, S = 50
+     - 5.33
+     - 5.32
+     - 5.32
+   * - ``rate_short``
+     - K = 3, B = 6, W = 24, H = 48, S = 6
+     - 16
+     - 15.34
+     - 15.30
+
+At K = 8 and B = 1 a column of eight rows that starts inside a word spans
+three words, which take two read cycles against one cycle of the lanes, and
+a pair that wraps the ring of three words takes a further cycle. Strips of
+four columns at K = 3 need more input beats than the fabric delivers at
+1.0 GHz, so ``rate_short`` uses strips of six.
 
 Data flow
 ---------
