@@ -159,3 +159,18 @@ flat-timing-eco: eco-top
 .PHONY: eco-selftest
 eco-selftest:
 	@bash tests/cases/eco-round/run.sh
+
+# the vertical pass's read path (one of the named timing risks) on the routed
+# slice of the base at 703 ps and of the bin at 680 ps
+.PHONY: reader-timing
+reader-timing:
+	@STAGE_ODB=$(abspath $(BUILD)/dwe_slice/final.odb) STAGE_SDC=$(abspath $(BUILD)/dwe_slice/final.sdc) \
+	  STAGE_SPEF=$(abspath $(BUILD)/dwe_slice/final.spef) STAGE_NAME=final REPORT_DIR=$(abspath $(BUILD)/dwe_slice/reports) \
+	  $(dwe_slice_FLOW) ROUTE_STAGES=1 run RUN_SCRIPT=$(abspath flow/common/report_reader.tcl) RUN_LOG_NAME_STEM=report_reader > /dev/null
+	@STAGE_ODB=$(abspath $(dwe_slice_ECO_OUT)/final.odb) STAGE_SDC=$(abspath $(dwe_slice_ECO_OUT)/final.sdc) \
+	  STAGE_SPEF=$(abspath $(dwe_slice_ECO_OUT)/final.spef) STAGE_NAME=final REPORT_DIR=$(abspath $(dwe_slice_ECO_OUT)/reports) \
+	  $(dwe_slice_ECO_FLOW) ROUTE_STAGES=1 run RUN_SCRIPT=$(abspath flow/common/report_reader.tcl) RUN_LOG_NAME_STEM=report_reader > /dev/null
+	@for dir in $(BUILD)/dwe_slice $(dwe_slice_ECO_OUT); do \
+	  test -s $$dir/reports/final_reader_summary.txt || { echo "reader-timing: no report in $$dir"; exit 1; }; \
+	  echo "== $$dir"; cat $$dir/reports/final_reader_summary.txt; \
+	done
