@@ -1148,6 +1148,28 @@ module dwe_tb;
     wait_done(60000, "zero point layers");
   endtask
 
+  // A column of B = 1 at K = R - 1 or R - 2, or of B = 2 at K = R - 3 on the
+  // odd ring offsets after an odd last band, reaches past the end of an even
+  // ring, so its last block is the fold copy of its first read.
+  task automatic test_ring_fold();
+    send_layer(scaled_layer(4, 24, 31, 1, 32, 1), 100);
+    send_layer(scaled_layer(6, 10, 7, 1, 6, 2), 100);
+    send_layer(scaled_layer(5, 10, 14, 1, 4, 1), 100);
+    send_layer(scaled_layer(8, 23, 29, 2, 4, 1), 100);
+    wait_done(20000, "ring fold layers");
+  endtask
+
+  // Strips of one column with one or two reads a column end a band within
+  // three cycles of the previous band's load, while the rows of the last bands
+  // of a strip are already written.
+  task automatic test_short_bands();
+    send_layer(scaled_layer(1, 12, 3, 1, 2, 1), 100);
+    send_layer(scaled_layer(3, 8, 5, 1, 2, 1), 100);
+    send_layer(scaled_layer(1, 9, 3, 1, 2, 2), 100);
+    send_layer(scaled_layer(1, 12, 9, 2, 2, 1), 100);
+    wait_done(20000, "short band layers");
+  endtask
+
   // run
   initial begin : main
     int release_skew;
@@ -1214,6 +1236,8 @@ module dwe_tb;
       "reset_phase": test_reset_phase();
       "strips":      test_strips();
       "zeropoint":   test_zeropoint();
+      "ring_fold":   test_ring_fold();
+      "short_bands": test_short_bands();
       "rate_k8_b1":  test_rate(scaled_layer(80, 24, 8, 1, 40, 1));
       "rate_k31_b1": test_rate(scaled_layer(2 * strip_limit(31, 1), 24, 31, 1, strip_limit(31, 1), 1));
       "rate_k17_b2": test_rate(scaled_layer(2 * strip_limit(17, 2), 24, 17, 2, strip_limit(17, 2), 1));
