@@ -364,3 +364,41 @@ fix are named in the status column and recorded in
        round. Measured alone on a clean clone with an empty HOME.
      - 51 minutes alone on a clean clone of ede9ac1 with an empty HOME
        (69 minutes for 136ec25)
+
+Findings on the rate of low and short bands
+-------------------------------------------
+
+Release 1.0.1 was measured on layers with bands of one to six rows, against
+the requirement that every lane retires one output per ``ceil(K/8)`` cycles
+in each pass at 95%. TR-1 is the finding; its runs are recorded in
+``runs/s34_t43_vertical_rate_repair.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Status
+   * - TR-1
+     - At the top, K = 8, B = 1, W = 80, H = 24, S = 40 ran at 3.0
+       channel-pixels a cycle between its second and last band (19% of 16),
+       K = 31 at B = 1 at 49% and K = 17 at B = 2 at 89%: a column cost its
+       reads plus four cycles, because the next column's reads waited for the
+       shadow window's copy, and every band change waited four cycles for
+       its setup.
+     - serious
+     - The first read of the column after next goes up to two cycles before
+       the shadow is copied, when the copy is sure within two cycles, and the
+       next band's setup is computed while the current band runs and loads
+       at its last read. A wrapping pair reads in one cycle where the ring
+       is a multiple of eight words or its second word holds no row, and a
+       column longer than an even ring writes its last block from its first
+       read. Bands of one row below K = 31 and of two rows at K = 3, 8 and 9
+       stay below 95%, bound by the read width of two words a lane a cycle.
+     - ``make rate-checks``: K = 31, B = 1 at 99.8%, K = 17, B = 2 at 99.7%,
+       K = 3, B = 6 on strips of six at 95.9% (95.6% at 680 ps); K = 8,
+       B = 1 at 40% (listed miss); ``make rate-table`` for K from 3 to 31 and
+       B from 1 to 4; layouts s34, t40, s35, t41 and sign-offs SIGNOFF_RUNS

@@ -1126,6 +1126,10 @@ module dwe_tb;
     send_layer(scaled_layer(12, 40, 31, 16, 16, 1), 100);
     send_layer(scaled_layer(10, 34, 27, 16, 16, 1), 100);
     wait_done(200000, "strip layers");
+
+    // columns that fold past an even ring, and strips of one column
+    test_ring_fold();
+    test_short_bands();
   endtask
 
   task automatic test_zeropoint();
