@@ -71,6 +71,7 @@ s32,2026-12-27,dwe_slice,sign-off of the 1.47 GHz bin (s26 layout rebuilt by the
 s33,2026-12-27,dwe_slice,sign-off of the 1.47 GHz bin (s26 layout rebuilt by the round; make signoff SIGNOFF_PARTS=signoff-eco from a second clean clone of ede9ac1; SIGNOFF PASS),+24.6,0.0,+12.0,0,0,17697,114511
 t39,2026-12-27,dwe_top,sign-off of the 1.47 GHz bin (t34 layout with s26, both rebuilt by the rounds; levels on s33; make signoff SIGNOFF_PARTS=signoff-eco from a second clean clone of ede9ac1; SIGNOFF PASS),+22.4,0.0,+18.1,0,0,7628,43555
 s34,2026-12-28,dwe_slice,GDS (the repaired vertical pass; RTL of commit 6c69830),+18.9 (placed +12.7),0.0,+8.5,0 (42 tracks over the derated capacity),0,17918,115602
-t40,2026-12-28,dwe_top,GDS (the repaired vertical pass with s34 in each slice),+31.1 (placed +30.1),0.0,+15.1,0 (3 tracks over the derated capacity),0,7551,42476
+t40,2026-12-28,dwe_top,GDS (the repaired vertical pass with s34 in each slice; sign-off failed electrical in t42),+31.1 (placed +30.1),0.0,+15.1,0 (3 tracks over the derated capacity),0,7551,42476
 s35,2026-12-28,dwe_slice,ECO round of the 1.47 GHz bin on s34 (680 ps; 713 cells touched),+15.2 (start on sign-off's extraction -0.3),0.0,+12.0,0,0,17962,116179
-t41,2026-12-28,dwe_top,ECO round of the 1.47 GHz bin on t40 (680 ps; 258 cells touched),+21.2 (start on sign-off's extraction +11.4),0.0,+15.1,0,0,7568,42688
+t41,2026-12-28,dwe_top,ECO round of the 1.47 GHz bin on t40 (680 ps; 258 cells touched; superseded by t44),+21.2 (start on sign-off's extraction +11.4),0.0,+15.1,0,0,7568,42688
+t42,2026-12-28,dwe_top,sign-off of the 1.42 GHz base on t40 (stopped after electrical failed: 2 pins over the 320 ps slew limit behind scan_en and test_mode),,,,,,,

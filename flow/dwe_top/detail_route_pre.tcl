@@ -15,8 +15,9 @@ set_net_routing -reset [get_nets $signals]
 # The scan enable tree is also held from repair, and its upper nets span the
 # die: in t40 one BUFx8 drove 668 um to four branches, its far pin at 500 ps
 # of slew after the global route and 346 ps routed (320 allowed), and an
-# INVxp33 behind test_mode reached 331 ps. Repair may buffer and size both
-# here, with the case analysis lifted, and then the tree is held again.
+# INVx1 behind test_mode drove 331 ps into a buffer 150 um away. Repair may
+# buffer and size both here, with the case analysis lifted, and then the tree
+# is held again.
 source [file join [file dirname [info script]] .. common scan_enable_tree.tcl]
 estimate_parasitics -global_routing
 global_route -start_incremental
