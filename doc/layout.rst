@@ -470,6 +470,15 @@ halvings above. The tree is held ``dont_touch``, since repair sees
 with the case analysis lifted after placement, after the clock tree and after
 the global route. The slice's tree has 1,374 buffers in 9 levels.
 
+At the top, the repair behind ``scan_en`` cannot buffer the tree's upper
+nets, which span the die, and no repair sees the nets behind ``test_mode``,
+which the functional constraints also hold at 0. Sign-off judges both as
+switching. So before detailed routing the top lifts the case analysis of both
+ports and the tree's ``dont_touch``, repairs slew and capacitance with a 20%
+margin, and then holds the tree again (``flow/dwe_top/detail_route_pre.tcl``).
+Without it, t40 failed sign-off's slew limit of 320 ps on a tree net of 668 um
+under one BUFx8 (347 ps) and on an INVx1 behind ``test_mode`` (331 ps).
+
 ===================== ========== ============ ===========================
 Level                 Chains     Clock        Flops per chain (s09, t09)
 ===================== ========== ============ ===========================

@@ -38,7 +38,7 @@ eco_case() {
 expect tight_budget fail "touched cells over the budget" eco_case tight_budget ECO_BUDGET_PCT=0.2 \
   > "$work/tight_budget.verdict" &
 expect slvt_cap fail "SLVT share" eco_case slvt_cap ECO_SLVT_PCT=1 > "$work/slvt_cap.verdict" &
-# On s24, timed on the flow's SPEF, the round needs 164 cells (0.14%), so
+# On s34, timed on the flow's SPEF, the round needs 170 cells (0.15%), so
 # the 0.2% budget above no longer binds (a listed miss of this self-test); a
 # budget of 0 is below any round that changes a cell.
 expect zero_budget fail "touched cells over the budget of 0" eco_case zero_budget ECO_BUDGET_PCT=0 \
