@@ -10,9 +10,9 @@ one top level (`dwe_top`), with 60 SRAM macros, and ships in two bins: the
 1.42 GHz base (`core_clk` at 703 ps) and the 1.47 GHz bin (680 ps), which is
 the base's routed layout after one timing ECO round at each level.
 
-<img src="doc/images/dwe_top_final.png" alt="dwe_top, routed (run t40)" width="480">
+<img src="doc/images/dwe_top_final.png" alt="dwe_top, routed (run t43)" width="480">
 
-The routed top of run t40 (610.2 x 406.89 um): four slices, the spine with
+The routed top of run t43 (610.2 x 406.89 um): four slices, the spine with
 the reorder banks at its ends and the thermal keep-out, the south strip with
 every pin, and the M9 supply straps. Drawn by `make images`
 (`flow/common/save_image.tcl`); `doc/images` also holds the placed top and
