@@ -1174,7 +1174,18 @@ module dwe_tb;
     send_layer(scaled_layer(6, 10, 7, 1, 6, 2), 100);
     send_layer(scaled_layer(5, 10, 14, 1, 4, 1), 100);
     send_layer(scaled_layer(8, 23, 29, 2, 4, 1), 100);
-    wait_done(20000, "ring fold layers");
+
+    // every even ring that a column reaches past (R = 8, 16, 24, 32), on
+    // both rows of the folded block that can hold image rows
+    send_layer(scaled_layer(4, 12, 6, 1, 4, 1), 100);
+    send_layer(scaled_layer(4, 12, 15, 1, 4, 1), 100);
+    send_layer(scaled_layer(4, 24, 22, 1, 4, 1), 100);
+    send_layer(scaled_layer(4, 24, 23, 1, 4, 1), 100);
+    send_layer(scaled_layer(4, 12, 30, 1, 4, 1), 100);
+    send_layer(scaled_layer(8, 23, 5, 2, 4, 1), 100);
+    send_layer(scaled_layer(8, 23, 13, 2, 4, 1), 100);
+    send_layer(scaled_layer(8, 23, 21, 2, 4, 1), 100);
+    wait_done(40000, "ring fold layers");
   endtask
 
   // Strips of one column with one or two reads a column end a band within
