@@ -371,7 +371,7 @@ Findings on the rate of low and short bands
 Release 1.0.1 was measured on layers with bands of one to six rows, against
 the requirement that every lane retires one output per ``ceil(K/8)`` cycles
 in each pass at 95%. TR-1 is the finding; its runs are recorded in
-``runs/s34_t46_vertical_rate_repair.rst``.
+``runs/s34_t47_vertical_rate_repair.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -401,4 +401,4 @@ in each pass at 95%. TR-1 is the finding; its runs are recorded in
      - ``make rate-checks``: K = 31, B = 1 at 99.8%, K = 17, B = 2 at 99.7%,
        K = 3, B = 6 on strips of six at 95.9% (95.6% at 680 ps); K = 8,
        B = 1 at 40% (listed miss); ``make rate-table`` for K from 3 to 31 and
-       B from 1 to 4; layouts s34, t43, s35, t44 and sign-offs s36, s37, t45 and t46
+       B from 1 to 4; layouts s34, t43, s35, t44 and sign-offs s36, s37, t45 and t47

@@ -354,22 +354,21 @@ and streams the GDS. The memories have no layout, so ``GDS_ALLOW_EMPTY``
 names them. The top's GDS stage merges the slice's own GDS (run t19).
 
 =============================== ============ ============ ============ ============
-Slice, run s24                  clock tree   global route final SS     final FF
+Slice, run s34                  clock tree   global route final SS     final FF
 =============================== ============ ============ ============ ============
-setup WNS (ps)                  +14.8        +20.6        +33.3        +251.5
-hold WNS (ps)                   +21.4        +23.6        +24.4        +9.3
-cells                           112,821      113,944      113,944
-standard cell area (um2)        17,462       17,653       17,653
-utilization                     64.3%        64.7%        64.7%
+setup WNS (ps)                  +12.1        +8.4         +18.9        +236.2
+hold WNS (ps)                   +20.4        +24.8        +21.7        +8.5
+cells                           114,636      115,602      115,602
+standard cell area (um2)        17,738       17,918       17,918
+utilization                     65.0%        65.4%        65.4%
 =============================== ============ ============ ============ ============
 
 The figures are the flow's own, from estimated wires after the tree and from
 the final report's extraction at the end, with the memories' typical views
-at both corners, so they are estimates. The global route of s24 ended 25
-tracks over the router's derated capacity on 24 gcell edges, all with free
-tracks, and the detailed route with no violations. Its repair sized 18,683
-cells at once with no endpoint failing, which took the SLVT share from 9.0%
-to 16.3%. Sign-off's own figures are in ``runs/signoff.csv`` and the run
+at both corners, so they are estimates. The global route of s34 ended 42
+tracks over the router's derated capacity on 38 gcell edges, all with free
+tracks, and the detailed route with no violations. Its repair took the SLVT
+share from 9.9% to 14.0%. Sign-off's own figures are in ``runs/signoff.csv`` and the run
 records.
 
 Before repair at placement, every net with a pin in the port strip and one
@@ -385,18 +384,19 @@ ways into the pins next to the corridor, and the M7 shorts grew in every
 round (run t17).
 
 ========================= ============ ============ ============ ============ ============
-Top, run t32              placement    clock tree   global route final SS     final FF
+Top, run t43              placement    clock tree   global route final SS     final FF
 ========================= ============ ============ ============ ============ ============
-setup WNS (ps)            +36.1        -35.2        +10.0        +25.3        +93.4
-hold WNS (ps)             +22.0        +31.5        +43.5        +36.0        +15.7
-cells                     33,508       38,632       43,339       43,339
-standard cell area (um2)  6,676.4      7,169.2      7,611.3      7,611.3
+setup WNS (ps)            +30.1        +19.3        -11.4        +31.0        +98.1
+hold WNS (ps)             +22.8        +29.0        +50.5        +45.0        +15.1
+cells                     33,655       38,556       42,476       42,611
+standard cell area (um2)  6,693.8      7,164.7      7,550.9      7,562.8
 ========================= ============ ============ ============ ============ ============
 
-The clock tree and global route columns give SS; the clock tree's setup
-figure is on estimated wires before the global route's repair closes it.
-The global route of t32 left 1 track over the derated capacity, with free
-tracks, and the detailed route no violations. The top repairs hold with
+The clock tree and global route columns give SS; the global route's setup
+figure is on estimated wires before the repair ahead of the detailed route
+closes it. The global route of t43 left 3 tracks over the derated capacity,
+with free tracks, and the detailed route no violations. The slew repair
+before the detailed route added 135 cells. The top repairs hold with
 a margin of 20 ps, twice the slice's: with 10 ps, t19 missed hold by 9.3 ps
 at FF on ``s_axis_tdata`` inputs of ``fab_port_in`` and t20 by 1.3 ps.
 
@@ -476,15 +476,16 @@ which the functional constraints also hold at 0. Sign-off judges both as
 switching. So before detailed routing the top lifts the case analysis of both
 ports and the tree's ``dont_touch``, repairs slew and capacitance with a 20%
 margin, and then holds the tree again (``flow/dwe_top/detail_route_pre.tcl``).
-Without it, t40 failed sign-off's slew limit of 320 ps on a tree net of 668 um
-under one BUFx8 (347 ps) and on an INVx1 behind ``test_mode`` (331 ps).
+Without it, a tree net of 668 um under one BUFx8 and an inverter behind
+``test_mode`` failed sign-off's slew limit of 320 ps
+(``runs/s34_t47_vertical_rate_repair.rst``).
 
 ===================== ========== ============ ===========================
-Level                 Chains     Clock        Flops per chain (s09, t09)
+Level                 Chains     Clock        Flops per chain (s34, t43)
 ===================== ========== ============ ===========================
-``dwe_slice``         0 to 7     core_clk     2,692 to 2,693
-``dwe_top``           32 to 35   core_clk     2,278
-``dwe_top``           36, 37     fab_clk      1,744 to 1,745
+``dwe_slice``         0 to 7     core_clk     2,708 to 2,709
+``dwe_top``           32 to 35   core_clk     2,282 to 2,283
+``dwe_top``           36, 37     fab_clk      1,745
 ===================== ========== ============ ===========================
 
 Chains 0 to 31 of the top are the slices' chains, on top ports ``8s + c``.
@@ -691,11 +692,10 @@ be set with ``-D``.
 
 ``[frozen]`` compares the result with the base's final DEF and keeps the
 logic, ports, pins, pin order, outline, clock tree and placement. The round
-moves no start cell that it does not resize (above), so ``placement`` holds
-in the slice with no exception; at the top, ``except`` names the four cells
-that the round resized to a wider cell and the legalization set one site or
-two rows beside their start (t34), each with its old and new cell in a
-comment. At the top, ``layers`` holds V7, M8, V8 and M9: the top's signals
+moves no start cell that it does not resize (above), so ``except`` names
+only the cells that the round resized and the legalization set on a nearby
+site: five in the slice (s35) and one at the top (t44), each with its old and
+new cell in a comment. At the top, ``layers`` holds V7, M8, V8 and M9: the top's signals
 end on M7, so those layers carry the grid alone, and any change of their
 wires or vias fails ``frozen``.
 
@@ -720,42 +720,35 @@ goal on ``period_core_clk_ns`` of at most 0.680. The functional constraints
 are the variable ``func_sdc``, so that a run can put the base's file in
 their place; such a run fails that goal (``runs/s30_t37_release_1_0_1.rst``).
 
-Rounds on the final base, s26 and t34
+Rounds on the final base, s35 and t44
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco-slice views-slice-eco eco-top`` on the base's final layouts s24
-and t32, with 8 threads (``ECO_THREADS``). The top's round ran again at
-commit ddd89ae (``make views``), both rounds in the landing check's dry run
-of commit 05d572f from a clean clone, and both again with the round of
-commit b958056, which keeps placement and compares the grid; each wrote the
-same DEF and netlist byte for byte. The stage time below includes the
-start's extraction, which the rounds of b958056 take from the base's
-hand-off extraction (67 s and 74 s for the stage). Slack in ps; the start on
-sign-off's extraction and the result on the flow's, then on sign-off's whole
-run.
+``make views-slice-eco views-top-eco`` on the base's final layouts s34 and
+t43, with 8 threads (``ECO_THREADS``), each round taking the base's hand-off
+extraction. Each round ran at least twice, with the same figures. Slack in
+ps; the start on sign-off's extraction and the result on
+the flow's, then on sign-off's whole run.
 
 =============================== ============== ==============
-Figure                          slice, s26     top, t34
+Figure                          slice, s35     top, t44
 =============================== ============== ==============
-start, setup at SS (sign-off)   +14.7          -23.7
-start, setup at SS (flow)       +10.3          +2.2
-after, setup at SS (flow)       +18.9          +15.5
-after, hold at FF (flow)        +12.2          +18.2
-cells added, resized, moved     567, 65, 0     216, 37, 4
-touched share                   0.55%          0.59%
-SLVT share                      16.2%          8.8%
+start, setup at SS (sign-off)   -0.3           +2.9
+start, setup at SS (flow)       -4.1           +8.0
+after, setup at SS (flow)       +15.2          +20.1
+after, hold at FF (flow)        +12.0          +15.1
+cells added, resized, moved     577, 131, 5    213, 46, 1
+touched share                   0.62%          0.61%
+SLVT share                      13.9%          7.8%
 router markers                  0              0
-stage time                      664 s          353 s
-whole sign-off, setup at SS     +24.6 (s27)    +22.4 (t35)
-whole sign-off, hold            +12.0 (s27)    +18.1 (t35)
+stage time                      85 s           71 s
+whole sign-off, setup at SS     +17.6 (s37)    +15.9 (t47)
+whole sign-off, hold            +11.8 (s37)    +15.1 (t47)
 =============================== ============== ==============
 
 One round a level met 680 ps, so no second round was taken. Most of the
-slice's added cells are hold buffers at FF, where the base stood at +9.3 ps
-against the flow's 10 ps margin. The top's start missed 680 ps by 23.7 ps on
-sign-off's extraction and met it by 2.2 ps on the flow's: sign-off's via
-resistances make the ingress FIFO's read data paths slower, which is why the
-round times the start on sign-off's parasitics as well.
+slice's added cells are hold buffers at FF, where the base stood at +8.5 ps
+against the flow's 10 ps margin. The rounds of release 1.0.1 on the previous
+layouts (s26 and t34) are recorded in ``runs/s30_t37_release_1_0_1.rst``.
 
 Trial on copies of s20 and t29
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -75,3 +75,10 @@ t40,2026-12-28,dwe_top,GDS (the repaired vertical pass with s34 in each slice; s
 s35,2026-12-28,dwe_slice,ECO round of the 1.47 GHz bin on s34 (680 ps; 713 cells touched),+15.2 (start on sign-off's extraction -0.3),0.0,+12.0,0,0,17962,116179
 t41,2026-12-28,dwe_top,ECO round of the 1.47 GHz bin on t40 (680 ps; 258 cells touched; superseded by t44),+21.2 (start on sign-off's extraction +11.4),0.0,+15.1,0,0,7568,42688
 t42,2026-12-28,dwe_top,sign-off of the 1.42 GHz base on t40 (stopped after electrical failed: 2 pins over the 320 ps slew limit behind scan_en and test_mode),,,,,,,
+t43,2026-12-28,dwe_top,GDS (t40 from the global route on with the slew repair behind scan_en and test_mode before the detailed route; commit c633c79),+31.0 (placed +30.1),0.0,+15.1,0 (3 tracks over the derated capacity),0,7563,42611
+t44,2026-12-28,dwe_top,ECO round of the 1.47 GHz bin on t43 (680 ps; 260 cells touched),+20.1 (start on sign-off's extraction +2.9),0.0,+15.1,0,0,7580,42824
+s36,2026-12-28,dwe_slice,sign-off of the 1.42 GHz base (s34 layout; the first part of make signoff on commit b0f50c0; SIGNOFF PASS),+22.8,0.0,+5.6,0,0,17918,115602
+s37,2026-12-28,dwe_slice,sign-off of the 1.47 GHz bin (s35 layout; make signoff-slice-eco on commit b0f50c0; SIGNOFF PASS),+17.6,0.0,+11.8,0,0,17962,116179
+t45,2026-12-28,dwe_top,sign-off of the 1.42 GHz base (t43 layout with s34; levels on s36; commit 9944fe1; SIGNOFF PASS),+26.3,0.0,+15.1,0,0,7563,42611
+t46,2026-12-28,dwe_top,sign-off of the 1.47 GHz bin (t44 layout with s35; commit dd2bbd9; SIGNOFF FAIL on levels alone: its slice GDS was a second stream of s35 with other dates than the one s37 judged),,,,,,,
+t47,2026-12-28,dwe_top,sign-off of the 1.47 GHz bin (t44 layout with s35; levels on s37; commit dd2bbd9; SIGNOFF PASS),+15.9,0.0,+15.1,0,0,7580,42824

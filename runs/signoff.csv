@@ -3,67 +3,67 @@ dwe_slice,bench_k31_model_pixels_per_cycle,4
 dwe_slice,bench_k31_pixels_per_cycle,3.954
 dwe_slice,bench_k8_model_pixels_per_cycle,16
 dwe_slice,bench_k8_pixels_per_cycle,15.282
-dwe_slice,cell_area_um2,17653.4
+dwe_slice,cell_area_um2,17918
 dwe_slice,core_area_um2,39883
 dwe_slice,die_area_um2,40816.7
 dwe_slice,excepted_endpoints,0
 dwe_slice,exceptions,4
-dwe_slice,hold_slack_ns,0.009281
+dwe_slice,hold_slack_ns,0.00564
 dwe_slice,period_ns,0.703
-dwe_slice,power_mw,187.406
-dwe_slice,setup_slack_ns,0.037607
-dwe_slice,synth_cells,103567
-dwe_slice,timed_endpoints,90198
-dwe_slice,wire_length_um,754039
+dwe_slice,power_mw,186.429
+dwe_slice,setup_slack_ns,0.022814
+dwe_slice,synth_cells,105147
+dwe_slice,timed_endpoints,90690
+dwe_slice,wire_length_um,788061
 dwe_slice_eco,bench_k31_model_pixels_per_cycle,4
-dwe_slice_eco,bench_k31_pixels_per_cycle,3.952
+dwe_slice_eco,bench_k31_pixels_per_cycle,3.953
 dwe_slice_eco,bench_k8_model_pixels_per_cycle,16
 dwe_slice_eco,bench_k8_pixels_per_cycle,15.257
-dwe_slice_eco,cell_area_um2,17696.7
+dwe_slice_eco,cell_area_um2,17961.7
 dwe_slice_eco,core_area_um2,39883
 dwe_slice_eco,die_area_um2,40816.7
-dwe_slice_eco,eco_touched_pct,0.554658
+dwe_slice_eco,eco_touched_pct,0.616771
 dwe_slice_eco,excepted_endpoints,0
 dwe_slice_eco,exceptions,4
-dwe_slice_eco,hold_slack_ns,0.012033
+dwe_slice_eco,hold_slack_ns,0.011847
 dwe_slice_eco,period_ns,0.68
-dwe_slice_eco,power_mw,193.108
-dwe_slice_eco,setup_slack_ns,0.024603
-dwe_slice_eco,synth_cells,103567
-dwe_slice_eco,timed_endpoints,90198
-dwe_slice_eco,wire_length_um,754415
+dwe_slice_eco,power_mw,192.105
+dwe_slice_eco,setup_slack_ns,0.017567
+dwe_slice_eco,synth_cells,105147
+dwe_slice_eco,timed_endpoints,90690
+dwe_slice_eco,wire_length_um,788441
 dwe_top,bench_k31_model_pixels_per_cycle,4
 dwe_top,bench_k31_pixels_per_cycle,3.954
 dwe_top,bench_k8_model_pixels_per_cycle,16
 dwe_top,bench_k8_pixels_per_cycle,15.282
-dwe_top,cell_area_um2,7611.3
+dwe_top,cell_area_um2,7562.76
 dwe_top,core_area_um2,243909
 dwe_top,die_area_um2,248284
 dwe_top,excepted_endpoints,2206
 dwe_top,exceptions,19
-dwe_top,hold_slack_ns,0.016344
+dwe_top,hold_slack_ns,0.015102
 dwe_top,max_delays_ns,0.6
 dwe_top,period_ns,0.703
-dwe_top,power_mw,795.122
-dwe_top,setup_slack_ns,0.037424
-dwe_top,synth_cells,28191
+dwe_top,power_mw,791.341
+dwe_top,setup_slack_ns,0.026343
+dwe_top,synth_cells,28167
 dwe_top,timed_endpoints,53131
-dwe_top,wire_length_um,540444
+dwe_top,wire_length_um,549412
 dwe_top_eco,bench_k31_model_pixels_per_cycle,4
-dwe_top_eco,bench_k31_pixels_per_cycle,3.952
+dwe_top_eco,bench_k31_pixels_per_cycle,3.953
 dwe_top_eco,bench_k8_model_pixels_per_cycle,16
 dwe_top_eco,bench_k8_pixels_per_cycle,15.257
-dwe_top_eco,cell_area_um2,7627.51
+dwe_top_eco,cell_area_um2,7579.53
 dwe_top_eco,core_area_um2,243909
 dwe_top_eco,die_area_um2,248284
-dwe_top_eco,eco_touched_pct,0.592999
+dwe_top_eco,eco_touched_pct,0.610171
 dwe_top_eco,excepted_endpoints,2206
 dwe_top_eco,exceptions,19
-dwe_top_eco,hold_slack_ns,0.018142
+dwe_top_eco,hold_slack_ns,0.015102
 dwe_top_eco,max_delays_ns,0.6
 dwe_top_eco,period_ns,0.68
-dwe_top_eco,power_mw,819.057
-dwe_top_eco,setup_slack_ns,0.022431
-dwe_top_eco,synth_cells,28191
+dwe_top_eco,power_mw,815.183
+dwe_top_eco,setup_slack_ns,0.015911
+dwe_top_eco,synth_cells,28167
 dwe_top_eco,timed_endpoints,53131
-dwe_top_eco,wire_length_um,540805
+dwe_top_eco,wire_length_um,549549

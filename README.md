@@ -19,118 +19,80 @@ every pin, and the M9 supply straps. Drawn by `make images`
 the placed and routed slice (s34). The bin's ECO rounds change 0.6% of the
 cells and none of what the picture shows.
 
-## Release 1.0.1
+## Release 1.1
 
-Release 1.0.1 is commit ede9ac1: the commit that adds the bin's whole
-sign-offs s30 and t37 to the hand-off (915a5de), with the landing check's
-flow run as side-by-side make calls. The commits after it change records,
-documents, the pending list's project rows and the closing line of `make
-signoff` only. Against release 1.0 (commit 05d572f) the
-design, the base's flow and the base's layouts are unchanged; what changed is
-how the bin is held and what the hand-off carries:
+Release 1.1 is the commit that adds the reports of s36, t45, s37 and t47 to
+the hand-off. Its RTL differs from release 1.0.1 (commit
+ede9ac1) in the vertical pass's read scheduling (`turn_reader`,
+specification, Vertical pass and Throughput), so both levels of both bins
+are laid out and signed off again: s34 and t43 for the base, the bin's ECO
+rounds s35 and t44 on them. `make rate-checks` and `make rate-table` measure
+the rate of low and short bands (Test, below). The record of the change and
+of its runs is `runs/s34_t47_vertical_rate_repair.rst`.
 
-- The bin's configurations hold `core_clk` to 0.680 ns themselves (a goal on
-  `period_core_clk_ns`, since the locked limits allow the base's 0.703 ns).
-  Run with the base's functional constraints, both fail that goal at
-  0.703 ns while their timing passes.
-- The bin's ECO round moves no start cell that it does not resize, fails on
-  one that stands elsewhere, and compares every supply shape before and
-  after. Both bin configurations keep `placement` (the top names the four
-  cells that its round resized to wider cells under `except`), and the top
-  keeps its grid-only layers V7, M8, V8 and M9. The rounds rebuilt s26 and
-  t34 with the same DEF, byte for byte.
-- `make views` hands over each level's routed database (`.odb` and DEF) and
-  the summary and `report.json` of the whole sign-off that signed it off, and
-  the manifest names each file's run and commit.
-- Further DRC draws of sign-off's windows with other seeds (`make
-  drc-draws`, `make drc-union`): on the slice, four on the base's GDS and two
-  on the bin's, none with a marker; the slice's windows checked rise from 84
-  of 420 (20%) to 250 (59.5%) on the base, 185 (44.0%) on the bin, and 280
-  (66.7%) on the two together, whose GDS differ only at the round's cells.
-  On the top, four further draws on the base's GDS (seeds 1 to 4) and two
-  on the bin's (seeds 5 and 6), none with a marker: the windows checked rise
-  from 509 of 2,542 (20.0%) to 1,311 (51.6%) on the base, 957 (37.6%) on the
-  bin and 1,551 (61.0%) on the two together
-  (`runs/s31_t39_clean_clone_signoff_and_drc.rst`).
-- The landing check extracts each base level once (the ECO rounds take the
-  base's hand-off extraction) and runs the top's layout beside the slice's
-  ECO round and extractions:
-  51 minutes alone on a clean clone of ede9ac1 with an empty HOME, against
-  69 minutes for 136ec25.
+The layouts of release 1.0.1 (s24, t32, s26, t34) and their sign-offs (s29
+to t39) stand at commit ede9ac1. Release 1.1 needs no ECO script or metal
+patch of them: the bin's round is the same script on the new layouts.
 
-Status at release 1.0.1:
+Status at release 1.1:
 
-- The **1.42 GHz base is signed off**: its layouts s24 and t32 are those of
-  release 1.0, rebuilt byte for byte (DEF and netlist), and its whole
-  sign-offs stand: s25 (commit b797e87) and t33 (commit 3102dc0), and s29 and
-  t36 from a clean clone of 05d572f with `make signoff`, and s31 and t38
-  from a clean clone of the release commit with `make signoff`, each
-  SIGNOFF PASS with the same figures. The hand-off carries s29's and t36's reports.
-- The **1.47 GHz bin is signed off** under the new configurations: the whole sign-offs s30 (slice)
-  and t37 (top), run with `make signoff SIGNOFF_PARTS=signoff-eco
-  SIGNOFF_ARGS=--record` on commit 96a1b16 (whose RTL, constraints,
-  configurations and layout scripts the release keeps; later commits change
-  the extraction's thread count, the landing check and the DRC union) on
-  the layouts that the new round rebuilt, end in SIGNOFF PASS, and every sign-off figure equals that
-  of s28 and t35 but the simulator's own time. Their `frozen` checks keep
-  placement (and, at the top, the grid layers) and their goals hold
-  `core_clk` at 0.680 ns. The own checks pass on s26 and t34 in the same
-  run. s33 and t39, from a clean clone of the release commit with `make
-  signoff`, end in SIGNOFF PASS with the same figures. The hand-off carries
-  s30's and t37's reports.
-- `make signoff` from clean clones of release 1.0.1 (no `build/`, empty
-  HOME, no lock folder, `SIGNOFF_JOBS=12`, `--record`) ran each of its
-  parts whole: `signoff-base` in a first clone (s31, t38 and the base's own
-  checks; the run was then ended in the bin's part, after its slice s32)
-  and `signoff-eco` in a second (s33, t39 and the bin's own checks, 2 hours
-  35 minutes). Every whole run is SIGNOFF PASS with every figure of s29,
-  t36, s30 and t37 but the simulator's own time, the own checks pass with
-  the figures below, and the layouts equal the release's (DEF, netlist, and
-  GDS but for stream dates). It did not run as one uninterrupted command
-  (`runs/s31_t39_clean_clone_signoff_and_drc.rst`).
+- The **1.42 GHz base is signed off**: s36 (slice, commit b0f50c0) and t45
+  (top, commit 9944fe1) end in SIGNOFF PASS, and the own checks pass on s34
+  and t43. The hand-off carries their reports.
+- The **1.47 GHz bin is signed off**: s37 (slice, commit b0f50c0) and t47
+  (top, commit dd2bbd9) end in SIGNOFF PASS, their `frozen` checks keep
+  placement (with the five and one resized cells of the rounds under
+  `except`), their goals hold `core_clk` at 0.680 ns, and the own checks
+  pass on s35 and t44. The hand-off carries their reports.
+- The slice's runs s36 and s37 ran on commit b0f50c0; the later commits up to
+  dd2bbd9 change the bench (rate runs, and the fold and short-band layers of
+  the strips run), the top's route hook, the bin top's configuration, the
+  rate checks and documents, none of the slice's RTL, constraints, flow or
+  configuration. t47 ran with the further fold layers of commit dd2bbd9
+  (bench only).
 
 ## Targets and results
 
 Each figure names the run that made it (`runs/runs.csv`, the records in
 `runs/`, and the sign-off's own figures in `runs/signoff.csv`) and the
-commit it was run on. Layout runs: s24 and t32 (base, built by commit
-a44e98d and, byte for byte, by 05d572f), s26 and t34 (the bin's ECO rounds,
-rebuilt byte for byte at 05d572f and by the round of b958056). Sign-off
-runs: s25 (b797e87), t33 (3102dc0), s27 (219a98e), s28, t35, s29 and t36
-(05d572f), s30 and t37 (96a1b16, the bin under the configurations of release
-1.0.1), s31, t38 and s32 (ede9ac1 from a clean clone), s33 and t39 (ede9ac1
-from a second clean clone); every figure of s31 to t39 equals that of s29,
-t36, s30 or t37 but the simulator's time. Figures that rest on the
-kit's abstract, typical-only SRAM views are estimates (see
+commit it was run on. Layout runs: s34 and t43 (base, RTL of commit
+6c69830, t43 with the route hook of c633c79), s35 and t44 (the bin's ECO
+rounds on them). Sign-off runs: s36 and s37 (commit b0f50c0), t45 (commit
+9944fe1) and t47 (commit dd2bbd9). Own checks: `make own-checks` with
+`CHECK_BIN=base` and `eco` on those layouts (commit 9944fe1). Rate figures: `make rate-checks`
+(commit b7d26f3) and `make rate-table` (commit a401803). Figures that rest
+on the kit's abstract, typical-only SRAM views are estimates (see
 `doc/integration.rst`, Estimates).
 
 | target | specification | 1.42 GHz base | run | 1.47 GHz bin | run |
 | --- | --- | --- | --- | --- | --- |
-| main clock period | 703 ps base, 680 ps bin | 703 ps | s25, t33 | 680 ps | s27, s28, s30, s33, t35, t37, t39 |
-| setup at SS with OCV, slice | slack >= 0 | +37.6 ps | s25 | +24.6 ps | s27, s28, s30, s33 |
-| hold, every corner and mode, slice | slack >= 0 | +9.3 ps at FF | s25 | +12.0 ps at FF | s27, s28, s30, s33 |
-| setup at SS with OCV, top | slack >= 0 | +37.4 ps | t33 | +22.4 ps | t35, t37, t39 |
-| hold, every corner and mode, top | slack >= 0 | +16.3 ps | t33 | +18.1 ps at FF | t35, t37, t39 |
-| flat timing, both levels together, both modes | slack >= 0 | setup +25.3 ps at SS, hold +9.3 ps at FF | s24 with t32 (`make flat-timing`) | setup +15.5 ps at SS, hold +12.2 ps at FF | s26 with t34 (`make own-checks CHECK_BIN=eco`) |
-| cells touched by an ECO round | at most 4% of the level's cells | | | slice 0.55% (632 cells), top 0.59% (257 cells) | s28, s30, s33, t35, t37, t39 (`goals`) |
-| SLVT share | at most 28% per level | slice 16.3%, top 8.9% | s24, t32 (`make slvt-share`) | slice 16.2%, top 8.8% | s26, t34 |
-| routing | no overflow, no router marker | 0 markers | s25, t33 | 0 markers | s28, s30, s33, t35, t37, t39 |
-| K = 8 rate | >= 15.2 channel-pixels a cycle (stall-free 16) | 15.28 | s25, t33 (`bench`) | 15.26 (fabric at 1 GHz against 680 ps) | s28, s30, s33, t35, t37, t39 |
-| K = 31 rate | >= 3.8 (stall-free 4) | 3.95 | s25, t33 | 3.95 | s28, s30, s33, t35, t37, t39 |
-| cells, slice | about 72,000; sign-off fits 110,000 synthesized | 103,567 synthesized, 113,944 routed | s25 | 114,511 routed | s28, s30, s33 |
-| cells, top | about 30,000 | 28,191 synthesized, 43,339 routed | t33 | 43,555 routed | t35, t37, t39 |
-| die area | slice at most 40,817 um2, top 248,285 um2 | 297.0 x 137.43 um, 610.2 x 406.89 um | s25, t33 (`goals`) | the same (frozen) | s30, s33, t37, t39 (`frozen`) |
-| static drop, slice share, fed at the top's M7 crossings | 1% | 0.66% VDD, 0.61% VSS | s25 | 0.68% VDD, 0.63% VSS | s28, s30, s33 |
-| static drop, top share, fed along the M9 pins | 2% | 0.84% VDD, 0.89% VSS (slices at 187.4 mW each) | t33 | 0.86% VDD, 0.92% VSS (slices at 193.1 mW each) | t35, t37, t39 |
-| static drop of a rail, slice and top together | 3% | 1.50% VDD, 1.50% VSS | s25 + t33 | 1.54% VDD, 1.55% VSS | s28 + t35, s30 + t37, s33 + t39 |
-| clock skew, any clock of a level | 80 ps | slice 22.8 ps, top 66.3 ps at SS | s24, t32 (`make clock-skew`) | slice 22.8 ps, top 66.4 ps at SS | s26, t34 |
-| clock-path slew at TT | 60 ps (sign-off's ceiling) | slice 44.7 ps, top 47.0 ps | s24, t32 (`make clock-slew`) | slice 44.7 ps, top 47.0 ps | s26, t34 |
-| scan shift through every chain | no mismatch | 8 slice and 38 top chains, 0 mismatches | s24, t32 (`make scan-shift`) | the same | s26, t34 |
+| main clock period | 703 ps base, 680 ps bin | 703 ps | s36, t45 | 680 ps | s37, t47 |
+| setup at SS with OCV, slice | slack >= 0 | +22.8 ps | s36 | +17.6 ps | s37 |
+| hold, every corner and mode, slice | slack >= 0 | +5.6 ps at FF | s36 | +11.8 ps at FF | s37 |
+| setup at SS with OCV, top | slack >= 0 | +26.3 ps | t45 | +15.9 ps | t47 |
+| hold, every corner and mode, top | slack >= 0 | +15.1 ps at FF | t45 | +15.1 ps at FF | t47 |
+| flat timing, both levels together, both modes | slack >= 0 | setup +18.9 ps at SS, hold +8.5 ps at FF | s34 with t43 (`make flat-timing`) | setup +15.2 ps at SS, hold +12.0 ps at FF | s35 with t44 |
+| vertical read path (a named risk), flow extraction | slack >= 0 | setup +60.3 ps into the scheduler, +115.1 ps banks to crossbar, +106.0 ps crossbar to windows | s34 (`make reader-timing`) | +37.3, +92.2 and +83.0 ps | s35 |
+| cells touched by an ECO round | at most 4% of the level's cells | | | slice 0.62% (713 cells), top 0.61% (260 cells) | s37, t47 (`goals`) |
+| SLVT share | at most 28% per level | slice 14.0%, top 7.8% | s34, t43 (`make slvt-share`) | slice 13.9%, top 7.8% | s35, t44 |
+| routing | no overflow, no router marker | 0 markers | s36, t45 | 0 markers | s37, t47 |
+| K = 8 rate, workload | >= 15.2 channel-pixels a cycle (stall-free 16) | 15.28 | s36, t45 (`bench`) | 15.26 (fabric at 1 GHz against 680 ps) | s37, t47 |
+| K = 31 rate, workload | >= 3.8 (stall-free 4) | 3.95 | s36, t45 | 3.95 | s37, t47 |
+| rate of low and short bands | 95% of the peak | K = 31, B = 1: 3.99; K = 17, B = 2: 5.32; K = 3, B = 6: 15.34; K = 8, B = 1: 6.40 (miss) | `make rate-checks` | 3.99, 5.32, 15.30; 6.40 (miss) | `make rate-checks` at 680 ps |
+| cells, slice | about 72,000; sign-off fits 110,000 synthesized | 105,147 synthesized, 115,602 routed | s36 | 116,179 routed | s37 |
+| cells, top | about 30,000 | 28,167 synthesized, 42,611 routed | t45 | 42,824 routed | t47 |
+| die area | slice at most 40,817 um2, top 248,285 um2 | 297.0 x 137.43 um, 610.2 x 406.89 um | s36, t45 (`goals`) | the same (frozen) | s37, t47 (`frozen`) |
+| static drop, slice share, fed at the top's M7 crossings | 1% | 0.66% VDD, 0.61% VSS | s36 | 0.68% VDD, 0.63% VSS | s37 |
+| static drop, top share, fed along the M9 pins | 2% | 0.88% VDD, 0.89% VSS (slices at 186.4 mW each) | t45 | 0.90% VDD, 0.92% VSS (slices at 192.1 mW each) | t47 |
+| static drop of a rail, slice and top together | 3% | 1.53% VDD, 1.50% VSS | s36 + t45 | 1.58% VDD, 1.55% VSS | s37 + t47 |
+| clock skew, any clock of a level | 80 ps | slice 27.5 ps, top 62.8 ps at SS | s34, t43 (`make clock-skew`) | slice 27.6 ps, top 62.8 ps at SS | s35, t44 |
+| clock-path slew at TT | 60 ps (sign-off's ceiling) | slice 46.5 ps, top 49.2 ps | s34, t43 (`make clock-slew`) | slice 46.5 ps, top 49.2 ps | s35, t44 |
+| scan shift through every chain | no mismatch | 8 slice and 38 top chains, 0 mismatches | s34, t43 (`make scan-shift`) | the same | s35, t44 |
 | four-state reset run | no unknown control output | none unknown | `make xcheck` on the RTL | none unknown (the same RTL) | `make own-checks CHECK_BIN=eco` |
-| testbench | every run passes | all runs pass | s25, t33 (`bench`) | all runs pass | s28, s30, s33, t35, t37, t39 |
-| coverage | 90% of lines and branches | slice 100% and 99.7%, top's RTL 99.6% and 98.8% | s25, t33 | the same figures (same RTL and bench) | s28, s30, s33, t35, t37, t39 |
-| mutants | 26 of 30 and 14 of 20 caught | slice 30 and 14, top 29 and 20 | s25, t33 | the same figures | s28, s30, s33, t35, t37, t39 |
-| power on the workload, TT (estimate) | | slice 187.4 mW, top 795.1 mW | s25, t33 | slice 193.1 mW, top 819.1 mW | s28, s30, s33, t35, t37, t39 |
+| testbench | every run passes | all runs pass | s36, t45 (`bench`) | all runs pass | s37, t47 |
+| coverage | 90% of lines and branches | slice 100% and 99.7%, top's RTL 99.6% and 98.8% | s36, t45 | the same figures | s37, t47 |
+| mutants | 26 of 30 and 14 of 20 caught | slice 30 and 16, top 29 and 19 | s36, t45 | slice 30 and 16, top 29 and 19 | s37, t47 |
+| power on the workload, TT (estimate) | | slice 186.4 mW, top 791.3 mW | s36, t45 | slice 192.1 mW, top 815.2 mW | s37, t47 |
 
 ## Hand-off
 
@@ -139,7 +101,7 @@ kit's abstract, typical-only SRAM views are estimates (see
 database (`.odb` and DEF), LEF, Liberty at SS, TT and FF, the routed netlist,
 SPEF for each corner (the sign-off's extraction), stand-alone constraints of
 the `func` and `shift` modes, and the summary and `report.json` of the whole
-sign-off that signed the layout off: s29 and t36 for the base, s30 and t37 for
+sign-off that signed the layout off: s36 and t45 for the base, s37 and t47 for
 the bin. Each bin's manifest names every file's run and commit, and `make
 views` fails unless each report is a SIGNOFF PASS of the handed-off DEF and,
 but for the stream's time stamps, of its GDS. `doc/integration.rst` tells
@@ -151,33 +113,45 @@ engine, and which views, database and report belong to which bin.
 The rows of `signoff/pending` (the project's own rows; no sign-off check
 fails) and what else is not done:
 
-- Seven mutants survive the bench, each with the reason found in the RTL
-  (`runs/bench_mutants.rst`): slice s91, s94, s97, s99, s107 and s109, top
-  t19. The bars are met (slice 30 of 30 and 14 of 20, top 29 of 30 and 20 of
-  20, s25, t33, s28, t35).
+- Bands of one row below K = 31 and of two rows at K = 3, 8 and 9 run below
+  the 95% of the peak that the requirements ask for on every layer: 40% to
+  93% and 76% to 93% (`make rate-table`, commit a401803). A lane reads two
+  words (eight rows) a cycle, and a column that starts inside a word spans
+  one word more than its rows fill, so such columns take more read cycles
+  than their `B x ceil(K/8)`; where the reads fit (K = 9, B = 2), the
+  horizontal pass's turn between short bands costs the rest. The rate check
+  `rate_k8_b1` (6.40 against 15.20) stays in as a listed miss
+  (`open:rate-k8-b1`, `open:rate-low-bands`).
+- Mutants that survive the bench, each with the reason found in the RTL:
+  slice s94, s98, s100 and s108 (s36, s37), top t19 and t95 (t45, t47). The
+  bars are met (slice 30 of 30 and 16 of 20, top 29 of 30 and 19 of 20).
 - The top's drop is judged with its supplies held along its whole M9 pins,
-  since no bump map has been given: 0.84% and 0.89% in the base (t33), 0.86%
-  and 0.92% in the bin (t35), against 2%. The chip's bumps must give the
+  since no bump map has been given: 0.88% and 0.89% in the base (t45),
+  0.90% and 0.92% in the bin (t47), against 2%. The chip's bumps must give the
   same or a lower drop.
-- The slices' registers are clocked 29 ps after the top's own at SS (t32),
-  because the slice view's clock-tree path is shorter than the flat latency;
-  the skew, 66.3 ps (66.4 ps in the bin), is within the 80 ps limit.
+- The slices' registers are clocked 22.6 ps after the top's own on average
+  at SS (t43: mean latency 519.3 ps against 496.7 ps), because the slice
+  view's clock-tree path is shorter than the flat latency; the skew, 62.8 ps
+  in both bins, is within the 80 ps limit.
 - Figures that rest on the memories' typical-only views are estimates: every
   SS and FF timing figure of a memory path, the Liberty views at SS and FF,
   the memories' share of power and drop.
 - The kit has one set of extraction rules, so the hand-off's SPEF files of
   the three corners hold the same parasitics.
-- Sign-off's DRC has checked part of each die, not all of it: with the
-  further draws, 1,311 (51.6%) of the top's 2,542 windows on the base's GDS,
-  957 (37.6%) on the bin's and 1,551 (61.0%) on the two together; 250 of the
-  slice's 420 (59.5%) on the base, 185 (44.0%) on the bin and 280 (66.7%)
-  together. No draw found a marker. A top draw took 38 to 56 minutes at
-  `-j 13` alone.
-- `make signoff` from a clean clone of release 1.0.1 ran as two commands in
-  two clones (`signoff-base` whole in the first, `signoff-eco` whole in the
-  second), not as one.
+- Sign-off's DRC has checked part of each die, not all of it. On the new
+  layouts, each whole run drew its default windows (84 of the slice's 420,
+  509 of the top's 2,542), and two further draws on the slice's base GDS
+  (`make drc-draws`, seeds 1 and 2) bring the slice to 197 of 420 windows
+  (46.9%); no further draw was made on the top. No draw found a marker. The
+  further draws of release 1.0.1 (61.0% of the top's windows, 66.7% of the
+  slice's) were made on the previous layouts and do not count for these.
+- `make signoff` did not run as one command: its base part stopped after
+  the slice (s36), and s37, t45 and t47 ran one at a time with the commands
+  that it gives. It has not run from a clean clone of release 1.1.
+- The slice's runs s36 and s37 used the bench of commit b0f50c0, whose strips
+  run lacks the fold and short-band layers that t45 and t47 ran.
 - The ECO round's self-test (`make eco-selftest`) keeps a case that no
-  longer fails: on s24 the round needs 164 cells (0.14%) when timed on the
+  longer fails: on s34 the round needs 170 cells (0.15%) when timed on the
   flow's SPEF, below the case's 0.2% budget, so it passes and writes a
   database. The case stays in as a listed miss; a budget of 0 fails as it
   must, as do the SLVT cap, the moved cell and the changed grid.
@@ -233,7 +207,9 @@ listed in `signoff/pending`), each with its self-test, and equivalence of
 the routed netlists with the RTL. The function checks of both levels run
 side by side and beside the flow, and the checks after the flow run side by
 side, with the self-tests of the hand-off manifest and of the DRC window
-union. `build/ci/times.txt` gives each part's time.
+union, and the rate checks of low and short bands at 703 and 680 ps (`make
+rate-checks`, about 5 s; a miss fails unless `signoff/pending` lists it)
+with their self-test. `build/ci/times.txt` gives each part's time.
 
 The ECO rounds take the base's hand-off extraction, so each base level is
 extracted once, and the flow runs as three make calls, the middle two side
@@ -252,7 +228,9 @@ wrote both manifests, so each hand-off GDS equals the signed-off one but for
 its dates. A clean clone of a017338 (the same flow and checks), run the same
 way, passed in 32 minutes (1,943 s: function checks 1,363 s beside the flow
 and views 1,588 s, then the checks after the flow 353 s), its four layouts'
-DEF again those of s24, t32, s26 and t34.
+DEF again those of s24, t32, s26 and t34. The landing check of release 1.1
+was not run on a clean clone before it landed; its parts ran in the working
+folders of the release (`runs/s34_t47_vertical_rate_repair.rst`).
 
 The whole sign-offs of both levels of both bins and the own checks on each
 bin's layouts run with `make signoff`, outside the landing check, one whole
@@ -262,8 +240,9 @@ and a top run 65 to 69 minutes, and the whole `make signoff` from a clean
 clone of 05d572f 4 hours 30 minutes. From a clean clone of ede9ac1 at `-j
 12`, `make signoff SIGNOFF_PARTS=signoff-eco` took 2 hours 35 minutes, with
 DRC draws beside it for its first 110 minutes (s33 73 minutes, t39 52
-minutes). A slice run needs about
-20 GB of memory.
+minutes). On the layouts of release 1.1 at `-j 12`, s36 took 65 minutes, s37
+65 minutes, t45 62 minutes and t47 67 minutes. A slice run
+needs about 20 GB of memory.
 `make own-checks CHECK_BIN=eco` runs the own checks on the bin alone, and
 `make standalone-sdc-selftest` and `make own-checks-selftest` their
 self-tests.
