@@ -21,9 +21,9 @@ cells and none of what the picture shows.
 
 ## Release 1.1
 
-Release 1.1 is the commit that adds the reports of s36, t45, s37 and t47 to
-the hand-off. Its RTL differs from release 1.0.1 (commit
-ede9ac1) in the vertical pass's read scheduling (`turn_reader`,
+Release 1.1 is commit 1bd047e, which adds the reports of s36, t45, s37 and
+t47 to the hand-off. Its RTL differs from release 1.0.1 (commit ede9ac1) in
+the vertical pass's read scheduling (`turn_reader`,
 specification, Vertical pass and Throughput), so both levels of both bins
 are laid out and signed off again: s34 and t43 for the base, the bin's ECO
 rounds s35 and t44 on them. `make rate-checks` and `make rate-table` measure
@@ -229,8 +229,11 @@ its dates. A clean clone of a017338 (the same flow and checks), run the same
 way, passed in 32 minutes (1,943 s: function checks 1,363 s beside the flow
 and views 1,588 s, then the checks after the flow 353 s), its four layouts'
 DEF again those of s24, t32, s26 and t34. The landing check of release 1.1
-was not run on a clean clone before it landed; its parts ran in the working
-folders of the release (`runs/s34_t47_vertical_rate_repair.rst`).
+was not run on a clean clone before it landed. Of its parts, the rate checks,
+and the floorplan and placement checks with their self-tests, ran on the
+release's layouts, and the function checks ran inside the whole sign-offs;
+the routed netlists' equivalence, the feed-point check and the layout gate
+did not run outside the landing check itself.
 
 The whole sign-offs of both levels of both bins and the own checks on each
 bin's layouts run with `make signoff`, outside the landing check, one whole
