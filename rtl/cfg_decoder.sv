@@ -417,7 +417,7 @@ module cfg_decoder (
             reach_right <= desc_kernel[4:0] - 5'd1 - {1'd0, desc_kernel[4:1]} + {4'd0, !desc_kernel[0]};
             layer_width <= desc_width[11:0];
             layer_height <= desc_height[11:0];
-            layer_band <= desc_band[4:0];
+            layer_band <= (desc_band[4:0] == 5'd1 && desc_kernel[2:0] == 3'd0) ? 5'd2 : desc_band[4:0];
             layer_groups <= desc_groups[4:0];
             count_state <= CT_GEOMETRY;
           end

@@ -125,6 +125,11 @@ module dwe_slice #(
   logic [11:0]         feed_seq;
   logic [3:0]          feed_group;
   logic [11:0]         release_seq;
+  logic [LANES-1:0]    start_ready;
+  logic                start_all;
+  logic [11:0]         part_seq;
+  logic [8:0]          part_columns;
+  logic [8:0]          part_span;
   logic [LANES-1:0]    htap_request;
   logic [4*LANES-1:0]  htap_group;
   logic [LANES-1:0]    htap_load;
@@ -168,6 +173,8 @@ module dwe_slice #(
     .feed_group  (feed_group)
   );
 
+  assign start_all = &start_ready;
+
   for (genvar l = 0; l < LANES; l++) begin : g_hpass
     sram_256x64 u_rows (
       .clk   (core_clk),
@@ -189,6 +196,9 @@ module dwe_slice #(
       .ring_words       (ring_words),
       .ring_rows        (ring_rows),
       .release_seq      (release_seq),
+      .part_seq         (part_seq),
+      .part_columns     (part_columns),
+      .part_span        (part_span),
       .row_rdata        (row_rdata[64*l +: 64]),
       .feed_valid       (feed_valid),
       .feed_count       (feed_count),
@@ -201,6 +211,8 @@ module dwe_slice #(
       .feed_seq         (feed_seq),
       .feed_group       (feed_group),
       .room             (room[l]),
+      .start_ready      (start_ready[l]),
+      .start_all        (start_all),
       .tap_load         (htap_load[l]),
       .tap_data         (hkern_rdata),
       .tap_mask         (htap_mask),
@@ -257,15 +269,15 @@ module dwe_slice #(
   end
 
   // vertical pass
-  logic                 shadow_we;
-  logic [2:0]           shadow_block;
+  logic [1:0]           shadow_we;
+  logic [5:0]           shadow_block;
   logic [7:0]           shadow_mask;
   logic                 shadow_fold;
   logic [2:0]           shadow_fold_block;
   logic [7:0]           shadow_fold_mask;
   logic [LANES*128-1:0] shadow_data;
   logic                 transfer;
-  logic [6:0]           transfer_keep;
+  logic [12:0]          transfer_keep;
   logic                 issue;
   logic                 issue_first;
   logic                 issue_last;
@@ -302,6 +314,9 @@ module dwe_slice #(
     .strips_wide   (strips_wide),
     .rows_done     (rows_done),
     .release_seq   (release_seq),
+    .part_seq      (part_seq),
+    .part_columns  (part_columns),
+    .part_span     (part_span),
     .rd_en         (rd_en),
     .rd_addr       (rd_addr),
     .bank_rdata    (bank_rdata),

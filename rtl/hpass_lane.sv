@@ -12,6 +12,9 @@ module hpass_lane #(
   input  logic [5:0]   ring_words,
   input  logic [6:0]   ring_rows,
   input  logic [11:0]  release_seq,
+  input  logic [11:0]  part_seq,
+  input  logic [8:0]   part_columns,
+  input  logic [8:0]   part_span,
 
   input  logic [63:0]  row_rdata,
   input  logic         feed_valid,
@@ -25,6 +28,8 @@ module hpass_lane #(
   input  logic [11:0]  feed_seq,
   input  logic [3:0]   feed_group,
   output logic         room,
+  output logic         start_ready,
+  input  logic         start_all,
 
   input  logic         tap_load,
   input  logic [255:0] tap_data,
@@ -173,21 +178,63 @@ module hpass_lane #(
   logic        seq_ok;
   logic        taps_ok;
   logic [11:0] seq_ahead;
+  logic [11:0] part_ahead;
+  logic [11:0] row_seq;
+  logic        slot_ok;
 
   assign phase_end = phase == last_phase;
   assign column_end = column == span - 9'd1;
   assign shift = phase_end && !column_end && offset == 3'd7;
   assign need_append = shift && more;
-  assign issue = active && (!need_append || (head_valid && !head_shadow));
-  // a row starts only once the vertical pass has released its ring slot
+  assign issue = active && slot_ok && (!need_append || (head_valid && !head_shadow));
+  // A row starts once the vertical pass has released its ring slot, or once
+  // only the loaded band still reads the slot; its columns then wait behind
+  // that band's reads.
   assign seq_ahead = next_seq - release_seq;
-  assign seq_ok = seq_ahead < {5'd0, ring_rows};
+  assign part_ahead = next_seq - part_seq;
+  assign seq_ok = seq_ahead < {5'd0, ring_rows} || part_ahead < {5'd0, ring_rows};
   assign taps_ok = tap_ok && tap_group == next_group;
-  assign start = full && seq_ok && taps_ok && (!active || (issue && phase_end && column_end));
+  // The lanes start each row together, so that their writes stay in step
+  // and never meet on a bank. Taps load one lane at a time, which would
+  // otherwise leave each lane three cycles behind the one before.
+  assign start_ready = full && seq_ok && taps_ok && (!active || (issue && phase_end && column_end));
+  assign start = start_all;
   assign shadow_load = head_valid && head_shadow && !full;
   assign pop = (shadow_load || (issue && need_append)) && !stall;
 
   assign tap_request = full && !active && !taps_ok;
+
+  // Column clearance, one cycle ahead. Releases only grow, so a clearance
+  // taken a cycle early still holds, and it covers the column after this one.
+  logic [11:0] check_seq;
+  logic [8:0]  check_low;
+  logic [8:0]  check_high;
+  logic [11:0] check_free;
+  logic [11:0] check_part;
+
+  always_comb begin
+    if (start && !stall) begin
+      check_seq = next_seq;
+      check_low = '0;
+      check_high = '0;
+    end else begin
+      check_seq = row_seq;
+      check_low = column;
+      check_high = column + 9'd1;
+    end
+  end
+
+  assign check_free = check_seq - release_seq;
+  assign check_part = check_seq - part_seq;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || layer_go) begin
+      slot_ok <= 1'b0;
+    end else begin
+      slot_ok <= check_free < {5'd0, ring_rows}
+                 || (check_part < {5'd0, ring_rows} && (check_high < part_columns || check_low >= part_span));
+    end
+  end
   assign tap_group_wanted = next_group;
 
   always_ff @(posedge gclk[0]) begin
@@ -218,6 +265,7 @@ module hpass_lane #(
         more <= !tail_seen;
         span <= next_span;
         word <= {4'd0, next_slot[5:2]};
+        row_seq <= next_seq;
         slot_low <= next_slot[1:0];
         fill <= '0;
         full <= 1'b0;

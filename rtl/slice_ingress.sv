@@ -246,7 +246,10 @@ module slice_ingress #(
         width <= head_data[11:0];
         height <= head_data[27:16];
         kernel <= head_data[36:32];
-        band <= head_data[44:40];
+        // A one-row band at K = 8, 16 or 24 runs as two rows on the same
+        // ring, because a column of K rows spans one word more than its
+        // cycle reads. The output order does not depend on the band height.
+        band <= (head_data[44:40] == 5'd1 && head_data[34:32] == 3'd0) ? 5'd2 : head_data[44:40];
         strip_max <= head_data[56:48];
       end else begin
         groups <= head_data[4:0];

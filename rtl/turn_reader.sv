@@ -21,20 +21,23 @@ module turn_reader #(
 
   input  logic [11:0]          rows_done,
   output logic [11:0]          release_seq,
+  output logic [11:0]          part_seq,
+  output logic [8:0]           part_columns,
+  output logic [8:0]           part_span,
 
   output logic [7:0]           rd_en,
   output logic [55:0]          rd_addr,
   input  logic [511:0]         bank_rdata,
 
-  output logic                 shadow_we,
-  output logic [2:0]           shadow_block,
+  output logic [1:0]           shadow_we,
+  output logic [5:0]           shadow_block,
   output logic [7:0]           shadow_mask,
   output logic [LANES*128-1:0] shadow_data,
   output logic                 shadow_fold,
   output logic [2:0]           shadow_fold_block,
   output logic [7:0]           shadow_fold_mask,
   output logic                 transfer,
-  output logic [6:0]           transfer_keep,
+  output logic [12:0]          transfer_keep,
 
   output logic                 issue,
   output logic                 issue_first,
@@ -100,19 +103,26 @@ module turn_reader #(
   logic [11:0] release_next;
   logic        band_last;
   logic [9:0]  extent;
+  logic [5:0]  words;
+  logic [5:0]  wrap_index;
+  logic        skew;
+  logic [5:0]  skew_words;
+  logic [3:0]  skew_reads;
   logic [11:0] left;
   logic [6:0]  span_down;
   logic [3:0]  half_ring;
+  logic [6:0]  start_wrap;
 
   assign below = {1'b0, top_slot} - {3'd0, reach};
   assign span_down = {2'd0, rows} + {2'd0, kernel} - 7'd2 - {3'd0, reach};
   assign left = height - top;
   assign half_ring = ring_words[4:1];
+  assign start_wrap = below[6] ? below + ring_rows : below;
 
   always_ff @(posedge clk) begin
     rows <= (left < {7'd0, band}) ? left[4:0] : band;
     band_last <= left <= {7'd0, band};
-    start_slot <= below[6] ? below + ring_rows : below;
+    start_slot <= start_wrap;
     drop <= (top < {8'd0, reach}) ? {2'd0, reach} - top[5:0] : 6'd0;
     reach_up <= (top < {8'd0, reach}) ? top : {8'd0, reach};
     reach_down <= (left - 12'd1 < {5'd0, span_down}) ? 6'(left - 12'd1) : span_down[5:0];
@@ -121,15 +131,24 @@ module turn_reader #(
     low <= {4'd0, start_slot[1:0]} + drop;
     high <= reach_down + {2'd0, reach} + {4'd0, start_slot[1:0]};
     extent <= {8'd0, start_slot[1:0]} + {5'd0, rows} + {5'd0, kernel} + 10'd6;
+    words <= 6'(({4'd0, start_slot[1:0]} + {1'b0, rows} + {1'b0, kernel} + 6'd2) >> 2);
+    wrap_index <= ring_words - 6'd1 - {1'b0, start_slot[6:2]};
     chunks <= extent[6:3];
+    skew <= ring_words[0] && ring_words != 6'd1 && !wrap_index[0] && wrap_index + 6'd1 < words;
+    skew_words <= (words > ring_words) ? ring_words : words;
     need <= top_seq + {6'd0, reach_down} + 12'd1;
     release_next <= top_seq - reach_up;
   end
 
   // A column longer than an even ring would read its first two words again,
-  // so its last block is written from the first read instead.
+  // so its last block is written from the first read instead. On an odd ring
+  // the pair that wraps shares its banks, so a column that holds that pair at
+  // an even index reads skewed: its first word alone (with the word after the
+  // ring, the same word, when the column reaches past the ring), then pairs
+  // starting at odd indices.
   assign fold = !ring_words[0] && chunks > half_ring;
-  assign reads = fold ? half_ring : chunks;
+  assign skew_reads = 4'd1 + 4'(skew_words >> 1);
+  assign reads = fold ? half_ring : skew ? skew_reads : chunks;
 
   // loaded band
   logic        band_set;
@@ -139,42 +158,48 @@ module turn_reader #(
   logic [5:0]  band_first_word;
   logic [5:0]  band_low;
   logic [5:0]  band_high;
-  logic [3:0]  band_chunks;
   logic [3:0]  band_reads;
   logic        band_fold;
+  logic        band_skew;
+  logic        band_past;
+  logic [5:0]  band_words;
   logic [11:0] band_need;
   logic [4:0]  band_group;
   logic [8:0]  band_span;
   logic [11:0] release_hold;
   logic [1:0]  release_wait;
+  logic        part_set;
 
-  // column and chunk position
+  // column and read position
   logic [8:0]  column;
   logic [7:0]  column_base;
   logic [5:0]  ring_word;
+  logic [5:0]  pair_word;
   logic [3:0]  chunk;
-  logic        half;
   logic        rows_ok;
-  logic        shadow_free;
   logic        shadow_ready;
   logic        shadow_now;
-  logic        early_ok;
+  logic        start_ok;
   logic        go;
   logic        first_read;
   logic        load;
-  logic        at_wrap;
-  logic        high_needed;
-  logic        split;
-  logic        chunk_end;
   logic        column_end;
   logic        band_end;
-  logic [7:0]  word;
-  logic [7:0]  wrap_word;
+  logic [7:0]  word_even;
+  logic [7:0]  word_odd;
+  logic [2:0]  block_even;
+  logic [2:0]  block_odd;
+  logic        write_even;
+  logic        write_odd;
+  logic        read_even;
+  logic        read_odd;
+  logic [4:0]  index_even;
+  logic [4:0]  index_odd;
   logic [6:0]  ring_word_next;
-  logic [7:0]  position_mask;
+  logic [3:0]  mask_even;
+  logic [3:0]  mask_odd;
   logic [7:0]  fold_mask;
   logic        transfer_now;
-  logic        pending;
 
   logic [11:0] rows_short;
 
@@ -182,28 +207,53 @@ module turn_reader #(
   assign rows_short = rows_done - band_need;
   assign rows_ok = !rows_short[11];
 
-  // A pair that wraps the ring reads its two words in two cycles, because they
-  // can share a bank, unless the ring is a multiple of eight words or the
-  // second word holds no row of the column.
-  assign at_wrap = ring_word == ring_words - 6'd1;
-  assign high_needed = {chunk, 3'd4} <= {1'b0, band_high};
-  assign split = at_wrap && ring_words[2:0] != 3'd0 && high_needed;
-  assign first_read = chunk == 4'd0 && !half;
-  assign go = run && band_set && rows_ok
-              && (!first_read || (!pending && (shadow_free || transfer_now || early_ok)));
-  assign chunk_end = !split || half;
-  assign column_end = chunk_end && chunk == band_reads - 4'd1;
+  // Read k of a column takes index 2k into the even half of block k and index
+  // 2k + 1 into the odd half; a skewed read k > 0 takes 2k - 1 and 2k.
+  assign first_read = chunk == 4'd0;
+  assign go = run && band_set && rows_ok && (!first_read || start_ok);
+  assign column_end = chunk == band_reads - 4'd1;
   assign band_end = column_end && column == band_span - 9'd1;
-  assign word = column_base + {2'd0, ring_word};
-  assign wrap_word = column_base;
   assign ring_word_next = {1'b0, ring_word} + 7'd2;
 
-  for (genvar i = 0; i < 8; i++) begin : g_mask
-    logic [6:0] slot;
+  always_comb begin
+    index_even = {chunk, 1'b0};
+    block_even = chunk[2:0];
+    write_even = 1'b1;
+    if (!band_skew) begin
+      pair_word = (ring_word == ring_words - 6'd1) ? 6'd0 : ring_word + 6'd1;
+      index_odd = {chunk, 1'b1};
+      block_odd = chunk[2:0];
+      write_odd = 1'b1;
+    end else if (first_read) begin
+      pair_word = ring_word;
+      index_odd = ring_words[4:0];
+      block_odd = 3'(ring_words[5:1]);
+      write_odd = band_past;
+    end else begin
+      pair_word = (ring_word == 6'd0) ? ring_words - 6'd1 : ring_word - 6'd1;
+      index_odd = {chunk, 1'b0} - 5'd1;
+      block_odd = 3'(chunk - 4'd1);
+      write_odd = 1'b1;
+    end
+  end
+
+  assign read_even = {1'b0, index_even} < band_words;
+  assign read_odd = write_odd && {1'b0, index_odd} < band_words;
+  assign word_even = column_base + {2'd0, ring_word};
+  assign word_odd = column_base + {2'd0, pair_word};
+
+  for (genvar i = 0; i < 4; i++) begin : g_mask
+    logic [6:0] slot_even;
+    logic [6:0] slot_odd;
+    assign slot_even = {1'b0, block_even, 1'b0, 2'(i)};
+    assign slot_odd = {1'b0, block_odd, 1'b1, 2'(i)};
+    assign mask_even[i] = slot_even >= {1'b0, band_low} && slot_even <= {1'b0, band_high};
+    assign mask_odd[i] = slot_odd >= {1'b0, band_low} && slot_odd <= {1'b0, band_high};
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_fold_mask
     logic [6:0] fold_slot;
-    assign slot = {chunk, 3'(i)};
     assign fold_slot = {half_ring, 3'(i)};
-    assign position_mask[i] = slot >= {1'b0, band_low} && slot <= {1'b0, band_high};
     assign fold_mask[i] = fold_slot >= {1'b0, band_low} && fold_slot <= {1'b0, band_high};
   end
 
@@ -220,6 +270,9 @@ module turn_reader #(
       settle <= '0;
       release_seq <= '0;
       release_wait <= '0;
+      part_seq <= '0;
+      part_span <= '0;
+      part_set <= 1'b0;
     end else if (layer_go) begin
       run <= 1'b1;
       more <= 1'b1;
@@ -232,9 +285,11 @@ module turn_reader #(
       column <= '0;
       column_base <= '0;
       chunk <= '0;
-      half <= 1'b0;
       release_seq <= '0;
       release_wait <= '0;
+      part_seq <= '0;
+      part_span <= '0;
+      part_set <= 1'b0;
     end else begin
       if (settle != 3'd0) begin
         settle <= settle - 3'd1;
@@ -249,16 +304,21 @@ module turn_reader #(
         end
       end
 
+      // Once the next band's setup is known, the rows that only the loaded
+      // band still reads are offered column by column behind its reads.
+      if (band_set && !part_set && settle == 3'd0 && release_wait == 2'd0 && more) begin
+        part_set <= 1'b1;
+        part_seq <= release_next;
+        part_span <= band_span;
+      end
+
       if (go) begin
-        half <= split && !half;
-        if (chunk_end) begin
-          chunk <= chunk + 4'd1;
-          ring_word <= (ring_word_next >= {1'b0, ring_words})
-                       ? ((ring_word_next - {1'b0, ring_words} >= {1'b0, ring_words})
-                          ? 6'(ring_word_next - {ring_words, 1'b0})
-                          : 6'(ring_word_next - {1'b0, ring_words}))
-                       : ring_word_next[5:0];
-        end
+        chunk <= chunk + 4'd1;
+        ring_word <= (ring_word_next >= {1'b0, ring_words})
+                     ? ((ring_word_next - {1'b0, ring_words} >= {1'b0, ring_words})
+                        ? 6'(ring_word_next - {ring_words, 1'b0})
+                        : 6'(ring_word_next - {1'b0, ring_words}))
+                     : ring_word_next[5:0];
         if (column_end) begin
           chunk <= '0;
           ring_word <= band_first_word;
@@ -281,19 +341,23 @@ module turn_reader #(
         band_first_word <= first_word;
         band_low <= low;
         band_high <= high;
-        band_chunks <= chunks;
         band_reads <= reads;
         band_fold <= fold;
+        band_skew <= skew;
+        band_past <= words > ring_words;
+        band_words <= words;
         band_need <= need;
         band_group <= group;
         band_span <= walk_span;
         column <= '0;
         column_base <= '0;
         chunk <= '0;
-        half <= 1'b0;
         ring_word <= first_word;
         release_hold <= release_next;
         release_wait <= 2'd3;
+        part_seq <= release_next;
+        part_span <= '0;
+        part_set <= 1'b0;
 
         settle <= 3'd4;
         top <= band_last ? 12'd0 : top + {7'd0, rows};
@@ -311,48 +375,50 @@ module turn_reader #(
     end
   end
 
-  // bank reads, lanes in step use separate bank pairs
-  logic [2:0] base_low;
-  logic [2:0] base_high;
+  // columns of the loaded band whose reads have gone
+  always_ff @(posedge clk) begin
+    part_columns <= column;
+  end
 
-  assign base_low = word[2:0];
-  assign base_high = split ? wrap_word[2:0] : word[2:0] + 3'd1;
-
+  // bank reads: a word of lane l lies in bank word + 2l, and the two words of
+  // a read differ in parity or are the same word, so no bank is asked twice
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_en <= '0;
     end else begin
       for (int k = 0; k < 8; k++) begin
-        logic [2:0] distance;
-        logic [7:0] target;
-        distance = 3'(k) - ((split && half) ? wrap_word[2:0] : word[2:0]);
-        target = ((split && half) || (at_wrap && distance[0])) ? wrap_word : word + {7'd0, distance[0]};
-        rd_en[k] <= go && !test_mode && (!split || !distance[0]) && (int'(distance[2:1]) < LANES);
-        rd_addr[7*k +: 7] <= {distance[2:1], target[7:3]};
+        logic [2:0] distance_even;
+        logic [2:0] distance_odd;
+        logic       take_even;
+        logic       take_odd;
+        distance_even = 3'(k) - word_even[2:0];
+        distance_odd = 3'(k) - word_odd[2:0];
+        take_even = read_even && !distance_even[0] && (int'(distance_even[2:1]) < LANES);
+        take_odd = read_odd && !distance_odd[0] && (int'(distance_odd[2:1]) < LANES);
+        rd_en[k] <= go && !test_mode && (take_even || take_odd);
+        rd_addr[7*k +: 7] <= (read_even && !distance_even[0])
+                             ? {distance_even[2:1], word_even[7:3]}
+                             : {distance_odd[2:1], word_odd[7:3]};
       end
     end
   end
 
   // read tags along the bank latency
   logic       tag1_valid;
-  logic       tag1_load_low;
-  logic       tag1_load_high;
-  logic       tag1_land;
+  logic [1:0] tag1_write;
   logic       tag1_final;
-  logic [2:0] tag1_base_low;
-  logic [2:0] tag1_base_high;
-  logic [2:0] tag1_block;
+  logic [2:0] tag1_base_even;
+  logic [2:0] tag1_base_odd;
+  logic [5:0] tag1_block;
   logic [7:0] tag1_mask;
   logic       tag1_fold;
   logic [7:0] tag1_fold_mask;
   logic       tag2_valid;
-  logic       tag2_load_low;
-  logic       tag2_load_high;
-  logic       tag2_land;
+  logic [1:0] tag2_write;
   logic       tag2_final;
-  logic [2:0] tag2_base_low;
-  logic [2:0] tag2_base_high;
-  logic [2:0] tag2_block;
+  logic [2:0] tag2_base_even;
+  logic [2:0] tag2_base_odd;
+  logic [5:0] tag2_block;
   logic [7:0] tag2_mask;
   logic       tag2_fold;
   logic [7:0] tag2_fold_mask;
@@ -362,124 +428,126 @@ module turn_reader #(
     if (!rst_n) begin
       tag1_valid <= 1'b0;
       tag2_valid <= 1'b0;
-      shadow_we <= 1'b0;
+      shadow_we <= '0;
+      shadow_fold <= 1'b0;
       tag3_final <= 1'b0;
     end else begin
       tag1_valid <= go;
       tag2_valid <= tag1_valid;
-      shadow_we <= tag2_valid && tag2_land;
+      shadow_we <= {2{tag2_valid}} & tag2_write;
+      shadow_fold <= tag2_valid && tag2_fold;
       tag3_final <= tag2_valid && tag2_final;
     end
-    tag1_load_low <= !split || !half;
-    tag1_load_high <= !split || half;
-    tag1_land <= chunk_end;
+    tag1_write <= {write_odd, write_even};
     tag1_final <= column_end;
-    tag1_base_low <= base_low;
-    tag1_base_high <= base_high;
-    tag1_block <= chunk[2:0];
-    tag1_mask <= position_mask;
+    tag1_base_even <= word_even[2:0];
+    tag1_base_odd <= word_odd[2:0];
+    tag1_block <= {block_odd, block_even};
+    tag1_mask <= {mask_odd, mask_even};
     tag1_fold <= band_fold && chunk == 4'd0;
     tag1_fold_mask <= fold_mask;
-    tag2_load_low <= tag1_load_low;
-    tag2_load_high <= tag1_load_high;
-    tag2_land <= tag1_land;
+    tag2_write <= tag1_write;
     tag2_final <= tag1_final;
-    tag2_base_low <= tag1_base_low;
-    tag2_base_high <= tag1_base_high;
+    tag2_base_even <= tag1_base_even;
+    tag2_base_odd <= tag1_base_odd;
     tag2_block <= tag1_block;
     tag2_mask <= tag1_mask;
     tag2_fold <= tag1_fold;
     tag2_fold_mask <= tag1_fold_mask;
     shadow_block <= tag2_block;
     shadow_mask <= tag2_mask;
-    shadow_fold <= tag2_fold;
     shadow_fold_block <= half_ring[2:0];
     shadow_fold_mask <= tag2_fold_mask;
   end
 
-  // read crossbar, registered at the banks
-  logic [2:0]   rotate;
-  logic [511:0] rotate_one;
-  logic [511:0] rotate_two;
-  logic [511:0] rotated;
+  // read crossbar, registered at the banks: the even half of lane l comes
+  // from bank base_even + 2l and the odd half from bank base_odd + 2l
+  logic [255:0] even_banks;
+  logic [255:0] odd_banks;
 
-  // lane l takes banks base + 2l and base + 2l + 1, so one rotation serves every lane
-  assign rotate = tag2_load_low ? tag2_base_low : tag2_base_high - 3'd1;
-  assign rotate_one = rotate[0] ? {bank_rdata[63:0], bank_rdata[511:64]} : bank_rdata;
-  assign rotate_two = rotate[1] ? {rotate_one[127:0], rotate_one[511:128]} : rotate_one;
-  assign rotated = rotate[2] ? {rotate_two[255:0], rotate_two[511:256]} : rotate_two;
+  for (genvar p = 0; p < 4; p++) begin : g_pick
+    assign even_banks[64*p +: 64] = tag2_base_even[0] ? bank_rdata[128*p+64 +: 64] : bank_rdata[128*p +: 64];
+    assign odd_banks[64*p +: 64] = tag2_base_odd[0] ? bank_rdata[128*p+64 +: 64] : bank_rdata[128*p +: 64];
+  end
 
   for (genvar l = 0; l < LANES; l++) begin : g_cross
+    logic [1:0] pair_even;
+    logic [1:0] pair_odd;
+    assign pair_even = tag2_base_even[2:1] + 2'(l);
+    assign pair_odd = tag2_base_odd[2:1] + 2'(l);
     always_ff @(posedge clk) begin
-      if (tag2_valid && tag2_load_low) begin
-        shadow_data[128*l +: 64] <= rotated[128*l +: 64];
+      if (tag2_valid && tag2_write[0]) begin
+        shadow_data[128*l +: 64] <= even_banks[64*pair_even +: 64];
       end
-      if (tag2_valid && tag2_load_high) begin
-        shadow_data[128*l+64 +: 64] <= rotated[128*l+64 +: 64];
+      if (tag2_valid && tag2_write[1]) begin
+        shadow_data[128*l+64 +: 64] <= odd_banks[64*pair_odd +: 64];
       end
     end
   end
 
-  // shadow window of the next column, and of the one read early behind it
+  // columns read ahead of the lanes: entry 0 is the one copied next
+  localparam int QUEUE = 3;
+
+  logic [4:0]  queue_rows [QUEUE];
+  logic [1:0]  queue_offset [QUEUE];
+  logic [5:0]  queue_words [QUEUE];
+  logic        queue_band_end [QUEUE];
+  logic        queue_layer_end [QUEUE];
+  logic [3:0]  queue_group [QUEUE];
+  logic [1:0]  queue_cost [QUEUE];
+  logic [1:0]  queue_count;
+  logic        start_column;
+  logic [1:0]  queue_slot;
+  logic [1:0]  start_cost;
   logic [4:0]  next_rows;
   logic [1:0]  next_offset;
-  logic [3:0]  next_chunks;
+  logic [5:0]  next_words;
   logic        next_band_end;
   logic        next_layer_end;
   logic [3:0]  next_group;
-  logic [4:0]  pending_rows;
-  logic [1:0]  pending_offset;
-  logic [3:0]  pending_chunks;
-  logic        pending_band_end;
-  logic        pending_layer_end;
-  logic [3:0]  pending_group;
-  logic        start_column;
-  logic        start_next;
 
   assign shadow_now = shadow_ready || tag3_final;
   assign start_column = go && first_read;
-  assign start_next = start_column && (shadow_free || transfer_now);
+  assign queue_slot = queue_count - {1'b0, transfer_now};
+  assign next_rows = queue_rows[0];
+  assign next_offset = queue_offset[0];
+  assign next_words = queue_words[0];
+  assign next_band_end = queue_band_end[0];
+  assign next_layer_end = queue_layer_end[0];
+  assign next_group = queue_group[0];
+
+  // lane cycles of a column of the loaded band: 1, 2 or more (3)
+  assign start_cost = (band_rows == 5'd1 && last_phase == 2'd0) ? 2'd1
+                      : ((band_rows == 5'd2 && last_phase == 2'd0) || (band_rows == 5'd1 && last_phase == 2'd1)) ? 2'd2
+                      : 2'd3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      shadow_free <= 1'b1;
       shadow_ready <= 1'b0;
-      pending <= 1'b0;
+      queue_count <= '0;
     end else begin
       shadow_ready <= !transfer_now && shadow_now;
-      if (transfer_now) begin
-        shadow_free <= !pending;
-        pending <= 1'b0;
-      end
-      if (start_column) begin
-        shadow_free <= 1'b0;
-        if (!start_next) begin
-          pending <= 1'b1;
-        end
-      end
+      queue_count <= queue_count + {1'b0, start_column} - {1'b0, transfer_now};
     end
-    if (start_next) begin
-      next_rows <= band_rows;
-      next_offset <= band_offset;
-      next_chunks <= band_chunks;
-      next_band_end <= column == band_span - 9'd1;
-      next_layer_end <= column == band_span - 9'd1 && band_final;
-      next_group <= band_group[3:0];
-    end else if (transfer_now) begin
-      next_rows <= pending_rows;
-      next_offset <= pending_offset;
-      next_chunks <= pending_chunks;
-      next_band_end <= pending_band_end;
-      next_layer_end <= pending_layer_end;
-      next_group <= pending_group;
-    end
-    if (start_column && !start_next) begin
-      pending_rows <= band_rows;
-      pending_offset <= band_offset;
-      pending_chunks <= band_chunks;
-      pending_band_end <= column == band_span - 9'd1;
-      pending_layer_end <= column == band_span - 9'd1 && band_final;
-      pending_group <= band_group[3:0];
+    for (int e = 0; e < QUEUE; e++) begin
+      if (transfer_now && e < QUEUE - 1) begin
+        queue_rows[e] <= queue_rows[e+1];
+        queue_offset[e] <= queue_offset[e+1];
+        queue_words[e] <= queue_words[e+1];
+        queue_band_end[e] <= queue_band_end[e+1];
+        queue_layer_end[e] <= queue_layer_end[e+1];
+        queue_group[e] <= queue_group[e+1];
+        queue_cost[e] <= queue_cost[e+1];
+      end
+      if (start_column && queue_slot == 2'(e)) begin
+        queue_rows[e] <= band_rows;
+        queue_offset[e] <= band_offset;
+        queue_words[e] <= band_words;
+        queue_band_end[e] <= column == band_span - 9'd1;
+        queue_layer_end[e] <= column == band_span - 9'd1 && band_final;
+        queue_group[e] <= band_group[3:0];
+        queue_cost[e] <= start_cost;
+      end
     end
   end
 
@@ -499,11 +567,11 @@ module turn_reader #(
   logic       row_end;
   logic       credit;
   logic       taps_ok;
-  logic [4:0] rows_left;
-  logic [1:0] steps_left;
-  logic       near_end;
-  logic       credit_left;
   logic [5:0] queued;
+  logic [6:0] remaining;
+  logic [6:0] next_cost;
+  logic       credit_sure;
+  logic       groups_ok;
 
   assign phase_end = step == last_phase;
   assign row_end = out_row == cur_rows - 5'd1;
@@ -515,17 +583,37 @@ module turn_reader #(
   assign tap_request = shadow_now && !active && !taps_ok;
   assign tap_group = next_group;
 
-  // The first read of the column after next may go two cycles before the
-  // shadow is copied, since its data lands after the copy. It goes only when
-  // the copy is sure within two cycles: the lane is idle, or has at most three
-  // issues left with credit for all of them.
-  assign rows_left = cur_rows - 5'd1 - out_row;
-  assign steps_left = last_phase - step;
-  assign near_end = (rows_left == 5'd0 && steps_left != 2'd3)
-                    || (last_phase == 2'd0 && rows_left <= 5'd2)
-                    || (last_phase == 2'd1 && rows_left == 5'd1 && step == 2'd1);
-  assign credit_left = (last_phase == 2'd0) ? queued + {1'b0, rows_left} <= 6'd13 : queued <= 6'd13;
-  assign early_ok = !shadow_free && taps_ok && (!active || (near_end && credit_left));
+  always_comb begin
+    case (last_phase)
+      2'd0: next_cost = {2'd0, next_rows};
+      2'd1: next_cost = {1'b0, next_rows, 1'b0};
+      2'd2: next_cost = {1'b0, next_rows, 1'b0} + {2'd0, next_rows};
+      default: next_cost = {next_rows, 2'b00};
+    endcase
+  end
+
+  // The first read of a column may go while up to three columns wait to be
+  // copied, provided the column before it is copied within two cycles, since
+  // its data lands three cycles after the read. With the lane's issues left
+  // (remaining), the lane cycles of the waiting columns and the cycle in
+  // which their last tag lands, that copy is sure when the lane has credit
+  // and taps for every column ahead.
+  assign credit_sure = queued <= ((last_phase == 2'd0) ? 6'd11 : 6'd12);
+  assign groups_ok = vtap_ok && (queue_count == 2'd0 || queue_group[0] == vtap_group)
+                     && (queue_count < 2'd2 || queue_group[1] == vtap_group)
+                     && (queue_count < 2'd3 || queue_group[2] == vtap_group);
+
+  always_comb begin
+    case (queue_count)
+      2'd0: start_ok = 1'b1;
+      2'd1: start_ok = groups_ok && (!active || (remaining <= 7'd3 && credit_sure));
+      2'd2: start_ok = groups_ok && credit_sure
+                       && ((queue_cost[0] == 2'd1 && remaining <= 7'd2)
+                           || (queue_cost[0] == 2'd2 && shadow_now && remaining <= 7'd1));
+      default: start_ok = groups_ok && credit_sure && queue_cost[0] == 2'd1 && queue_cost[1] == 2'd1
+                          && remaining <= 7'd1;
+    endcase
+  end
 
   // lane controls leave from flops, the window copy moves with them
   always_ff @(posedge clk) begin
@@ -541,8 +629,8 @@ module turn_reader #(
     position <= {4'd0, cur_offset} + {1'b0, out_row} + {1'b0, step, 3'd0};
     phase <= step;
     issue_tag <= {cur_layer_end && row_end, cur_band_end && row_end};
-    for (int b = 0; b < 7; b++) begin
-      transfer_keep[b] <= b < int'(next_chunks);
+    for (int h = 0; h < 13; h++) begin
+      transfer_keep[h] <= h < int'(next_words);
     end
   end
 
@@ -551,6 +639,7 @@ module turn_reader #(
       active <= 1'b0;
       vtap_ok <= 1'b0;
       inflight <= '0;
+      remaining <= '0;
     end else begin
       inflight <= inflight + {4'd0, issue_now && step == 2'd0} - {4'd0, result_valid};
       if (layer_go) begin
@@ -558,6 +647,12 @@ module turn_reader #(
       end else if (tap_done) begin
         vtap_ok <= 1'b1;
         vtap_group <= next_group;
+      end
+
+      if (transfer_now) begin
+        remaining <= next_cost;
+      end else if (issue_now) begin
+        remaining <= remaining - 7'd1;
       end
 
       if (transfer_now) begin

@@ -8,15 +8,15 @@ module vpass_lane #(
   input  logic [5:0]     vshift,
   input  logic [7:0]     out_zp,
 
-  input  logic           shadow_we,
-  input  logic [2:0]     shadow_block,
+  input  logic [1:0]     shadow_we,
+  input  logic [5:0]     shadow_block,
   input  logic [7:0]     shadow_mask,
   input  logic [127:0]   shadow_data,
   input  logic           shadow_fold,
   input  logic [2:0]     shadow_fold_block,
   input  logic [7:0]     shadow_fold_mask,
   input  logic           transfer,
-  input  logic [6:0]     transfer_keep,
+  input  logic [12:0]    transfer_keep,
 
   input  logic           issue,
   input  logic           issue_first,
@@ -42,13 +42,13 @@ module vpass_lane #(
 
   for (genvar e = 0; e < ROWS; e++) begin : g_entry
     always_ff @(posedge clk) begin
-      if (shadow_we && shadow_block == e / 8) begin
+      if (shadow_we[(e%8)/4] && shadow_block[3*((e%8)/4) +: 3] == e / 8) begin
         shadow[e] <= shadow_data[16*(e%8) +: 16] & {16{shadow_mask[e%8]}};
-      end else if (shadow_we && shadow_fold && shadow_fold_block == e / 8) begin
+      end else if (shadow_fold && shadow_fold_block == e / 8) begin
         shadow[e] <= shadow_data[16*(e%8) +: 16] & {16{shadow_fold_mask[e%8]}};
       end
       if (transfer) begin
-        window[e] <= transfer_keep[e/8] ? shadow[e] : 16'd0;
+        window[e] <= transfer_keep[e/4] ? shadow[e] : 16'd0;
       end
     end
   end
