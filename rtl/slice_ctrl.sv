@@ -42,6 +42,31 @@ module slice_ctrl #(
   output logic                 vtap_done
 );
 
+  // The ring takes the even number of words, up to 16 a column, that the
+  // strip width leaves in a lane's quarter, so that the horizontal pass can
+  // run ahead of the vertical one where the strips are narrow. It grows only
+  // where a column's words, read two a cycle, fit its lane cycles, since a
+  // column that reaches past a short ring reads its first words once.
+  logic [5:0] ring_need;
+  logic [5:0] ring_fit;
+  logic [4:0] column_words;
+  logic [6:0] column_cost;
+  logic       ring_grow;
+
+  assign ring_need = 6'(({1'b0, band, 1'b0} + {2'd0, kernel} + 7'd2) >> 2);
+  assign column_words = 5'(({1'b0, band} + {1'b0, kernel} + 6'd5) >> 2);
+  assign column_cost = {2'd0, band} * 7'(((kernel - 5'd1) >> 3) + 5'd1);
+  assign ring_grow = {3'd0, column_words[4:1]} + {6'd0, column_words[0]} <= column_cost;
+
+  always_comb begin
+    ring_fit = 6'd1;
+    for (int q = 2; q <= 16; q++) begin
+      if (13'(q) * {4'd0, strip_max} <= 13'd256) begin
+        ring_fit = 6'(q);
+      end
+    end
+  end
+
   // strip split, then the layer starts
   logic geometry_done;
   logic derive;
@@ -79,7 +104,7 @@ module slice_ctrl #(
     if (geometry_done) begin
       reach <= 4'((kernel - 5'd1) >> 1);
       last_phase <= 2'((kernel - 5'd1) >> 3);
-      ring_words <= 6'(({1'b0, band, 1'b0} + {2'd0, kernel} + 7'd2) >> 2);
+      ring_words <= (ring_grow && {ring_fit[5:1], 1'b0} > ring_need) ? {ring_fit[5:1], 1'b0} : ring_need;
       for (int t = 0; t < 32; t++) begin
         kernel_mask[t] <= 5'(t) < kernel;
       end

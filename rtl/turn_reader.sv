@@ -166,9 +166,9 @@ module turn_reader #(
   logic [11:0] band_need;
   logic [4:0]  band_group;
   logic [8:0]  band_span;
-  logic [11:0] release_hold;
-  logic [1:0]  release_wait;
-  logic        part_set;
+  logic [11:0] part_next;
+  logic [11:0] next_top;
+  logic [11:0] next_seq_top;
 
   // column and read position
   logic [8:0]  column;
@@ -269,10 +269,8 @@ module turn_reader #(
       band_set <= 1'b0;
       settle <= '0;
       release_seq <= '0;
-      release_wait <= '0;
       part_seq <= '0;
       part_span <= '0;
-      part_set <= 1'b0;
     end else if (layer_go) begin
       run <= 1'b1;
       more <= 1'b1;
@@ -286,30 +284,11 @@ module turn_reader #(
       column_base <= '0;
       chunk <= '0;
       release_seq <= '0;
-      release_wait <= '0;
       part_seq <= '0;
       part_span <= '0;
-      part_set <= 1'b0;
     end else begin
       if (settle != 3'd0) begin
         settle <= settle - 3'd1;
-      end
-
-      // rows are released three cycles after the band loads, once the
-      // previous band's last read has left the banks
-      if (release_wait != 2'd0) begin
-        release_wait <= release_wait - 2'd1;
-        if (release_wait == 2'd1) begin
-          release_seq <= release_hold;
-        end
-      end
-
-      // Once the next band's setup is known, the rows that only the loaded
-      // band still reads are offered column by column behind its reads.
-      if (band_set && !part_set && settle == 3'd0 && release_wait == 2'd0 && more) begin
-        part_set <= 1'b1;
-        part_seq <= release_next;
-        part_span <= band_span;
       end
 
       if (go) begin
@@ -353,11 +332,12 @@ module turn_reader #(
         column_base <= '0;
         chunk <= '0;
         ring_word <= first_word;
-        release_hold <= release_next;
-        release_wait <= 2'd3;
-        part_seq <= release_next;
-        part_span <= '0;
-        part_set <= 1'b0;
+        // A row's first write comes at least seven cycles after it starts,
+        // so the rows of the band before are released as this one loads.
+        // The rows that only this band reads are offered behind its reads.
+        release_seq <= release_next;
+        part_seq <= (band_last && walk_last && group == groups - 5'd1) ? release_next : part_next;
+        part_span <= walk_span;
 
         settle <= 3'd4;
         top <= band_last ? 12'd0 : top + {7'd0, rows};
@@ -375,9 +355,14 @@ module turn_reader #(
     end
   end
 
+  // release point of the band after the one that loads
+  assign next_top = band_last ? 12'd0 : top + {7'd0, rows};
+  assign next_seq_top = top_seq + {7'd0, rows};
+  assign part_next = next_seq_top - ((next_top < {8'd0, reach}) ? next_top : {8'd0, reach});
+
   // columns of the loaded band whose reads have gone
   always_ff @(posedge clk) begin
-    part_columns <= column;
+    part_columns <= load ? 9'd0 : column;
   end
 
   // bank reads: a word of lane l lies in bank word + 2l, and the two words of
