@@ -143,17 +143,22 @@ module slice_ctrl #(
     end
   end
 
-  // horizontal taps, one lane at a time
-  logic [1:0] hstate;
-  logic [1:0] hlane;
-  logic [1:0] hpick;
-  logic       hany;
+  // horizontal taps, a lane a cycle: each lane's kernel word is read one
+  // cycle and loaded the next, and a lane is not picked again until its
+  // taps are in
+  logic [LANES-1:0] hbusy_read;
+  logic [LANES-1:0] hbusy_load;
+  logic [LANES-1:0] hwant;
+  logic [1:0]       hpick;
+  logic             hany;
+
+  assign hwant = htap_request & ~hbusy_read & ~hbusy_load;
 
   always_comb begin
     hany = 1'b0;
     hpick = '0;
     for (int l = LANES - 1; l >= 0; l--) begin
-      if (htap_request[l]) begin
+      if (hwant[l]) begin
         hany = 1'b1;
         hpick = 2'(l);
       end
@@ -162,28 +167,22 @@ module slice_ctrl #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hstate <= '0;
       hkern_read <= 1'b0;
       htap_load <= '0;
+      hbusy_read <= '0;
+      hbusy_load <= '0;
     end else begin
-      hkern_read <= 1'b0;
-      htap_load <= '0;
-      case (hstate)
-        2'd0: begin
-          if (hany) begin
-            hstate <= 2'd1;
-            hlane <= hpick;
-            hkern_read <= 1'b1;
-            hkern_addr <= {htap_group[4*hpick +: 4], hpick};
-          end
-        end
-        2'd1: begin
-          hstate <= 2'd2;
-          htap_load[hlane] <= 1'b1;
-          htap_mask <= kernel_mask & {32{kern_loaded[{1'b0, hkern_addr}]}};
-        end
-        default: hstate <= 2'd0;
-      endcase
+      hkern_read <= hany;
+      hbusy_read <= '0;
+      if (hany) begin
+        hkern_addr <= {htap_group[4*hpick +: 4], hpick};
+        hbusy_read[hpick] <= 1'b1;
+      end
+      hbusy_load <= hbusy_read;
+      htap_load <= hbusy_read;
+      if (hkern_read) begin
+        htap_mask <= kernel_mask & {32{kern_loaded[{1'b0, hkern_addr}]}};
+      end
     end
   end
 
