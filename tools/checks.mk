@@ -3,8 +3,13 @@
 # four-state simulation: $(1) file list, $(2) testbench top, $(3) seed, $(4) plusargs
 FOUR_STATE_SIM = poppy sim --threads 4 -f $(1) --top $(2) --seed $(3) $(4)
 
-# the top's testbench on the RTL: $(1) file list, $(2) testbench top, $(3) seed, $(4) plusargs
-BENCH_SIM = poppy sim --threads 4 -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps $(4)
+# the testbenches on the RTL: $(1) file list, $(2) testbench top, $(3) seed, $(4) plusargs;
+# BENCH_THREADS caps the threads of each run, its build included
+BENCH_THREADS ?= 4
+BENCH_SIM = poppy sim --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps $(4)
+
+# a parameter of the testbench's top: $(1) name, $(2) value
+BENCH_PARAM = -G$(1)=$(2)
 
 # Netlists run without their cells' specify blocks, so every cell is a zero
 # delay gate; the scan check gives its flop models their own 10 ps.
