@@ -36,7 +36,8 @@ ifneq ($(CHECK_SUFFIX),)
 	done; done
 endif
 
-.PHONY: own-checks scan-shift xcheck slvt-share clock-slew flat-timing clock-skew rate-checks rate-table
+.PHONY: own-checks scan-shift xcheck slvt-share clock-slew flat-timing clock-skew rate-checks rate-table \
+        slice-rate-checks slice-rate-sweep
 .PHONY: own-checks-selftest scan-shift-selftest xcheck-selftest slvt-share-selftest clock-slew-selftest \
         flat-timing-selftest clock-skew-selftest rate-checks-selftest
 
@@ -83,21 +84,53 @@ xcheck-selftest:
 
 # steady rate of low and short bands at the top's ports, one bench run a test;
 # a miss passes only while signoff/pending lists its open:rate- row
-RATE_TESTS   ?= rate_k8_b1 rate_k31_b1 rate_k17_b2 rate_short
+RATE_TESTS   ?= rate_k8_b1 rate_k31_b1 rate_k17_b2 rate_short rate_k4_b1 rate_k9_b1 rate_k5_b2 rate_k7_b3 rate_k3_b10
 RATE_REPLACE ?=
 RATE_OUT     ?= $(BUILD)/checks/rate
 # the base's and the bin's core clock
 RATE_PERIODS ?= 0.703 0.680
 RATE_PERIOD  ?= 0.703
+# simulator runs at once, each of BENCH_THREADS threads
+RATE_JOBS    ?= 4
+TOP_RATE_CHECK = python3 scripts/rate_checks.py --files $(RATE_OUT)/files.f $(RATE_REPLACE) --work $(RATE_OUT) \
+  --tests "$(RATE_TESTS)" --periods "$(RATE_PERIODS)" --jobs $(RATE_JOBS) \
+  --run "$(call BENCH_SIM,$(RATE_OUT)/files.f,dwe_tb,$(CHECK_SEED),{plusargs})"
+
+# the same at the slice's own ports, one input word offered every cycle; the
+# slice's cycles do not depend on the period, so each layer runs once
+SLICE_RATE_TESTS   ?= slice_k3_b6 slice_k3_b6_long slice_k3_b6_g2 slice_k8_b1 slice_k31_b1 slice_k17_b2 slice_short \
+                      slice_k4_b1 slice_k9_b1 slice_k5_b2 slice_k7_b3 slice_k3_b10
+SLICE_RATE_REPLACE ?=
+SLICE_RATE_OUT     ?= $(RATE_OUT)/slice
+SLICE_LANES        ?= 4
+slice_rate_run = --run "$(call BENCH_SIM,$(1)/files.f,slice_rate_tb,$(CHECK_SEED),$(call BENCH_PARAM,LANES,$(SLICE_LANES)) {plusargs})"
+SLICE_RATE_CHECK = python3 scripts/slice_rate.py check --files $(SLICE_RATE_OUT)/files.f $(SLICE_RATE_REPLACE) \
+  --work $(SLICE_RATE_OUT) --tests "$(SLICE_RATE_TESTS)" --jobs $(RATE_JOBS) $(call slice_rate_run,$(SLICE_RATE_OUT))
+
+# both levels run, and the target fails at the end if either failed
 rate-checks:
-	@python3 scripts/rate_checks.py --files $(RATE_OUT)/files.f $(RATE_REPLACE) --work $(RATE_OUT) --tests "$(RATE_TESTS)" \
-	  --periods "$(RATE_PERIODS)" \
-	  --run "$(call BENCH_SIM,$(RATE_OUT)/files.f,dwe_tb,$(CHECK_SEED),{plusargs})"
+	@status=0; \
+	$(TOP_RATE_CHECK) || status=1; \
+	$(SLICE_RATE_CHECK) || status=1; \
+	exit $$status
+
+slice-rate-checks:
+	@$(SLICE_RATE_CHECK)
+
+# figures only: the slice's share of the ideal over K, B and three strip widths
+SWEEP_KLENS ?= 3 4 5 6 7 8 9 10 11 16 17 24 31
+SWEEP_BANDS ?= 1 2 3 4 6 10 16
+SWEEP_STEPS ?= 3
+SWEEP_OUT   ?= $(SLICE_RATE_OUT)/sweep
+slice-rate-sweep:
+	@python3 scripts/slice_rate.py sweep --files $(SWEEP_OUT)/files.f --work $(SWEEP_OUT) --klens "$(SWEEP_KLENS)" \
+	  --bands "$(SWEEP_BANDS)" --steps $(SWEEP_STEPS) --lanes $(SLICE_LANES) --jobs $(RATE_JOBS) \
+	  --table $(SWEEP_OUT)/table.txt $(call slice_rate_run,$(SWEEP_OUT))
 
 # figures only: the steady rate of a grid of K and B
 rate-table:
 	@python3 scripts/rate_table.py --files $(RATE_OUT)/table/files.f --work $(RATE_OUT)/table --period $(RATE_PERIOD) \
-	  --run "$(call BENCH_SIM,$(RATE_OUT)/table/files.f,dwe_tb,$(CHECK_SEED),{plusargs})" | tee $(RATE_OUT)/table.txt
+	  --jobs $(RATE_JOBS) --run "$(call BENCH_SIM,$(RATE_OUT)/table/files.f,dwe_tb,$(CHECK_SEED),{plusargs})" | tee $(RATE_OUT)/table.txt
 
 rate-checks-selftest:
 	@bash tests/cases/rate-checks/run.sh

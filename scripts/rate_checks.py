@@ -13,7 +13,8 @@ import signal
 import subprocess
 import sys
 
-TESTS = ["rate_k8_b1", "rate_k31_b1", "rate_k17_b2", "rate_short"]
+TESTS = ["rate_k8_b1", "rate_k31_b1", "rate_k17_b2", "rate_short", "rate_k4_b1", "rate_k9_b1", "rate_k5_b2",
+         "rate_k7_b3", "rate_k3_b10"]
 
 
 def pending_row(test):

@@ -112,6 +112,54 @@ package dwe_model_pkg;
     return (num + den - 1) / den;
   endfunction
 
+  function automatic int int_sqrt(input int value);
+    int root;
+    root = 0;
+    while ((root + 1) * (root + 1) <= value)
+      root++;
+    return root;
+  endfunction
+
+  function automatic int log2_floor(input longint value);
+    int bits;
+    bits = 0;
+    while (value > 1) begin
+      value = value >>> 1;
+      bits++;
+    end
+    return bits;
+  endfunction
+
+  // shifts and multiplier that keep most results inside INT8 with some saturation
+  function automatic void choose_scaling(ref desc_t d, input int spread);
+    longint h_size;
+    longint v_size;
+    int hshift;
+    int vshift;
+    int vmult;
+    h_size = longint'(int_sqrt(int'(d.klen))) * 74 * spread;
+    hshift = log2_floor(h_size / 3000) + rng_range(-1, 1);
+    if (hshift < 0)
+      hshift = 0;
+    if (hshift > 15)
+      hshift = 15;
+    h_size = h_size >>> hshift;
+    if (h_size > 32767)
+      h_size = 32767;
+    if (h_size < 1)
+      h_size = 1;
+    v_size = longint'(int_sqrt(int'(d.klen))) * 74 * h_size;
+    vmult = rng_range(1, 65535);
+    vshift = log2_floor(v_size * vmult / 50) + rng_range(-1, 1);
+    if (vshift < 0)
+      vshift = 0;
+    if (vshift > 47)
+      vshift = 47;
+    d.hshift = hshift[7:0];
+    d.vshift = vshift[7:0];
+    d.vmult = vmult[15:0];
+  endfunction
+
   // descriptor coding
   function automatic logic [255:0] desc_pack(input desc_t d, input bit scramble);
     logic [255:0] data;
@@ -306,13 +354,12 @@ package dwe_model_pkg;
       kernels.hor_loaded[channel] = 1'b1;
   endfunction
 
-  // expected egress of an accepted layer, appended to beats
-  function automatic void layer_output(input desc_t d, input logic error_flag, const ref kernel_set_t kernels,
-                                       const ref byte image[], ref out_beat_t beats[$], input int layer_id);
+  // results of every channel of an accepted layer, indexed like the image
+  function automatic void layer_result(input desc_t d, const ref kernel_set_t kernels, const ref byte image[],
+                                       ref byte result[]);
     int width;
     int height;
     int klen;
-    int band;
     int channels;
     int reach;
     int in_zp;
@@ -323,17 +370,10 @@ package dwe_model_pkg;
     longint value;
     int position;
     int h_row [];
-    byte result [];
-    int strips;
-    int bands;
-    int total;
-    int index;
-    out_beat_t beat;
 
     width = int'(d.width);
     height = int'(d.height);
     klen = int'(d.klen);
-    band = int'(d.band);
     channels = GROUP_CHANNELS * int'(d.groups);
     reach = reach_left(klen);
     in_zp = int'($signed(d.in_zp));
@@ -374,6 +414,25 @@ package dwe_model_pkg;
         end
       end
     end
+  endfunction
+
+  // expected egress of an accepted layer, appended to beats
+  function automatic void layer_output(input desc_t d, input logic error_flag, const ref kernel_set_t kernels,
+                                       const ref byte image[], ref out_beat_t beats[$], input int layer_id);
+    int width;
+    int height;
+    int band;
+    byte result [];
+    int strips;
+    int bands;
+    int total;
+    int index;
+    out_beat_t beat;
+
+    width = int'(d.width);
+    height = int'(d.height);
+    band = int'(d.band);
+    layer_result(d, kernels, image, result);
 
     // egress order
     strips = strip_count(width, int'(d.strip_max));

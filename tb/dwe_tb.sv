@@ -394,54 +394,6 @@ module dwe_tb;
   // stimulus helpers
   bit scramble = 1'b1;
 
-  function automatic int int_sqrt(input int value);
-    int root;
-    root = 0;
-    while ((root + 1) * (root + 1) <= value)
-      root++;
-    return root;
-  endfunction
-
-  function automatic int log2_floor(input longint value);
-    int bits;
-    bits = 0;
-    while (value > 1) begin
-      value = value >>> 1;
-      bits++;
-    end
-    return bits;
-  endfunction
-
-  // shifts and multiplier that keep most results inside INT8 with some saturation
-  function automatic void choose_scaling(ref desc_t d, input int spread);
-    longint h_size;
-    longint v_size;
-    int hshift;
-    int vshift;
-    int vmult;
-    h_size = longint'(int_sqrt(int'(d.klen))) * 74 * spread;
-    hshift = log2_floor(h_size / 3000) + rng_range(-1, 1);
-    if (hshift < 0)
-      hshift = 0;
-    if (hshift > 15)
-      hshift = 15;
-    h_size = h_size >>> hshift;
-    if (h_size > 32767)
-      h_size = 32767;
-    if (h_size < 1)
-      h_size = 1;
-    v_size = longint'(int_sqrt(int'(d.klen))) * 74 * h_size;
-    vmult = rng_range(1, 65535);
-    vshift = log2_floor(v_size * vmult / 50) + rng_range(-1, 1);
-    if (vshift < 0)
-      vshift = 0;
-    if (vshift > 47)
-      vshift = 47;
-    d.hshift = hshift[7:0];
-    d.vshift = vshift[7:0];
-    d.vmult = vmult[15:0];
-  endfunction
-
   function automatic desc_t scaled_layer(input int width, input int height, input int klen, input int band,
                                           input int strip_max, input int groups);
     desc_t d;
@@ -1270,6 +1222,13 @@ module dwe_tb;
       "rate_k8_b1":  test_rate(scaled_layer(80, 24, 8, 1, 40, 1));
       "rate_k31_b1": test_rate(scaled_layer(2 * strip_limit(31, 1), 24, 31, 1, strip_limit(31, 1), 1));
       "rate_k17_b2": test_rate(scaled_layer(2 * strip_limit(17, 2), 24, 17, 2, strip_limit(17, 2), 1));
+      // short bands whose inner strip rows need at most 90% of the
+      // fabric's beats at 680 ps
+      "rate_k4_b1":  test_rate(scaled_layer(144, 24, 4, 1, 72, 1));
+      "rate_k9_b1":  test_rate(scaled_layer(80, 24, 9, 1, 40, 1));
+      "rate_k5_b2":  test_rate(scaled_layer(80, 24, 5, 2, 40, 1));
+      "rate_k7_b3":  test_rate(scaled_layer(120, 24, 7, 3, 60, 1));
+      "rate_k3_b10": test_rate(scaled_layer(36, 30, 3, 10, 18, 1));
 
       // strips of four columns at K = 3 need 3 beats a row for 4 cycles of
       // the lanes, 1.07 G beats/s at 703 ps, more than the fabric's 1.0 G,

@@ -36,4 +36,30 @@ expect timeout fail "timed out after 1 s" \
 expect silent_pass fail "the bench reported no miss" check silent_pass "$work/listed"
 expect mixed pass "listed misses: rate_k8_b1" check mixed "$work/listed" --tests "rate_k8_b1 rate_short"
 
+# The slice's check has no listed misses: a figure below its goal fails, and
+# so does every run that breaks. The sweep gives figures only, so a miss
+# passes there and a broken run does not.
+slice() {
+  local mode=$1 case=$2
+  shift 2
+  python3 scripts/slice_rate.py "$mode" --work "$work/$case" --run "bash $here/replay.sh $here/$case/{test}.log" "$@"
+}
+
+expect slice_good pass "slice_k3_b6 (K = 3, B = 6, S = 4, W = 8, H = 24, G = 1): PASS 99.3%" \
+  slice check slice_good --tests slice_k3_b6
+expect slice_below_goal fail "slice_k3_b6_long .*: FAIL 93.9% of the ideal, goal 95%, below the goal" \
+  slice check slice_below_goal --tests slice_k3_b6_long
+expect slice_no_figure fail "FAIL no FIGURE slice_k3_b6_share line" slice check slice_no_figure --tests slice_k3_b6
+expect slice_mismatch fail "FAIL result mismatch: output mismatch at word 0" slice check slice_mismatch --tests slice_k3_b6
+expect slice_silent_pass fail "the bench reported no miss" slice check slice_silent_pass --tests slice_k3_b6
+expect slice_crash fail "exit 139 without a bench verdict" \
+  python3 scripts/slice_rate.py check --tests slice_k3_b6 --work "$work/slice_crash" \
+  --run "bash $here/replay.sh $here/slice_crash/{test}.log 139"
+expect slice_timeout fail "timed out after 1 s" \
+  python3 scripts/slice_rate.py check --tests slice_k3_b6 --work "$work/slice_timeout" --run "sleep 5" --timeout 1
+expect slice_unknown fail "unknown tests: slice_k99" slice check slice_good --tests "slice_k3_b6 slice_k99"
+expect slice_jobs fail "allowed 1 to 4" slice check slice_good --tests slice_k3_b6 --jobs 5
+expect sweep_figures pass "  8   1   39.7%  39.7%  10: 39.7%" slice sweep sweep_figures --klens 8 --bands 1 --steps 1
+expect sweep_broken fail "1 of 1 runs gave no figure" slice sweep sweep_broken --klens 8 --bands 1 --steps 1
+
 verdict rate-checks
