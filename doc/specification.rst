@@ -95,54 +95,82 @@ reference model's stall-free figure beside it, and fails when a measured
 figure is below its goal.
 
 Between a layer's first and last band, the lanes sustain at least 95% of the
-peak wherever a column's reads take no more cycles than its
-``B x ceil(K/8)`` (see Vertical pass), the bands are long enough for the
-horizontal pass to stay a band ahead, and the fabric delivers the layer's
-input beats in time. ``make rate-table`` measures a grid of layers two
-strips wide and 24 rows high. On commit a401803, at 703 and at 680 ps, every
-layer with B of 3 or more reached 98.3% of its peak or more, B = 2 reached
-99.7% or more from K = 16, and B = 1 reached 99.8% at K = 31. Bands of one
-row below K = 31 (40% to 93%) and of two rows at K = 3, 8 and 9 (76% to 93%)
-stay below 95%, bound by the read width and by the horizontal pass's turn
-between bands. ``make rate-checks`` measures four layers at 703 and 680 ps,
-from the first beat of the second band to the first beat of the
-last band, and fails below 95% of the peak unless the layer is a listed miss
-(figures of commit b7d26f3):
+peak on every accepted K, B and strip width wherever the inner strip rows need
+at most 90% of the input rate, one beat a ``fab_clk`` cycle at the top (see
+Ingress load) and one input word a cycle at a slice. ``make rate-checks``
+measures 18 runs of the top's testbench and 12 of the slice's own rate bench
+(``slice_rate_tb``: one input word offered every cycle, the output always
+ready, every output word checked against the reference model), each from the
+first output of the second band to the first output of the last band, and
+fails below 95% of the peak. Figures of commit 2a3c717:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Layer (G = 1)
+     - Layer (G = 1, two strips wide)
      - Peak
      - Measured at 703 ps
      - Measured at 680 ps
+   * - ``rate_k4_b1``
+     - K = 4, B = 1, H = 24, S = 72
+     - 16
+     - 15.68
+     - 15.67
    * - ``rate_k8_b1``
-     - K = 8, B = 1, W = 80, H = 24, S = 40
+     - K = 8, B = 1, H = 24, S = 40
      - 16
-     - 6.40 (listed miss)
-     - 6.40 (listed miss)
-   * - ``rate_k31_b1``
-     - K = 31, B = 1, W = 64, H = 24, S = 32
-     - 4
-     - 3.99
-     - 3.99
+     - 15.72
+     - 15.71
+   * - ``rate_k9_b1``
+     - K = 9, B = 1, H = 24, S = 40
+     - 8
+     - 8.00
+     - 8.00
+   * - ``rate_k5_b2``
+     - K = 5, B = 2, H = 24, S = 40
+     - 16
+     - 15.90
+     - 15.90
+   * - ``rate_k7_b3``
+     - K = 7, B = 3, H = 24, S = 60
+     - 16
+     - 16.01
+     - 16.00
+   * - ``rate_k3_b10``
+     - K = 3, B = 10, H = 30, S = 18
+     - 16
+     - 16.01
+     - 16.02
    * - ``rate_k17_b2``
-     - K = 17, B = 2, W = 100, H = 24, S = 50
+     - K = 17, B = 2, H = 24, S = 50
      - 5.33
-     - 5.32
-     - 5.32
+     - 5.33
+     - 5.33
+   * - ``rate_k31_b1``
+     - K = 31, B = 1, H = 24, S = 32
+     - 4
+     - 4.00
+     - 4.00
    * - ``rate_short``
-     - K = 3, B = 6, W = 24, H = 48, S = 6
+     - K = 3, B = 6, H = 48, S = 6
      - 16
-     - 15.34
-     - 15.30
+     - 16.01
+     - 16.01
 
-At K = 8 and B = 1 a column of eight rows that starts inside a word spans
-three words, which take two read cycles against one cycle of the lanes, and
-a pair that wraps the ring of three words takes a further cycle. Strips of
-four columns at K = 3 need more input beats than the fabric delivers at
-1.0 GHz, so ``rate_short`` uses strips of six.
+At the slice, K = 3 and B = 6 on strips of four columns reach 100% of one
+output a lane a cycle on 24 and on 48 rows, and 96.0% with a group change on
+24 rows; the top's layers reach 98.3% (K = 8, B = 1) to 100%.
+``make rate-table`` measures a grid of K from 3 to 31 and B from 1 to 4 at the
+top, and ``make slice-rate-sweep`` measures K from 3 to 31, ten band heights
+from 1 to 16 and three strip widths each at the slice. On commit 2a3c717 every
+layer of the grid reached 97.7% of its peak or more at 703 and at 680 ps, and
+every layer of the sweep 95% or more except three on strips of eight columns,
+whose inner rows need 87.5% of the input word rate: K = 7 with B = 1 (87.8%),
+and K = 6 and 7 with B = 2 (91.0% and 90.3%). There the horizontal pass has no
+spare cycle, and each of its writes to a word that the vertical pass reads in
+the same cycle waits a cycle. The fabric cannot feed these layers at the top
+(1.24 G beats/s).
 
 Data flow
 ---------
@@ -215,6 +243,14 @@ therefore needs ``2B + K - 1`` rows, rounded up to whole words:
 
    ``R = 4 x ceil((2B + K - 1) / 4)``, with ``S x R <= 1024``.
 
+The descriptor is accepted by this rule. The slice then grows the ring to the
+even number of words, up to 16 a column, that ``S`` leaves in a lane's quarter
+(``4 x floor(256 / S)`` rows, rounded down to a multiple of 8), where a
+column's words, read two a cycle, fit its ``B x ceil(K/8)`` cycles. The spare
+rows let the horizontal pass run ahead of the vertical one on narrow strips. A
+column that reaches past its ring reads its first words once (see Vertical
+pass), so those rings keep their size.
+
 .. list-table::
    :header-rows: 1
 
@@ -255,27 +291,46 @@ Vertical pass
 
 For each band and each column of the strip, a lane walks down the column with
 a 32-entry INT16 window. It reads two words (eight rows) a cycle from two
-consecutive banks through the ``turn_reader`` crossbar (8 to 2 x LANES), so
-lanes in step use separate bank pairs. It multiplies eight taps a cycle
+banks of different parity through the ``turn_reader`` crossbar (8 to
+2 x LANES), so lanes in step use separate banks. It multiplies eight taps a cycle
 against its vertical kernel and accumulates over ``ceil(K/8)`` phases. The sum
 is requantized by ``VMULT``, ``VSHIFT`` and ``OUT_ZP`` and saturated to INT8.
 
-A column's words are read into a shadow window while the lane computes the
-column before it. The first read of a column may go up to two cycles before
-the shadow is copied into the working window, because its data lands after
-the copy, so the reads of successive columns run back to back. A column
-therefore costs ``B x ceil(K/8)`` cycles or its read cycles, whichever is
-more. A column whose ``B + K - 1`` rows start at row ``o`` of a word spans
-``n = ceil((o + B + K - 1) / 4)`` words and takes ``ceil(n / 2)`` read cycles.
-A pair of words that wraps the ring takes two cycles, since both words can
-lie in one bank, unless the ring is a multiple of eight words or the second
-word holds no row of the column. A column longer than an even ring writes its
-last block from its first read instead of reading the same words again.
+A column costs ``B x ceil(K/8)`` cycles, and a band of a strip of width
+``w`` costs ``w x B x ceil(K/8)``. A column's words are read into a shadow
+window while the lane computes the columns before it. The first read of a
+column goes while up to three columns wait to be copied into the working
+window, provided the column before it is copied within two cycles, since its
+data lands three cycles after the read. The reader knows this from the lane's
+issues left, the lane cycles of the waiting columns, the cycle in which their
+last read lands, the lane's credit and its taps.
+
+A column whose ``B + K - 1`` rows start at row ``o`` of a word spans
+``n = ceil((o + B + K - 1) / 4)`` words. Each half of a lane's read has its
+own word, bank rotation and shadow block, so the two words of a read are any
+two words of the column that lie in banks of different parity, or one word
+twice. A column reads ``ceil(n / 2)`` times in pairs of words that start at
+even word indices. On a ring of an odd number of words, the pair that wraps
+the ring holds two words of one parity. A column that holds that pair at an
+even index therefore reads skewed: its first word alone (with the word past
+the ring, the same word, where the column reaches it), then pairs that start
+at odd indices. A column longer than a ring of an even number of words writes
+its last block from its first read instead of reading the same words again.
+A band of one row at K = 8, 16 or 24 runs as a band of two rows on the same
+ring, since a column of K rows that starts inside a word spans one word more
+than its one cycle reads. The slice's output order (see Reorder buffer and
+egress) follows the band height that it runs; the egress order does not
+depend on it.
 
 The next band's setup is computed while the current band is read, and it
-loads in the cycle of the current band's last read, so a band costs ``w``
-times its column cost. The horizontal pass fills the ring rows of the next
-band in that time.
+loads in the cycle of the current band's last read. As it loads, the rows that
+only the band before read are released to the horizontal pass, and the rows
+that only the loading band reads are offered behind its reads: a row may
+start into them, and each of its columns waits until the band has read that
+column. The horizontal pass therefore fills the next band's rows while the
+current band is read, also across a strip or group change. The lanes start
+each horizontal row together, so that their writes stay in step and never
+meet on a bank.
 
 Reorder buffer and egress
 ~~~~~~~~~~~~~~~~~~~~~~~~~
