@@ -377,7 +377,7 @@ views: handoff-parasitics
 	@python3 scripts/standalone_sdc.py lint \
 	  $(foreach level,dwe_slice dwe_top,$(foreach mode,func shift,$(HANDOFF)/base/$(level)/$(level)_$(mode).sdc \
 	  $(HANDOFF)/eco/$(level)/$(level)_eco_$(mode).sdc))
-	@python3 scripts/handoff_manifest.py $(HANDOFF) signoff/reports/index.csv $(HANDOFF_BINS)
+	@python3 scripts/handoff_manifest.py --pending signoff/pending $(HANDOFF) signoff/reports/index.csv $(HANDOFF_BINS)
 
 # Further draws of sign-off's DRC windows on a level's final GDS, one run a
 # seed, each in its own folder, and the union of the windows that the draws

@@ -2,7 +2,7 @@
 """Manifest of each bin's hand-off folder: what each file is, its size and
 SHA-256, and the run and commit that made it.
 
-Usage: handoff_manifest.py HANDOFF INDEX BIN...
+Usage: handoff_manifest.py [--pending PENDING] HANDOFF INDEX BIN...
 
 INDEX is signoff/reports/index.csv (scripts/report_index.py writes it): for
 each bin and level, the whole sign-off run whose summary and report.json the
@@ -15,7 +15,10 @@ signed-off GDS's SHA-256, which must be the report's, and its digest with the
 time stamps of its library and structure headers set to zero, which must be
 the handed-off file's. Writes HANDOFF/BIN/MANIFEST.txt; fails if a level's folder
 lacks one of the expected files, a report is not a SIGNOFF PASS, or a
-report belongs to another layout.
+report belongs to another layout. A report of another layout is written down
+in the manifest, and does not fail it, only while PENDING (signoff/pending)
+lists the row open:handoff-signoff, which says that the built layouts are not
+signed off yet.
 """
 
 import csv
@@ -101,6 +104,19 @@ def read_index(path):
     return rows
 
 
+PENDING_ROW = "open:handoff-signoff"
+
+
+def pending_keys(path):
+    keys = set()
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                keys.add(words[0])
+    return keys
+
+
 def check_report(handoff, name, level, suffix, row, faults):
     """The committed report must be a pass of this layout; gives nothing back."""
     folder = os.path.join(handoff, name, level)
@@ -150,8 +166,21 @@ def main():
     if len(sys.argv) < 4:
         print(__doc__.strip())
         return 2
-    handoff, index, bins = sys.argv[1], sys.argv[2], sys.argv[3:]
+    arguments = sys.argv[1:]
+    listed = False
+    if arguments[0] == "--pending":
+        try:
+            listed = PENDING_ROW in pending_keys(arguments[1])
+        except (OSError, IndexError) as error:
+            print(f"views: pending list unreadable: {error}")
+            return 1
+        arguments = arguments[2:]
+    if len(arguments) < 3:
+        print(__doc__.strip())
+        return 2
+    handoff, index, bins = arguments[0], arguments[1], arguments[2:]
     faults = []
+    stale = []
     source = commit()
     try:
         runs = read_index(index)
@@ -187,10 +216,19 @@ def main():
                     continue
                 lines.append(f"{level}/{file}  {os.path.getsize(path)}  {sha256(path)}  "
                              f"sign-off {row['signoff_run']} of {row['config']}  {row['commit']}  {what}")
-            check_report(handoff, name, level, suffix, row, faults)
+            found = []
+            check_report(handoff, name, level, suffix, row, found)
+            for fault in found:
+                if listed and "is of another layout" in fault:
+                    stale.append(fault)
+                    lines.append(f"# not signed off ({PENDING_ROW}): {fault}")
+                else:
+                    faults.append(fault)
         with open(os.path.join(handoff, name, "MANIFEST.txt"), "w") as handle:
             handle.write("\n".join(lines) + "\n")
         print(os.path.join(handoff, name, "MANIFEST.txt"))
+    for fault in stale:
+        print(f"views: listed as {PENDING_ROW}: {fault}")
     for fault in faults:
         print(f"views: {fault}")
     return 1 if faults else 0

@@ -97,6 +97,23 @@ make_handoff "$work/no_database"
 rm "$work/no_database/base/dwe_top/dwe_top.odb"
 expect no_database fail "dwe_top.odb is missing or empty" manifest no_database
 
+# a report of another layout passes only while the pending list names the
+# unsigned layouts, and a report that is not a pass fails all the same
+printf 'open:handoff-signoff the built layouts are not signed off\n' > "$work/pending_listed"
+printf 'open:other-row something else\n' > "$work/pending_other"
+make_handoff "$work/listed"
+echo "changed after sign-off" >> "$work/listed/base/dwe_slice/dwe_slice.def"
+expect listed pass "listed as open:handoff-signoff" python3 scripts/handoff_manifest.py --pending "$work/pending_listed" \
+  "$work/listed" "$work/listed/index/index.csv" base
+expect listed_other_row fail "is of another layout" python3 scripts/handoff_manifest.py --pending "$work/pending_other" \
+  "$work/listed" "$work/listed/index/index.csv" base
+make_handoff "$work/listed_not_pass"
+sed -i 's/"PASS"/"OPEN"/' "$work/listed_not_pass/base/dwe_slice/dwe_slice_signoff_report.json"
+expect listed_not_pass fail "is OPEN, not PASS" python3 scripts/handoff_manifest.py --pending "$work/pending_listed" \
+  "$work/listed_not_pass" "$work/listed_not_pass/index/index.csv" base
+expect no_pending_file fail "pending list unreadable" python3 scripts/handoff_manifest.py --pending "$work/absent" \
+  "$work/good" "$work/good/index/index.csv" base
+
 printf 'broken' > "$work/broken.gds"
 expect broken_gds fail "broken GDS record" python3 -c "
 import sys; sys.path.insert(0, 'scripts')
