@@ -82,3 +82,7 @@ s37,2026-12-28,dwe_slice,sign-off of the 1.47 GHz bin (s35 layout; make signoff-
 t45,2026-12-28,dwe_top,sign-off of the 1.42 GHz base (t43 layout with s34; levels on s36; commit 9944fe1; SIGNOFF PASS),+26.3,0.0,+15.1,0,0,7563,42611
 t46,2026-12-28,dwe_top,sign-off of the 1.47 GHz bin (t44 layout with s35; commit dd2bbd9; SIGNOFF FAIL on levels alone: its slice GDS was a second stream of s35 with other dates than the one s37 judged),,,,,,,
 t47,2026-12-28,dwe_top,sign-off of the 1.47 GHz bin (t44 layout with s35; levels on s37; commit dd2bbd9; SIGNOFF PASS),+15.9,0.0,+15.1,0,0,7580,42824
+s38,2026-12-28,dwe_slice,GDS of the 1.42 GHz base (RTL of commit 2a3c717; make ci-flow; not signed off),+11.9,0.0,+7.5,0,0,17973,116014
+t48,2026-12-28,dwe_top,GDS of the 1.42 GHz base (with s38; commit 2a3c717; make ci-flow; not signed off),+31.2,0.0,+14.7,0,0,7648,43429
+s39,2026-12-28,dwe_slice,ECO round of the 1.47 GHz bin on s38 (at 680 ps; 1.39% touched; not signed off),+2.8,0.0,+11.5,0,0,18017,116593
+t49,2026-12-28,dwe_top,ECO round of the 1.47 GHz bin on t48 (at 680 ps; 0.63% touched; not signed off),+13.6,0.0,+17.6,0,0,7666,43646

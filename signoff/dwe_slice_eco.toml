@@ -69,14 +69,10 @@ reason = "scan chains are stitched in the layout after the first global placemen
 start = "$base/final.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # The round moves no start cell that it does not resize (eco/eco_round.tcl
-# puts such a cell back and fails on one that stands elsewhere). These five
-# it resized, and the legalization set each on the nearest free site:
-#   _138174_, AO21x1 to AO21x2 SLVT, 0.054 um west;
-#   _148990_, AO221x1 to AO221x2 LVT, 0.054 um west;
-#   _181951_, AO21x1 LVT to AO21x2 SLVT, 0.054 um west;
-#   g_vpass[3].u_vpass.op_tap[6][2]$_DFF_P_, SDFHx1 to SDFHx2 SLVT, 0.054 um west;
-#   rebuffer10736, INVx8 to INVx6 SLVT, 1.03 um west and three rows down.
-except = ["_138174_", "_148990_", "_181951_", "g_vpass[3].u_vpass.op_tap[6][2]$_DFF_P_", "rebuffer10736"]
+# puts such a cell back and fails on one that stands elsewhere). These
+# 60 it resized, and the legalization set each on the nearest free
+# site (the round's moved_resized list on the layouts of commit 2a3c717).
+except = ["_123562_", "_123933_", "_124691_", "_132295_", "_141166_", "_145225_", "_148923_", "_149608_", "_159230_", "_161031_", "_163674_", "_163677_", "_163678_", "_171686_", "_171854_", "_179873_", "_179912_", "_180062_", "_180124_", "_184330_", "_186218_", "_186833_", "_187188_", "_187589_", "_187678_", "_187688_", "_187931_", "_188026_", "_189640_", "_192374_", "_192520_", "_192669_", "_192737_", "g_hpass[0].u_hpass.op_value[0][1]$_DFF_P_", "g_hpass[1].u_hpass.op_tap[4][0]$_DFF_P_", "g_hpass[2].u_hpass.add_first$_DFF_P_", "g_hpass[3].u_hpass.op_tap[0][1]$_DFF_P_", "g_vpass[0].u_vpass.op_tap[6][2]$_DFF_P_", "g_vpass[1].u_vpass.op_tap[1][0]$_DFF_P_", "g_vpass[1].u_vpass.op_tap[5][3]$_DFF_P_", "g_vpass[3].u_vpass.op_value[6][1]$_DFF_P_", "rebuffer10170", "rebuffer15018", "rebuffer15794", "rebuffer15869", "rebuffer15880", "rebuffer15979", "rebuffer16779", "rebuffer16809", "rebuffer18189", "rebuffer252", "rebuffer336", "remap13746", "remap14342", "remap15262", "remap16488", "remap17861", "remap17871", "u_ingress.width[0]$_DFFE_PP_", "u_reader.rows[1]$_DFF_P_"]
 reason = "cells that the ECO round resized, legalized on the nearest free site; the round moves no other start cell and removes none"
 
 # One round may touch 4% of the start's standard cells. placed_cells counts

@@ -131,11 +131,11 @@ keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placeme
 # V7 and V8 carry the power grid alone.
 layers = ["V7", "M8", "V8", "M9"]
 # The round moves no start cell that it does not resize (eco/eco_round.tcl
-# puts such a cell back and fails on one that stands elsewhere). This one it
-# resized to a wider cell, which the legalization set on the nearest free
-# site: rebuffer4423, BUFx6f to BUFx12f SLVT, one row down.
-except = ["rebuffer4423"]
-reason = "a cell that the ECO round resized to a wider cell, legalized on the nearest free site; the round moves no other start cell and removes none"
+# puts such a cell back and fails on one that stands elsewhere). These
+# 5 it resized, and the legalization set each on the nearest free
+# site (the round's moved_resized list on the layouts of commit 2a3c717).
+except = ["_41198_", "load_slew12888", "rebuffer2592", "rebuffer6952", "rebuffer6974"]
+reason = "cells that the ECO round resized, legalized on the nearest free site; the round moves no other start cell and removes none"
 
 # One round may touch 4% of the start's standard cells. placed_cells counts
 # the final layout, which has the added cells and lacks the removed ones.
