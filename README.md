@@ -51,6 +51,39 @@ Status at release 1.1:
   configuration. t47 ran with the further fold layers of commit dd2bbd9
   (bench only).
 
+## Since release 1.1: the vertical pass at its stated rate, not signed off
+
+Main (commits from b1b5efc to 2a3c717 in `rtl/`) repairs the rate of short
+bands: a column now costs `B x ceil(K/8)` cycles and a band
+`w x B x ceil(K/8)` (specification, Vertical pass and Throughput). The
+reader reads up to three columns ahead, each half of a read has its own word
+and block, odd rings read skewed, the next band's rows are released as it
+loads and offered behind its reads, the lanes start rows together, the ring
+grows into the words that narrow strips leave, one-row bands at K = 8, 16
+and 24 run as two rows, and the horizontal taps load a lane a cycle. Every
+bench run passes bit for bit, and `make rate-checks` (18 top runs at 703 and
+680 ps, 12 slice runs) passes with no pending row; `rate_k8_b1` went from
+6.40 to 15.72 channel-pixels a cycle.
+
+**These layouts are not signed off.** The flow built both levels from this
+RTL and the bin's ECO rounds ran on them (runs s38, t48, s39 and t49,
+`make ci-flow` on commit 2a3c717), and the landing check's parts passed on
+them (function checks, layout gate, early constraint check, floorplan,
+placement and feed-point checks, equivalence of the routed netlists, rate
+checks), but no whole sign-off ran. Release 1.1 (commit 1bd047e) stays the
+signed-off hand-off, and the table below is of its layouts; `make views`
+builds the hand-off of the new layouts and its manifest writes the committed
+reports down as reports of another layout (`open:handoff-signoff`).
+
+| figure (flow's extraction) | base, 703 ps | run | bin, 680 ps | run |
+| --- | --- | --- | --- | --- |
+| setup at SS, slice | +11.9 ps | s38 | +2.8 ps | s39 |
+| setup at SS, top | +31.2 ps | t48 | +13.6 ps | t49 |
+| hold at FF, slice and top | +7.5 ps, +14.7 ps | s38, t48 | +11.5 ps, +17.6 ps | s39, t49 |
+| router markers | 0, 0 | s38, t48 | 0, 0 | s39, t49 |
+| cells, slice and top | 116,014 and 43,429 | s38, t48 | 116,593 and 43,646 | s39, t49 |
+| cells touched by the ECO round | | | 1.39% and 0.63% | s39, t49 |
+
 ## Targets and results
 
 Each figure names the run that made it (`runs/runs.csv`, the records in
@@ -78,7 +111,7 @@ on the kit's abstract, typical-only SRAM views are estimates (see
 | routing | no overflow, no router marker | 0 markers | s36, t45 | 0 markers | s37, t47 |
 | K = 8 rate, workload | >= 15.2 channel-pixels a cycle (stall-free 16) | 15.28 | s36, t45 (`bench`) | 15.26 (fabric at 1 GHz against 680 ps) | s37, t47 |
 | K = 31 rate, workload | >= 3.8 (stall-free 4) | 3.95 | s36, t45 | 3.95 | s37, t47 |
-| rate of low and short bands | 95% of the peak | K = 31, B = 1: 3.99; K = 17, B = 2: 5.32; K = 3, B = 6: 15.34; K = 8, B = 1: 6.40 (miss) | `make rate-checks` | 3.99, 5.32, 15.30; 6.40 (miss) | `make rate-checks` at 680 ps |
+| rate of low and short bands | 95% of the peak | K = 31, B = 1: 3.99; K = 17, B = 2: 5.32; K = 3, B = 6: 15.34; K = 8, B = 1: 6.40 (miss) | `make rate-checks` on the RTL of release 1.1 | on main (commit 2a3c717): every one of 18 runs at 703 and 680 ps and 12 slice runs at 95% or more, K = 8, B = 1: 15.72 | `make rate-checks` |
 | cells, slice | about 72,000; sign-off fits 110,000 synthesized | 105,147 synthesized, 115,602 routed | s36 | 116,179 routed | s37 |
 | cells, top | about 30,000 | 28,167 synthesized, 42,611 routed | t45 | 42,824 routed | t47 |
 | die area | slice at most 40,817 um2, top 248,285 um2 | 297.0 x 137.43 um, 610.2 x 406.89 um | s36, t45 (`goals`) | the same (frozen) | s37, t47 (`frozen`) |
@@ -113,18 +146,18 @@ engine, and which views, database and report belong to which bin.
 The rows of `signoff/pending` (the project's own rows; no sign-off check
 fails) and what else is not done:
 
-- Bands of one row below K = 31 and of two rows at K = 3, 8 and 9 run below
-  the 95% of the peak that the requirements ask for on every layer: 40% to
-  93% and 76% to 93% (`make rate-table`, commit a401803). A lane reads two
-  words (eight rows) a cycle, and a column that starts inside a word spans
-  one word more than its rows fill, so such columns take more read cycles
-  than their `B x ceil(K/8)`; where the reads fit (K = 9, B = 2), the
-  horizontal pass's turn between short bands costs the rest. The rate check
-  `rate_k8_b1` (6.40 against 15.20) stays in as a listed miss
-  (`open:rate-k8-b1`, `open:rate-low-bands`).
+- The layouts of main's RTL are not signed off (see above): no whole
+  sign-off, own checks, reader timing or DRC draw ran on s38, t48, s39 and
+  t49 (`open:handoff-signoff`).
+- At the slice, three layers on strips of eight columns, whose inner rows
+  need 87.5% of the input word rate, stay below 95%: K = 7 with B = 1
+  (87.8%), K = 6 and 7 with B = 2 (91.0%, 90.3%) (`make slice-rate-sweep`,
+  commit 2a3c717; `open:rate-narrow-strips`). The fabric cannot feed them at
+  the top.
 - Mutants that survive the bench, each with the reason found in the RTL:
-  slice s94, s98, s100 and s108 (s36, s37), top t19 and t95 (t45, t47). The
-  bars are met (slice 30 of 30 and 16 of 20, top 29 of 30 and 19 of 20).
+  slice s94, s97, s99 and s108, top t19 (the landing check's run on main's
+  RTL), and slice s90, which only stops the third column of read-ahead; the
+  rate checks would catch it, but they are not among sign-off's bench runs.
 - The top's drop is judged with its supplies held along its whole M9 pins,
   since no bump map has been given: 0.88% and 0.89% in the base (t45),
   0.90% and 0.92% in the bin (t47), against 2%. The chip's bumps must give the
@@ -208,7 +241,8 @@ the routed netlists with the RTL. The function checks of both levels run
 side by side and beside the flow, and the checks after the flow run side by
 side, with the self-tests of the hand-off manifest and of the DRC window
 union, and the rate checks of low and short bands at 703 and 680 ps (`make
-rate-checks`, about 5 s; a miss fails unless `signoff/pending` lists it)
+rate-checks`, about 15 s, the top's runs and the slice's own rate bench;
+a top run's miss fails unless `signoff/pending` lists it)
 with their self-test. `build/ci/times.txt` gives each part's time.
 
 The ECO rounds take the base's hand-off extraction, so each base level is
