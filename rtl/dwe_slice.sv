@@ -140,6 +140,7 @@ module dwe_slice #(
   logic [2*LANES-1:0]  wr_slot;
   logic [16*LANES-1:0] wr_data;
   logic [LANES-1:0]    row_done;
+  logic [LANES-1:0]    wr_end;
   logic [LANES-1:0]    stall;
   logic [11:0]         rows_done;
 
@@ -223,7 +224,7 @@ module dwe_slice #(
       .wr_addr          (wr_addr[7*l +: 7]),
       .wr_slot          (wr_slot[2*l +: 2]),
       .wr_data          (wr_data[16*l +: 16]),
-      .row_done         (row_done[l]),
+      .wr_end           (wr_end[l]),
       .stall            (stall[l])
     );
   end
@@ -246,7 +247,9 @@ module dwe_slice #(
     .wr_addr    (wr_addr),
     .wr_slot    (wr_slot),
     .wr_data    (wr_data),
+    .wr_end     (wr_end),
     .stall      (stall),
+    .row_done   (row_done),
     .rd_en      (rd_en),
     .rd_addr    (rd_addr),
     .bank_wen   (bank_wen),

@@ -42,7 +42,7 @@ module hpass_lane #(
   output logic [6:0]   wr_addr,
   output logic [1:0]   wr_slot,
   output logic [15:0]  wr_data,
-  output logic         row_done,
+  output logic         wr_end,
   input  logic         stall
 );
 
@@ -51,11 +51,12 @@ module hpass_lane #(
 
   // one gate per stage keeps the stall fanout small
   logic [STAGES-1:0] gclk;
+  logic              hold;
 
   for (genvar s = 0; s < STAGES; s++) begin : g_gate
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (!stall || !rst_n),
+      .enable      (!hold || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (gclk[s])
     );
@@ -180,16 +181,15 @@ module hpass_lane #(
   logic [11:0] seq_ahead;
   logic [11:0] part_ahead;
   logic [11:0] row_seq;
-  logic        slot_ok;
 
   assign phase_end = phase == last_phase;
   assign column_end = column == span - 9'd1;
   assign shift = phase_end && !column_end && offset == 3'd7;
   assign need_append = shift && more;
-  assign issue = active && slot_ok && (!need_append || (head_valid && !head_shadow));
+  assign issue = active && (!need_append || (head_valid && !head_shadow));
   // A row starts once the vertical pass has released its ring slot, or once
-  // only the loaded band still reads the slot; its columns then wait behind
-  // that band's reads.
+  // only the loaded band still reads the slot; its writes then wait behind
+  // that band's reads, column by column, at the write stage.
   assign seq_ahead = next_seq - release_seq;
   assign part_ahead = next_seq - part_seq;
   assign seq_ok = seq_ahead < {5'd0, ring_rows} || part_ahead < {5'd0, ring_rows};
@@ -200,41 +200,10 @@ module hpass_lane #(
   assign start_ready = full && seq_ok && taps_ok && (!active || (issue && phase_end && column_end));
   assign start = start_all;
   assign shadow_load = head_valid && head_shadow && !full;
-  assign pop = (shadow_load || (issue && need_append)) && !stall;
+  assign pop = (shadow_load || (issue && need_append)) && !hold;
 
   assign tap_request = full && !active && !taps_ok;
 
-  // Column clearance, one cycle ahead. Releases only grow, so a clearance
-  // taken a cycle early still holds, and it covers the column after this one.
-  logic [11:0] check_seq;
-  logic [8:0]  check_low;
-  logic [8:0]  check_high;
-  logic [11:0] check_free;
-  logic [11:0] check_part;
-
-  always_comb begin
-    if (start && !stall) begin
-      check_seq = next_seq;
-      check_low = '0;
-      check_high = '0;
-    end else begin
-      check_seq = row_seq;
-      check_low = column;
-      check_high = column + 9'd1;
-    end
-  end
-
-  assign check_free = check_seq - release_seq;
-  assign check_part = check_seq - part_seq;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || layer_go) begin
-      slot_ok <= 1'b0;
-    end else begin
-      slot_ok <= check_free < {5'd0, ring_rows}
-                 || (check_part < {5'd0, ring_rows} && (check_high < part_columns || check_low >= part_span));
-    end
-  end
   assign tap_group_wanted = next_group;
 
   always_ff @(posedge gclk[0]) begin
@@ -313,7 +282,7 @@ module hpass_lane #(
   logic        op_valid;
   logic        op_first;
   logic        op_last;
-  logic [10:0] op_tag;
+  logic [31:0] op_tag;
   logic [8:0]  op_value [8];
   logic [7:0]  op_tap [8];
 
@@ -329,7 +298,7 @@ module hpass_lane #(
     end
     op_first <= phase == 2'd0;
     op_last <= phase_end;
-    op_tag <= {word, slot_low, phase_end && column_end};
+    op_tag <= {row_seq, column, word, slot_low, phase_end && column_end};
     for (int j = 0; j < 8; j++) begin
       op_value[j] <= pick[offset+j];
       op_tap[j] <= tap[8*phase+j];
@@ -340,7 +309,7 @@ module hpass_lane #(
   logic        mul_valid;
   logic        mul_first;
   logic        mul_last;
-  logic [10:0] mul_tag;
+  logic [31:0] mul_tag;
   logic [16:0] product [8];
 
   always_ff @(posedge gclk[2]) begin
@@ -361,7 +330,7 @@ module hpass_lane #(
   logic        add_valid;
   logic        add_first;
   logic        add_last;
-  logic [10:0] add_tag;
+  logic [31:0] add_tag;
   logic [18:0] sum_low;
   logic [18:0] sum_high;
 
@@ -380,7 +349,7 @@ module hpass_lane #(
 
   // accumulate over the phases
   logic        acc_valid;
-  logic [10:0] acc_tag;
+  logic [31:0] acc_tag;
   logic [21:0] acc;
 
   always_ff @(posedge gclk[4]) begin
@@ -397,10 +366,12 @@ module hpass_lane #(
 
   // rounding shift and saturation
   logic        round_valid;
-  logic [10:0] round_tag;
+  logic [31:0] round_tag;
   logic [22:0] rounded;
   logic [22:0] shifted;
-  logic        wr_end;
+  logic        wr_full;
+  logic [11:0] wr_seq;
+  logic [8:0]  wr_column;
 
   always_ff @(posedge gclk[5]) begin
     if (!rst_n) begin
@@ -416,9 +387,9 @@ module hpass_lane #(
 
   always_ff @(posedge gclk[6]) begin
     if (!rst_n) begin
-      wr_valid <= 1'b0;
+      wr_full <= 1'b0;
     end else begin
-      wr_valid <= round_valid;
+      wr_full <= round_valid;
     end
     if ($signed(shifted) > 23'sd32767) begin
       wr_data <= 16'h7fff;
@@ -431,14 +402,37 @@ module hpass_lane #(
     wr_addr <= {2'(LANE), round_tag[10:6]};
     wr_slot <= round_tag[2:1];
     wr_end <= round_tag[0];
+    wr_seq <= round_tag[31:20];
+    wr_column <= round_tag[19:11];
   end
 
+  // Column clearance of the write stage, taken a cycle ahead for the write
+  // that holds there or the one that moves in. Releases only grow, so a
+  // clearance taken a cycle early still holds. A column is clear once the
+  // band that last reads the slot has issued its reads of that column, two
+  // cycles before the write's edge at the earliest.
+  logic        wr_ok;
+  logic [11:0] check_seq;
+  logic [8:0]  check_column;
+  logic [11:0] check_free;
+  logic [11:0] check_part;
+
+  assign check_seq = hold ? wr_seq : round_tag[31:20];
+  assign check_column = hold ? wr_column : round_tag[19:11];
+  assign check_free = check_seq - release_seq;
+  assign check_part = check_seq - part_seq;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      row_done <= 1'b0;
+    if (!rst_n || layer_go) begin
+      wr_ok <= 1'b0;
     end else begin
-      row_done <= wr_valid && wr_end && !stall;
+      wr_ok <= check_free < {5'd0, ring_rows}
+               || (check_part < {5'd0, ring_rows} && (check_column < part_columns || check_column >= part_span));
     end
   end
+
+  // a write that waits for its slot holds the whole pipeline, as a lost bank does
+  assign wr_valid = wr_full && wr_ok;
+  assign hold = stall || (wr_full && !wr_ok);
 
 endmodule

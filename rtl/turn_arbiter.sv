@@ -10,7 +10,9 @@ module turn_arbiter #(
   input  logic [7*LANES-1:0]   wr_addr,
   input  logic [2*LANES-1:0]   wr_slot,
   input  logic [16*LANES-1:0]  wr_data,
+  input  logic [LANES-1:0]     wr_end,
   output logic [LANES-1:0]     stall,
+  output logic [LANES-1:0]     row_done,
 
   input  logic [7:0]           rd_en,
   input  logic [55:0]          rd_addr,
@@ -21,40 +23,115 @@ module turn_arbiter #(
   output logic [511:0]         bank_wmask
 );
 
-  logic [1:0]       pointer;
-  logic [LANES-1:0] collide;
-  logic [LANES-1:0] claim;
-  logic [LANES-1:0] grant;
-  logic [1:0]       rank [LANES];
+  localparam int REQS = 2 * LANES;
 
-  // a write to the word being read in this cycle waits
-  for (genvar l = 0; l < LANES; l++) begin : g_collide
-    logic [2:0] bank;
-    assign bank = wr_bank[3*l +: 3];
-    assign collide[l] = rd_en[bank] && rd_addr[7*bank +: 7] == wr_addr[7*l +: 7];
-    assign rank[l] = 2'(l) - pointer;
+  // A lane's write that meets a read of its word, or loses its bank, waits
+  // in the lane's held write, and the lane goes on. Request l is lane l's
+  // held write, request LANES + l its new one. The lane stalls only when its
+  // new write is not granted and its held write neither leaves nor is free.
+  logic [LANES-1:0]    held_valid;
+  logic [2:0]          held_bank [LANES];
+  logic [6:0]          held_addr [LANES];
+  logic [1:0]          held_slot [LANES];
+  logic [15:0]         held_data [LANES];
+  logic [LANES-1:0]    held_end;
+
+  logic [REQS-1:0]     req_valid;
+  logic [2:0]          req_bank [REQS];
+  logic [6:0]          req_addr [REQS];
+  logic [1:0]          req_slot [REQS];
+  logic [15:0]         req_data [REQS];
+  logic [2:0]          rank [REQS];
+
+  logic [1:0]          pointer;
+  logic [REQS-1:0]     collide;
+  logic [REQS-1:0]     claim;
+  logic [REQS-1:0]     grant;
+  logic [LANES-1:0]    free;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_req
+    assign req_valid[l] = held_valid[l];
+    assign req_bank[l] = held_bank[l];
+    assign req_addr[l] = held_addr[l];
+    assign req_slot[l] = held_slot[l];
+    assign req_data[l] = held_data[l];
+    assign req_valid[LANES+l] = wr_valid[l];
+    assign req_bank[LANES+l] = wr_bank[3*l +: 3];
+    assign req_addr[LANES+l] = wr_addr[7*l +: 7];
+    assign req_slot[LANES+l] = wr_slot[2*l +: 2];
+    assign req_data[LANES+l] = wr_data[16*l +: 16];
+    // held writes rank before new ones, each kind by rotating priority
+    assign rank[l] = {1'b0, 2'(l) - pointer};
+    assign rank[LANES+l] = {1'b1, 2'(l) - pointer};
   end
 
-  // the claim picks the crossbar inputs, so the read compare only reaches the enables
+  // a write to the word being read in this cycle waits
+  for (genvar r = 0; r < REQS; r++) begin : g_collide
+    assign collide[r] = rd_en[req_bank[r]] && rd_addr[7*req_bank[r] +: 7] == req_addr[r];
+  end
+
+  // The claim picks the crossbar inputs. A new write's read compare only
+  // reaches the enables; a held write that meets a read claims nothing, so
+  // that the lane's new write to the same bank can go past it.
+  logic [REQS-1:0] bid;
+
+  for (genvar r = 0; r < REQS; r++) begin : g_bid
+    if (r < LANES) begin : g_held
+      assign bid[r] = req_valid[r] && !collide[r];
+    end else begin : g_new
+      assign bid[r] = req_valid[r];
+    end
+  end
+
   always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      claim[l] = wr_valid[l];
-      for (int m = 0; m < LANES; m++) begin
-        if (m != l && wr_valid[m] && wr_bank[3*m +: 3] == wr_bank[3*l +: 3] && rank[m] < rank[l]) begin
-          claim[l] = 1'b0;
+    for (int r = 0; r < REQS; r++) begin
+      claim[r] = bid[r];
+      for (int m = 0; m < REQS; m++) begin
+        if (m != r && bid[m] && req_bank[m] == req_bank[r] && rank[m] < rank[r]) begin
+          claim[r] = 1'b0;
         end
       end
     end
   end
 
-  assign grant = claim & ~collide;
-  assign stall = wr_valid & ~grant;
+  // A row's last write goes only with or after the lane's held write, so a
+  // row is done only when all its writes are in.
+  for (genvar l = 0; l < LANES; l++) begin : g_grant
+    assign grant[l] = claim[l] && !collide[l];
+    assign free[l] = !held_valid[l] || grant[l];
+    assign grant[LANES+l] = claim[LANES+l] && !collide[LANES+l] && (!wr_end[l] || free[l]);
+    assign stall[l] = wr_valid[l] && !grant[LANES+l] && !free[l];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= '0;
-    end else if (stall != '0) begin
-      pointer <= pointer + 2'd1;
+      held_valid <= '0;
+      row_done <= '0;
+    end else begin
+      if ((wr_valid & ~grant[REQS-1:LANES]) != '0) begin
+        pointer <= pointer + 2'd1;
+      end
+      for (int l = 0; l < LANES; l++) begin
+        row_done[l] <= (grant[l] && held_end[l]) || (grant[LANES+l] && wr_end[l]);
+        if (wr_valid[l] && !grant[LANES+l] && free[l]) begin
+          held_valid[l] <= 1'b1;
+        end else if (grant[l]) begin
+          held_valid[l] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (wr_valid[l] && !grant[LANES+l] && free[l]) begin
+        held_bank[l] <= wr_bank[3*l +: 3];
+        held_addr[l] <= wr_addr[7*l +: 7];
+        held_slot[l] <= wr_slot[2*l +: 2];
+        held_data[l] <= wr_data[16*l +: 16];
+        held_end[l] <= wr_end[l];
+      end
     end
   end
 
@@ -65,12 +142,12 @@ module turn_arbiter #(
     bank_wdata = '0;
     bank_wmask = '0;
     for (int k = 0; k < 8; k++) begin
-      for (int l = 0; l < LANES; l++) begin
-        if (claim[l] && wr_bank[3*l +: 3] == 3'(k)) begin
-          bank_wen[k] = grant[l] && !test_mode;
-          bank_waddr[7*k +: 7] = wr_addr[7*l +: 7];
-          bank_wdata[64*k +: 64] = {4{wr_data[16*l +: 16]}};
-          bank_wmask[64*k +: 64] = 64'hffff << (16 * wr_slot[2*l +: 2]);
+      for (int r = 0; r < REQS; r++) begin
+        if (claim[r] && req_bank[r] == 3'(k)) begin
+          bank_wen[k] = grant[r] && !test_mode;
+          bank_waddr[7*k +: 7] = req_addr[r];
+          bank_wdata[64*k +: 64] = {4{req_data[r]}};
+          bank_wmask[64*k +: 64] = 64'hffff << (16 * req_slot[r]);
         end
       end
     end
