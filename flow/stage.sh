@@ -14,7 +14,17 @@ key=$( {
     cat "$previous"
   fi
   for file in "$@"; do
-    sha256sum "$file"
+    case $file in
+      # A sign-off configuration's comments and its [frozen] except list
+      # serve the sign-off's checks only, so no stage reruns when the list
+      # takes the cells of the ECO round that it follows.
+      *.toml)
+        echo "$(grep -v -e '^[[:space:]]*#' -e '^except[[:space:]]*=' "$file" | sha256sum | cut -d' ' -f1)  $file"
+        ;;
+      *)
+        sha256sum "$file"
+        ;;
+    esac
   done
   echo "${STAGE_SETTINGS:-}"
 } | sha256sum | cut -d' ' -f1)
