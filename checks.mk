@@ -99,7 +99,8 @@ TOP_RATE_CHECK = python3 scripts/rate_checks.py --files $(RATE_OUT)/files.f $(RA
 # the same at the slice's own ports, one input word offered every cycle; the
 # slice's cycles do not depend on the period, so each layer runs once
 SLICE_RATE_TESTS   ?= slice_k3_b6 slice_k3_b6_long slice_k3_b6_g2 slice_k8_b1 slice_k31_b1 slice_k17_b2 slice_short \
-                      slice_k4_b1 slice_k9_b1 slice_k5_b2 slice_k7_b3 slice_k3_b10
+                      slice_k4_b1 slice_k9_b1 slice_k5_b2 slice_k7_b3 slice_k3_b10 slice_k7_b1_s8 slice_k6_b2_s8 \
+                      slice_k7_b2_s12
 SLICE_RATE_REPLACE ?=
 SLICE_RATE_OUT     ?= $(RATE_OUT)/slice
 SLICE_LANES        ?= 4
