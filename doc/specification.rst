@@ -98,11 +98,11 @@ Between a layer's first and last band, the lanes sustain at least 95% of the
 peak on every accepted K, B and strip width wherever the inner strip rows need
 at most 90% of the input rate, one beat a ``fab_clk`` cycle at the top (see
 Ingress load) and one input word a cycle at a slice. ``make rate-checks``
-measures 18 runs of the top's testbench and 12 of the slice's own rate bench
+measures 18 runs of the top's testbench and 15 of the slice's own rate bench
 (``slice_rate_tb``: one input word offered every cycle, the output always
 ready, every output word checked against the reference model), each from the
 first output of the second band to the first output of the last band, and
-fails below 95% of the peak. Figures of commit 2a3c717:
+fails below 95% of the peak. Figures of commit 9da5a0b:
 
 .. list-table::
    :header-rows: 1
@@ -120,8 +120,8 @@ fails below 95% of the peak. Figures of commit 2a3c717:
    * - ``rate_k8_b1``
      - K = 8, B = 1, H = 24, S = 40
      - 16
-     - 15.72
-     - 15.71
+     - 15.99
+     - 16.00
    * - ``rate_k9_b1``
      - K = 9, B = 1, H = 24, S = 40
      - 8
@@ -130,8 +130,8 @@ fails below 95% of the peak. Figures of commit 2a3c717:
    * - ``rate_k5_b2``
      - K = 5, B = 2, H = 24, S = 40
      - 16
-     - 15.90
-     - 15.90
+     - 16.00
+     - 16.00
    * - ``rate_k7_b3``
      - K = 7, B = 3, H = 24, S = 60
      - 16
@@ -159,18 +159,16 @@ fails below 95% of the peak. Figures of commit 2a3c717:
      - 16.01
 
 At the slice, K = 3 and B = 6 on strips of four columns reach 100% of one
-output a lane a cycle on 24 and on 48 rows, and 96.0% with a group change on
-24 rows; the top's layers reach 98.3% (K = 8, B = 1) to 100%.
+output a lane a cycle on 24 and on 48 rows, and 96.5% with a group change on
+24 rows. Three layers on narrow strips reach 100%: K = 7 with B = 1 and K = 6
+with B = 2 on strips of eight columns, and K = 7 with B = 2 on strips of 12.
 ``make rate-table`` measures a grid of K from 3 to 31 and B from 1 to 4 at the
-top, and ``make slice-rate-sweep`` measures K from 3 to 31, ten band heights
-from 1 to 16 and three strip widths each at the slice. On commit 2a3c717 every
-layer of the grid reached 97.7% of its peak or more at 703 and at 680 ps, and
-every layer of the sweep 95% or more except three on strips of eight columns,
-whose inner rows need 87.5% of the input word rate: K = 7 with B = 1 (87.8%),
-and K = 6 and 7 with B = 2 (91.0% and 90.3%). There the horizontal pass has no
-spare cycle, and each of its writes to a word that the vertical pass reads in
-the same cycle waits a cycle. The fabric cannot feed these layers at the top
-(1.24 G beats/s).
+top, and ``make slice-rate-sweep`` measures 13 kernel lengths from 3 to 31,
+seven band heights from 1 to 16 and, by default, three strip widths each at
+the slice, from the narrowest that the input word rate can feed to the widest
+accepted. On commit 9da5a0b every layer of the grid reached 97.7% of its peak
+or more at 703 and at 680 ps, and every layer of the sweep with six strip
+widths each (545 runs) reached 100%.
 
 Data flow
 ---------
@@ -280,11 +278,21 @@ The workload layers use strip widths below the largest that the rule allows,
 which the descriptor accepts because ``S`` is only an upper bound.
 
 A word's bank is its word index plus twice the lane number, modulo 8, so lanes
-in step never meet on a bank. The ``turn_arbiter`` still compares the four
-lanes' banks every cycle and grants one writer per bank by rotating priority.
-A lane that loses holds its whole horizontal pipeline for that cycle, because
-its result must be written at the next edge or it is lost. A read and a write
-of the same word in one cycle are never issued.
+in step never meet on a bank. The ``turn_arbiter`` still compares the lanes'
+banks every cycle and grants one writer per bank by rotating priority. A read
+and a write of the same word in one cycle are never issued.
+
+Each lane has one held write in the arbiter. A new write that meets a read of
+its word, or loses its bank, waits there while the lane goes on, and it is
+written in a later cycle beside the lane's next write. Held writes rank ahead
+of new ones, and a held write that meets a read takes no bank, so the lane's
+next write to the same bank can pass it. A lane holds its whole horizontal
+pipeline for a cycle only when its new write is not granted and its held
+write can neither leave nor make room. A row's last write goes only with or
+after the lane's held write, so a row is reported done once every write of
+the row is in the banks. The horizontal pass writes one result a cycle
+whenever ``K`` is 8 or less, so without the held write each such meeting
+would cost the layer a cycle.
 
 Vertical pass
 ~~~~~~~~~~~~~
@@ -326,8 +334,12 @@ The next band's setup is computed while the current band is read, and it
 loads in the cycle of the current band's last read. As it loads, the rows that
 only the band before read are released to the horizontal pass, and the rows
 that only the loading band reads are offered behind its reads: a row may
-start into them, and each of its columns waits until the band has read that
-column. The horizontal pass therefore fills the next band's rows while the
+start into them, and each of its writes waits at the write stage until the
+band has issued its reads of that column. The clearance is taken a cycle
+ahead, and a read issued is sampled by its bank at least two edges before the
+write that follows it. Since the check sits at the write stage, the
+horizontal pipeline fills behind a waiting write and the row's later columns
+follow a cycle apart. The horizontal pass therefore fills the next band's rows while the
 current band is read, also across a strip or group change. The lanes start
 each horizontal row together, so that their writes stay in step and never
 meet on a bank.
@@ -435,8 +447,8 @@ Units
        shift and saturation to INT16
    * - slice
      - ``turn_arbiter``
-     - bank compare, rotating priority pick, write crossbar, stall to the
-       horizontal pass
+     - bank compare, rotating priority pick, a held write a lane, write
+       crossbar, stall to the horizontal pass, row completion
    * - slice
      - ``turn_reader``
      - read scheduling and the 8 to 2 x LANES read crossbar into the vertical
