@@ -412,22 +412,27 @@ module hpass_lane #(
   // band that last reads the slot has issued its reads of that column, two
   // cycles before the write's edge at the earliest.
   logic        wr_ok;
-  logic [11:0] check_seq;
-  logic [8:0]  check_column;
-  logic [11:0] check_free;
-  logic [11:0] check_part;
+  logic        held_clear;
+  logic        next_clear;
 
-  assign check_seq = hold ? wr_seq : round_tag[31:20];
-  assign check_column = hold ? wr_column : round_tag[19:11];
-  assign check_free = check_seq - release_seq;
-  assign check_part = check_seq - part_seq;
+  function automatic logic clear(input logic [11:0] seq, input logic [8:0] column);
+    logic [11:0] free;
+    logic [11:0] part;
+    free = seq - release_seq;
+    part = seq - part_seq;
+    return free < {5'd0, ring_rows}
+           || (part < {5'd0, ring_rows} && (column < part_columns || column >= part_span));
+  endfunction
+
+  // both clearances are taken in parallel, and the hold only picks one
+  assign held_clear = clear(wr_seq, wr_column);
+  assign next_clear = clear(round_tag[31:20], round_tag[19:11]);
 
   always_ff @(posedge clk) begin
     if (!rst_n || layer_go) begin
       wr_ok <= 1'b0;
     end else begin
-      wr_ok <= check_free < {5'd0, ring_rows}
-               || (check_part < {5'd0, ring_rows} && (check_column < part_columns || check_column >= part_span));
+      wr_ok <= hold ? held_clear : next_clear;
     end
   end
 

@@ -41,7 +41,7 @@ module turn_arbiter #(
   logic [6:0]          req_addr [REQS];
   logic [1:0]          req_slot [REQS];
   logic [15:0]         req_data [REQS];
-  logic [2:0]          rank [REQS];
+  logic [3:0]          rank [REQS];
 
   logic [1:0]          pointer;
   logic [REQS-1:0]     collide;
@@ -60,9 +60,11 @@ module turn_arbiter #(
     assign req_addr[LANES+l] = wr_addr[7*l +: 7];
     assign req_slot[LANES+l] = wr_slot[2*l +: 2];
     assign req_data[LANES+l] = wr_data[16*l +: 16];
-    // held writes rank before new ones, each kind by rotating priority
-    assign rank[l] = {1'b0, 2'(l) - pointer};
-    assign rank[LANES+l] = {1'b1, 2'(l) - pointer};
+    // A row's last held write ranks first, then new writes, then the other
+    // held writes, each kind by rotating priority. A held write that meets
+    // a read therefore never keeps a new write from its bank.
+    assign rank[l] = {held_end[l] ? 2'd0 : 2'd2, 2'(l) - pointer};
+    assign rank[LANES+l] = {2'd1, 2'(l) - pointer};
   end
 
   // a write to the word being read in this cycle waits
@@ -70,17 +72,14 @@ module turn_arbiter #(
     assign collide[r] = rd_en[req_bank[r]] && rd_addr[7*req_bank[r] +: 7] == req_addr[r];
   end
 
-  // The claim picks the crossbar inputs. A new write's read compare only
-  // reaches the enables; a held write that meets a read claims nothing, so
-  // that the lane's new write to the same bank can go past it.
+  // The claim picks the crossbar inputs, so the read compare only reaches the
+  // enables. A row's last write bids only once the lane's held write is in,
+  // so that it never keeps the bank of another lane's held write.
   logic [REQS-1:0] bid;
 
-  for (genvar r = 0; r < REQS; r++) begin : g_bid
-    if (r < LANES) begin : g_held
-      assign bid[r] = req_valid[r] && !collide[r];
-    end else begin : g_new
-      assign bid[r] = req_valid[r];
-    end
+  for (genvar l = 0; l < LANES; l++) begin : g_bid
+    assign bid[l] = held_valid[l];
+    assign bid[LANES+l] = wr_valid[l] && !(wr_end[l] && held_valid[l]);
   end
 
   always_comb begin
