@@ -284,15 +284,20 @@ and a write of the same word in one cycle are never issued.
 
 Each lane has one held write in the arbiter. A new write that meets a read of
 its word, or loses its bank, waits there while the lane goes on, and it is
-written in a later cycle beside the lane's next write. Held writes rank ahead
-of new ones, and a held write that meets a read takes no bank, so the lane's
-next write to the same bank can pass it. A lane holds its whole horizontal
-pipeline for a cycle only when its new write is not granted and its held
-write can neither leave nor make room. A row's last write goes only with or
-after the lane's held write, so a row is reported done once every write of
-the row is in the banks. The horizontal pass writes one result a cycle
-whenever ``K`` is 8 or less, so without the held write each such meeting
-would cost the layer a cycle.
+written in a later cycle beside the lane's next write. A lane holds its whole
+horizontal pipeline for a cycle only when its new write is not granted and
+its held write can neither leave nor make room. The horizontal pass writes
+one result a cycle whenever ``K`` is 8 or less, so without the held write
+each such meeting would cost the layer a cycle.
+
+The bank claim depends on registers only, so the read compare reaches the
+write enables and the stall but not the crossbar's selects. A row's last
+held write ranks first, then the new writes, then the other held writes,
+each kind by rotating priority, so a held write that meets a read never keeps
+a new write from its bank. A row's last new write bids only once the lane's
+held write is in, so a row is reported done once every write of the row is
+in the banks, and a last write never keeps another lane's held write from its
+bank.
 
 Vertical pass
 ~~~~~~~~~~~~~
