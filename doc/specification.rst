@@ -102,7 +102,7 @@ measures 18 runs of the top's testbench and 15 of the slice's own rate bench
 (``slice_rate_tb``: one input word offered every cycle, the output always
 ready, every output word checked against the reference model), each from the
 first output of the second band to the first output of the last band, and
-fails below 95% of the peak. Figures of commit 9da5a0b:
+fails below 95% of the peak. Figures of commit aa04606:
 
 .. list-table::
    :header-rows: 1
@@ -159,16 +159,17 @@ fails below 95% of the peak. Figures of commit 9da5a0b:
      - 16.01
 
 At the slice, K = 3 and B = 6 on strips of four columns reach 100% of one
-output a lane a cycle on 24 and on 48 rows, and 96.5% with a group change on
+output a lane a cycle on 24 and on 48 rows, and 96.8% with a group change on
 24 rows. Three layers on narrow strips reach 100%: K = 7 with B = 1 and K = 6
 with B = 2 on strips of eight columns, and K = 7 with B = 2 on strips of 12.
 ``make rate-table`` measures a grid of K from 3 to 31 and B from 1 to 4 at the
 top, and ``make slice-rate-sweep`` measures 13 kernel lengths from 3 to 31,
 seven band heights from 1 to 16 and, by default, three strip widths each at
 the slice, from the narrowest that the input word rate can feed to the widest
-accepted. On commit 9da5a0b every layer of the grid reached 97.7% of its peak
-or more at 703 and at 680 ps, and every layer of the sweep with six strip
-widths each (545 runs) reached 100%.
+accepted. On commit aa04606 every layer of the grid reached 97.7% of its peak
+or more at 703 and at 680 ps. Of the sweep with six strip widths each (545
+runs), every layer reached 100% but K = 3, 4 and 5 with B = 2 on strips of 80
+to 128 columns, at 99.4% to 99.7%.
 
 Data flow
 ---------
