@@ -75,7 +75,8 @@
       "+test=reset_both",
       "+test=reset_phase",
       "+test=strips",
-      "+test=zeropoint"
+      "+test=zeropoint",
+      "+test=rate_k4_b1"
     ],
     "timescale": "1ns/1ps"
   },
