@@ -79,3 +79,36 @@ puts "global place post: $gates fab_rst_n gates beside s_axis_tready and m_axis_
 # of the repairs and of the clock tree that serve the strip went to the foot
 # of the spine, 140 um away (t16).
 odb::dbRegion_destroy [$block findRegion south_strip]
+
+# Each slice's idle flag is captured at its pin, with the reset gate on its
+# D input beside it. The slice's st_idle leaves it about 600 ps after the
+# clock. With the flop halfway to the decoder the path missed by 33 ps after
+# routing, and with the flop alone at the pin, timing repair had remapped
+# the gate and the placer had left it by the decoder, 150 um away (flow runs
+# on commit aa04606). The gate and the net from the pin are kept from
+# repair: with the gate at the pin, the repairs still strung six buffers on
+# that net, down the spine and back (5.4 ps short).
+set flags 0
+foreach slice {0 1 2 3} {
+  set pin [[$block findInst u_slice$slice] findITerm st_idle]
+  set flop NULL
+  foreach inst [$block getInsts] {
+    if {[string first "idle_seen\[$slice\]" [string map {\\ {}} [$inst getName]]] == 0} {
+      set flop $inst
+    }
+  }
+  if {$pin eq "NULL" || $flop eq "NULL"} {
+    error "global place post: no st_idle pin or idle flag flop for slice $slice"
+  }
+  lassign [$pin getAvgXY] found x y
+  $flop setLocation $x $y
+  set gate [driver_of [[$flop findITerm D] getNet]]
+  if {$gate eq "NULL" || [[$gate getMaster] isBlock]} {
+    error "global place post: the idle flag of slice $slice has no gate on its D input"
+  }
+  $gate setLocation $x $y
+  $gate setDoNotTouch 1
+  [$pin getNet] setDoNotTouch 1
+  incr flags
+}
+puts "global place post: $flags idle flags at their slices' st_idle pins"
