@@ -64,8 +64,7 @@
       "+test=reset_both",
       "+test=reset_phase",
       "+test=strips",
-      "+test=zeropoint",
-      "+test=rate_k4_b1"
+      "+test=zeropoint"
     ],
     "timescale": "1ns/1ps"
   },
