@@ -15,11 +15,11 @@ key=$( {
   fi
   for file in "$@"; do
     case $file in
-      # A sign-off configuration's comments and its [frozen] except list
-      # serve the sign-off's checks only, so no stage reruns when the list
-      # takes the cells of the ECO round that it follows.
+      # A sign-off configuration's comments, its [frozen] except list and
+      # its patience serve the sign-off's checks only, so no stage reruns
+      # when the list takes the cells of the ECO round that it follows.
       *.toml)
-        echo "$(grep -v -e '^[[:space:]]*#' -e '^except[[:space:]]*=' "$file" | sha256sum | cut -d' ' -f1)  $file"
+        echo "$(grep -v -e '^[[:space:]]*#' -e '^except[[:space:]]*=' -e '^patience[[:space:]]*=' "$file" | sha256sum | cut -d' ' -f1)  $file"
         ;;
       *)
         sha256sum "$file"

@@ -2,6 +2,8 @@
 # pins, so the drop along the M6 straps counts in the slice's own share.
 include = ["signoff/dwe_slice.limits.toml", "signoff/dwe_slice.sources.toml"]
 design = "designs/dwe_slice.json"
+# the gate-level builds of the slice took over 57 minutes here (s43)
+patience = 4
 
 [files]
 synth = "build/dwe_slice/synth.v"

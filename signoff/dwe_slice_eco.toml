@@ -3,6 +3,8 @@
 include = ["signoff/dwe_slice.limits.toml", "signoff/dwe_slice.sources.toml"]
 name = "dwe_slice_eco"
 design = "designs/dwe_slice_eco.json"
+# the gate-level builds of the slice took over 57 minutes here (s43)
+patience = 4
 
 [vars]
 # the functional constraints of the bin; the base's file in its place must
