@@ -72,9 +72,9 @@ start = "$base/final.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # The round moves no start cell that it does not resize (eco/eco_round.tcl
 # puts such a cell back and fails on one that stands elsewhere). These
-# 60 it resized, and the legalization set each on the nearest free
-# site (the round's moved_resized list on the layouts of commit 2a3c717).
-except = ["_123562_", "_123933_", "_124691_", "_132295_", "_141166_", "_145225_", "_148923_", "_149608_", "_159230_", "_161031_", "_163674_", "_163677_", "_163678_", "_171686_", "_171854_", "_179873_", "_179912_", "_180062_", "_180124_", "_184330_", "_186218_", "_186833_", "_187188_", "_187589_", "_187678_", "_187688_", "_187931_", "_188026_", "_189640_", "_192374_", "_192520_", "_192669_", "_192737_", "g_hpass[0].u_hpass.op_value[0][1]$_DFF_P_", "g_hpass[1].u_hpass.op_tap[4][0]$_DFF_P_", "g_hpass[2].u_hpass.add_first$_DFF_P_", "g_hpass[3].u_hpass.op_tap[0][1]$_DFF_P_", "g_vpass[0].u_vpass.op_tap[6][2]$_DFF_P_", "g_vpass[1].u_vpass.op_tap[1][0]$_DFF_P_", "g_vpass[1].u_vpass.op_tap[5][3]$_DFF_P_", "g_vpass[3].u_vpass.op_value[6][1]$_DFF_P_", "rebuffer10170", "rebuffer15018", "rebuffer15794", "rebuffer15869", "rebuffer15880", "rebuffer15979", "rebuffer16779", "rebuffer16809", "rebuffer18189", "rebuffer252", "rebuffer336", "remap13746", "remap14342", "remap15262", "remap16488", "remap17861", "remap17871", "u_ingress.width[0]$_DFFE_PP_", "u_reader.rows[1]$_DFF_P_"]
+# 54 it resized, and the legalization set each on the nearest free
+# site (the round's moved_resized list on the layouts of commit 301ffef).
+except = ["_116047_", "_123081_", "_123145_", "_124894_", "_133001_", "_134416_", "_136881_", "_146525_", "_149714_", "_150390_", "_150403_", "_154934_", "_154947_", "_162487_", "_166794_", "_167580_", "_167992_", "_171528_", "_181677_", "_181688_", "_196147_", "_196150_", "_196264_", "_196319_", "_196320_", "_196352_", "_198165_", "g_hpass[0].u_hpass.op_tap[7][1]$_DFF_P_", "g_hpass[1].u_hpass.op_tap[1][0]$_DFF_P_", "g_hpass[2].u_hpass.op_tap[3][1]$_DFF_P_", "g_vpass[1].u_vpass.op_tap[3][0]$_DFF_P_", "g_vpass[1].u_vpass.op_tap[5][3]$_DFF_P_", "g_vpass[2].u_vpass.op_value[7][1]$_DFF_P_", "rebuffer12151", "rebuffer12164", "rebuffer12910", "rebuffer12915", "rebuffer15529", "rebuffer16359", "rebuffer16384", "rebuffer16817", "rebuffer16833", "rebuffer17074", "rebuffer17090", "rebuffer202", "rebuffer20343", "rebuffer4132", "rebuffer8848", "rebuffer8894", "rebuffer8966", "remap13886", "remap16517", "remap16521", "remap20682"]
 reason = "cells that the ECO round resized, legalized on the nearest free site; the round moves no other start cell and removes none"
 
 # One round may touch 4% of the start's standard cells. placed_cells counts
