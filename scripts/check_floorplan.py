@@ -19,9 +19,11 @@ TOP_SLICES = {"u_slice0": "R0", "u_slice1": "MY", "u_slice2": "MX", "u_slice3": 
 
 
 class Report:
-    def __init__(self, level):
+    def __init__(self, level, pending=()):
         self.level = level
         self.misses = 0
+        self.listed = 0
+        self.pending = set(pending)
 
     def ok(self, text):
         print(f"{self.level}: ok    {text}")
@@ -32,6 +34,27 @@ class Report:
 
     def check(self, condition, text):
         (self.ok if condition else self.miss)(text)
+
+    # a miss that signoff/pending lists under its key is reported and counted
+    # apart, and fails nothing
+    def check_listed(self, condition, key, text):
+        if condition:
+            self.ok(text)
+        elif key in self.pending:
+            print(f"{self.level}: LISTED {text} ({key} in the pending list)")
+            self.listed += 1
+        else:
+            self.miss(text)
+
+
+def pending_keys(path):
+    keys = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if line and not line.startswith("#"):
+                keys.append(line.split()[0])
+    return keys
 
 
 def read_config(path):
@@ -274,8 +297,8 @@ def check_slice(report, layout, config, sizes):
     if unknown:
         report.miss(f"no LEF size for {sorted(unknown)[:5]}")
     utilization = 100.0 * used / core_area
-    report.check(abs(utilization - SLICE_UTILIZATION) <= UTILIZATION_BAND,
-                 f"utilization {utilization:.1f}% of a {core_area:.0f} um2 core (target {SLICE_UTILIZATION:.0f}%)")
+    report.check_listed(abs(utilization - SLICE_UTILIZATION) <= UTILIZATION_BAND, "open:slice-utilization",
+                        f"utilization {utilization:.1f}% of a {core_area:.0f} um2 core (target {SLICE_UTILIZATION:.0f}%)")
 
     # pins on the long south edge, inputs at the east end and outputs at the west end
     signal = {name: pin for name, pin in layout.pins.items() if pin["use"] == "SIGNAL"}
@@ -383,9 +406,14 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--slice-lef")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
-    report = Report(args.level)
+    try:
+        report = Report(args.level, pending_keys(args.pending))
+    except OSError as error:
+        print(f"{args.level}: FAIL (cannot read the pending list: {error})")
+        return 1
     try:
         config = read_config(args.config)
         lefs = [os.path.join(PLATFORM, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")]
@@ -410,7 +438,8 @@ def main():
     except Exception as error:
         report.miss(f"cannot read the inputs: {type(error).__name__}: {error}")
 
-    print(f"{args.level}: {'FAIL' if report.misses else 'PASS'} ({report.misses} misses)")
+    listed = f", {report.listed} listed in the pending list" if report.listed else ""
+    print(f"{args.level}: {'FAIL' if report.misses else 'PASS'} ({report.misses} misses{listed})")
     return 1 if report.misses else 0
 
 

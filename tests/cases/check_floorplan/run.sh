@@ -14,7 +14,8 @@ check() {
   if [ "$level" = dwe_top ]; then
     extra=(--slice-lef "$build/dwe_slice/views/dwe_slice.lef")
   fi
-  python3 scripts/check_floorplan.py --level "$level" --def "$def" --config "flow/$level/config.mk" "${extra[@]}"
+  shift 2
+  python3 scripts/check_floorplan.py --level "$level" --def "$def" --config "flow/$level/config.mk" "${extra[@]}" "$@"
 }
 
 for level in dwe_slice dwe_top; do
@@ -61,6 +62,21 @@ while read -r level fault first second expected; do
   fi
   rm -f "$bad"
 done < "$here/cases.txt"
+
+# a listed miss passes only under its pending row: the slice as built, judged
+# with an empty pending list, must miss its utilization when the row is listed
+if grep -q "^open:slice-utilization" signoff/pending && [ -s "$build/dwe_slice/place.def" ]; then
+  : > "$work/empty_pending"
+  if check dwe_slice "$build/dwe_slice/place.def" --pending "$work/empty_pending" > "$work/unlisted.log"; then
+    echo "selftest: dwe_slice passed with an empty pending list, but its utilization is listed as a miss"
+    failures=$((failures + 1))
+  elif grep -q "MISS  utilization" "$work/unlisted.log"; then
+    echo "selftest: dwe_slice fails as it must with an empty pending list: $(grep -m1 "MISS  utilization" "$work/unlisted.log" | sed 's/.*MISS *//')"
+  else
+    echo "selftest: dwe_slice fails with an empty pending list, but not on its utilization"
+    failures=$((failures + 1))
+  fi
+fi
 
 [ "$failures" -eq 0 ] && echo "selftest: PASS" || echo "selftest: FAIL ($failures)"
 [ "$failures" -eq 0 ]
