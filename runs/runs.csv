@@ -69,7 +69,7 @@ s31,2026-12-27,dwe_slice,sign-off of the 1.42 GHz base (s24 layout rebuilt; make
 t38,2026-12-27,dwe_top,sign-off of the 1.42 GHz base (t32 layout with s24 rebuilt; make signoff from a clean clone of ede9ac1; SIGNOFF PASS),+37.4,0.0,+16.3,0,0,7611,43339
 s32,2026-12-27,dwe_slice,sign-off of the 1.47 GHz bin (s26 layout rebuilt by the round; make signoff from a clean clone of ede9ac1; SIGNOFF PASS; the bin's top not run),+24.6,0.0,+12.0,0,0,17697,114511
 s33,2026-12-27,dwe_slice,sign-off of the 1.47 GHz bin (s26 layout rebuilt by the round; make signoff SIGNOFF_PARTS=signoff-eco from a second clean clone of ede9ac1; SIGNOFF PASS),+24.6,0.0,+12.0,0,0,17697,114511
-t39,2026-12-27,dwe_top,sign-off of the 1.47 GHz bin (t34 layout with s26, both rebuilt by the rounds; levels on s33; make signoff SIGNOFF_PARTS=signoff-eco from a second clean clone of ede9ac1; SIGNOFF PASS),+22.4,0.0,+18.1,0,0,7628,43555
+t39,2026-12-27,dwe_top,sign-off of the 1.47 GHz bin (t34 layout with s26; both rebuilt by the rounds; levels on s33; make signoff SIGNOFF_PARTS=signoff-eco from a second clean clone of ede9ac1; SIGNOFF PASS),+22.4,0.0,+18.1,0,0,7628,43555
 s34,2026-12-28,dwe_slice,GDS (the repaired vertical pass; RTL of commit 6c69830),+18.9 (placed +12.7),0.0,+8.5,0 (42 tracks over the derated capacity),0,17918,115602
 t40,2026-12-28,dwe_top,GDS (the repaired vertical pass with s34 in each slice; sign-off failed electrical in t42),+31.1 (placed +30.1),0.0,+15.1,0 (3 tracks over the derated capacity),0,7551,42476
 s35,2026-12-28,dwe_slice,ECO round of the 1.47 GHz bin on s34 (680 ps; 713 cells touched),+15.2 (start on sign-off's extraction -0.3),0.0,+12.0,0,0,17962,116179
@@ -86,3 +86,12 @@ s38,2026-12-28,dwe_slice,GDS of the 1.42 GHz base (RTL of commit 2a3c717; make c
 t48,2026-12-28,dwe_top,GDS of the 1.42 GHz base (with s38; commit 2a3c717; make ci-flow; not signed off),+31.2,0.0,+14.7,0,0,7648,43429
 s39,2026-12-28,dwe_slice,ECO round of the 1.47 GHz bin on s38 (at 680 ps; 1.39% touched; not signed off),+2.8,0.0,+11.5,0,0,18017,116593
 t49,2026-12-28,dwe_top,ECO round of the 1.47 GHz bin on t48 (at 680 ps; 0.63% touched; not signed off),+13.6,0.0,+17.6,0,0,7666,43646
+s40,2026-12-28,dwe_slice,sign-off of the 1.42 GHz base (s38 layout; commit 631bd16; SIGNOFF FAIL: the gatesim and activity builds ran past 60 minutes with other runs on the machine; 25 checks passed; layout superseded),+17.3,0.0,+5.1,0,0,17973,116014
+s41,2026-12-28,dwe_slice,GDS of the 1.42 GHz base (RTL of commit aa04606; make ci-flow),+4.9,0.0,+9.5,0,0,18665,121232
+s42,2026-12-28,dwe_slice,ECO round of the 1.47 GHz bin on s41 (at 680 ps; 1.51% touched),+7.1,0.0,+12.0,0,0,18713,121838
+t50,2026-12-28,dwe_top,GDS of the 1.42 GHz base (with s41; commit aa04606; idle_seen[1] from u_slice1/st_idle missed; superseded),-33.2,-49.9,+13.5,0,0,7671,43759
+t51,2026-12-28,dwe_top,GDS of the 1.42 GHz base (idle flags at the slice pins; the reset gate of slice 1 remapped away; superseded),-32.9,-32.9,+12.6,0,0,,41773
+s43,2026-12-28,dwe_slice,sign-off of the 1.42 GHz base (s41 layout; commit 9ca6fe6; SIGNOFF FAIL: design with 13 bench runs against 12; the gatesim and activity builds past 60 minutes),+13.0,0.0,+7.1,0,0,18665,121232
+t52,2026-12-28,dwe_top,GDS of the 1.42 GHz base (with s41; commit 301ffef; flags and their gates at the pins),+12.4,0.0,+14.3,0,0,7687,43426
+t53,2026-12-28,dwe_top,ECO round of the 1.47 GHz bin on t52 with s42 (at 680 ps; 2.52% touched),+33.1,0.0,+17.5,0,0,7751,44066
+s44,2026-12-28,dwe_slice,sign-off of the 1.42 GHz base (s41 layout; commit 8d874aa; patience 4; SIGNOFF PASS),+13.0,0.0,+7.1,0,0,18665,121232
