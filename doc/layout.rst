@@ -261,6 +261,14 @@ clock tree at the foot of the spine, 140 um from their loads in the strip,
 and the fab_clk tree came to 271 ps of skew with 378 ps of slew at a register
 (run t16).
 
+Each slice's idle flag (``idle_seen``) and the reset gate on its D input are
+set at the slice's ``st_idle`` pin at the same point, and the gate and the
+net from the pin are kept from repair. The slice's ``st_idle`` leaves it
+about 600 ps after the clock. Placed halfway to the decoder, the flag missed
+by 33.2 ps (run t50), and with the flop alone at the pin, repair remapped the
+gate and left it by the decoder (run t51). The flags reach ``slices_idle``
+with a whole cycle.
+
 Reorder banks
 ~~~~~~~~~~~~~
 
@@ -501,10 +509,12 @@ edge (and on one long edge of the slice, inputs in its east half), memory
 and slice orientations, the reorder banks in the spine and never turned by
 90 degrees, the routing layers (M6 and M7) and supply pin layers, every flop
 a scan flop but the synchronizers, and every chain traced from ``scan_in`` to
-``scan_out``. An input that it cannot read is a miss.
-``make check-floorplan-selftest`` runs it on both placed levels and on
-copies of their DEFs with one planted fault each (``tests/cases/check_floorplan``),
-which must fail.
+``scan_out``. An input that it cannot read is a miss. A utilization miss of
+the slice that ``signoff/pending`` lists as ``open:slice-utilization`` is
+printed as listed and fails nothing. ``make check-floorplan-selftest`` runs
+it on both placed levels and on copies of their DEFs with one planted fault
+each (``tests/cases/check_floorplan``), which must fail, and on the slice with
+an empty pending list while the row is listed, which must fail too.
 
 ``make check-place`` reads each placed database in a session of the layout
 tool and fails on any of these:

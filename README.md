@@ -51,38 +51,57 @@ Status at release 1.1:
   configuration. t47 ran with the further fold layers of commit dd2bbd9
   (bench only).
 
-## Since release 1.1: the vertical pass at its stated rate, not signed off
+## Since release 1.1: the vertical pass at its stated rate
 
-Main (commits from b1b5efc to 2a3c717 in `rtl/`) repairs the rate of short
-bands: a column now costs `B x ceil(K/8)` cycles and a band
-`w x B x ceil(K/8)` (specification, Vertical pass and Throughput). The
-reader reads up to three columns ahead, each half of a read has its own word
-and block, odd rings read skewed, the next band's rows are released as it
-loads and offered behind its reads, the lanes start rows together, the ring
-grows into the words that narrow strips leave, one-row bands at K = 8, 16
-and 24 run as two rows, and the horizontal taps load a lane a cycle. Every
-bench run passes bit for bit, and `make rate-checks` (18 top runs at 703 and
-680 ps, 12 slice runs) passes with no pending row; `rate_k8_b1` went from
-6.40 to 15.72 channel-pixels a cycle.
+Main repairs the rate of short bands and narrow strips: a column costs
+`B x ceil(K/8)` cycles and a band `w x B x ceil(K/8)` (specification,
+Vertical pass, Corner-turn buffer and Throughput). The reader reads up to
+three columns ahead, each half of a read has its own word and block, odd
+rings read skewed, the next band's rows are released as it loads and offered
+behind its reads, the lanes start rows together, the ring grows into the
+words that narrow strips leave, one-row bands at K = 8, 16 and 24 run as two
+rows, and the horizontal taps load a lane a cycle (commits b1b5efc to
+2a3c717). The horizontal pass checks its slot's clearance at the write
+stage, and each lane has a held write in the arbiter, so a write that meets
+a read no longer holds the lane (commits 9da5a0b and aa04606). Every bench
+run passes bit for bit. `make rate-checks` (18 top runs at 703 and 680 ps,
+15 slice runs) passes with no pending row, `rate_k8_b1` at 15.99
+channel-pixels a cycle (6.40 in release 1.1), and the slice's sweep reaches
+99.4% or more on every layer. The record is
+`runs/s41_t53_narrow_strips.rst`, after `runs/s38_t49_short_band_rate.rst`.
 
-**These layouts are not signed off.** The flow built both levels from this
-RTL and the bin's ECO rounds ran on them (runs s38, t48, s39 and t49,
-`make ci-flow` on commit 2a3c717), and the landing check's parts passed on
-them (function checks, layout gate, early constraint check, floorplan,
-placement and feed-point checks, equivalence of the routed netlists, rate
-checks), but no whole sign-off ran. Release 1.1 (commit 1bd047e) stays the
-signed-off hand-off, and the table below is of its layouts; `make views`
-builds the hand-off of the new layouts and its manifest writes the committed
-reports down as reports of another layout (`open:handoff-signoff`).
+The layouts of this RTL are s41 (slice) and t52 (top, commit 301ffef, with
+each slice's idle flag placed at its pin), and the bin's ECO rounds s42 and
+t53 on them (`make ci-flow`). Sign-off state:
+
+| level and bin | layout | whole sign-off | result |
+| --- | --- | --- | --- |
+| slice, base | s41 | s44 (commit 8d874aa) | SIGNOFF PASS, 28 checks, setup +13.0 ps, hold +7.1 ps |
+| top, base | t52 | t54 (commit ef6662e) | TOP_RESULT |
+| slice, bin | s42 | not run | |
+| top, bin | t53 | not run | |
+
+The own checks passed on both bins' layouts (`make own-checks
+CHECK_BIN=base` and `eco`), `make reader-timing` met at both clocks, and the
+routed netlists of both levels are equivalent to their synthesis stages. The
+hand-off carries the reports of s44 and TOP_CARRIED, and release 1.1's
+reports for the rest as reports of another layout
+(`open:handoff-signoff`); release 1.1 (commit 1bd047e) stays the hand-off
+that is signed off in both bins.
 
 | figure (flow's extraction) | base, 703 ps | run | bin, 680 ps | run |
 | --- | --- | --- | --- | --- |
-| setup at SS, slice | +11.9 ps | s38 | +2.8 ps | s39 |
-| setup at SS, top | +31.2 ps | t48 | +13.6 ps | t49 |
-| hold at FF, slice and top | +7.5 ps, +14.7 ps | s38, t48 | +11.5 ps, +17.6 ps | s39, t49 |
-| router markers | 0, 0 | s38, t48 | 0, 0 | s39, t49 |
-| cells, slice and top | 116,014 and 43,429 | s38, t48 | 116,593 and 43,646 | s39, t49 |
-| cells touched by the ECO round | | | 1.39% and 0.63% | s39, t49 |
+| setup at SS, slice | +4.9 ps | s41 | +7.1 ps | s42 |
+| setup at SS, top | +12.4 ps | t52 | +33.1 ps | t53 |
+| hold at FF, slice and top | +9.5 ps, +14.3 ps | s41, t52 | +12.0 ps, +17.5 ps | s42, t53 |
+| flat timing, both levels, SS setup and FF hold | +4.9 ps, +9.5 ps | s41 with t52 (`make flat-timing`) | +7.1 ps, +12.0 ps | s42 with t53 |
+| vertical read path, setup (`make reader-timing`) | +21.9 ps into the scheduler, +84.6 ps banks to crossbar, +75.7 ps crossbar to windows | s41 | +16.7, +61.7 and +53.1 ps | s42 |
+| router markers | 0, 0 | s41, t52 | 0, 0 | s42, t53 |
+| cells, slice and top | 121,232 and 43,426 | s41, t52 | 121,838 and 44,066 | s42, t53 |
+| cells touched by the ECO round | | | 1.51% and 2.52% | s42, t53 |
+| SLVT share, slice and top | 11.3%, 9.3% | s41, t52 | 11.8%, 10.3% | s42, t53 |
+| clock skew of the top at SS | 67.2 ps | t52 (`make clock-skew`) | 67.1 ps | t53 |
+| slice utilization after placement | 66.3% (63% target, listed miss) | s41 | the same | |
 
 ## Targets and results
 
@@ -111,7 +130,7 @@ on the kit's abstract, typical-only SRAM views are estimates (see
 | routing | no overflow, no router marker | 0 markers | s36, t45 | 0 markers | s37, t47 |
 | K = 8 rate, workload | >= 15.2 channel-pixels a cycle (stall-free 16) | 15.28 | s36, t45 (`bench`) | 15.26 (fabric at 1 GHz against 680 ps) | s37, t47 |
 | K = 31 rate, workload | >= 3.8 (stall-free 4) | 3.95 | s36, t45 | 3.95 | s37, t47 |
-| rate of low and short bands | 95% of the peak | K = 31, B = 1: 3.99; K = 17, B = 2: 5.32; K = 3, B = 6: 15.34; K = 8, B = 1: 6.40 (miss) | `make rate-checks` on the RTL of release 1.1 | on main (commit 2a3c717): every one of 18 runs at 703 and 680 ps and 12 slice runs at 95% or more, K = 8, B = 1: 15.72 | `make rate-checks` |
+| rate of low and short bands | 95% of the peak | K = 31, B = 1: 3.99; K = 17, B = 2: 5.32; K = 3, B = 6: 15.34; K = 8, B = 1: 6.40 (miss) | `make rate-checks` on the RTL of release 1.1 | on main (commit aa04606): every one of 18 runs at 703 and 680 ps and 15 slice runs at 95% or more, K = 8, B = 1: 15.99 | `make rate-checks` |
 | cells, slice | about 72,000; sign-off fits 110,000 synthesized | 105,147 synthesized, 115,602 routed | s36 | 116,179 routed | s37 |
 | cells, top | about 30,000 | 28,167 synthesized, 42,611 routed | t45 | 42,824 routed | t47 |
 | die area | slice at most 40,817 um2, top 248,285 um2 | 297.0 x 137.43 um, 610.2 x 406.89 um | s36, t45 (`goals`) | the same (frozen) | s37, t47 (`frozen`) |
@@ -146,26 +165,30 @@ engine, and which views, database and report belong to which bin.
 The rows of `signoff/pending` (the project's own rows; no sign-off check
 fails) and what else is not done:
 
-- The layouts of main's RTL are not signed off (see above): no whole
-  sign-off, own checks, reader timing or DRC draw ran on s38, t48, s39 and
-  t49 (`open:handoff-signoff`).
-- At the slice, three layers on strips of eight columns, whose inner rows
-  need 87.5% of the input word rate, stay below 95%: K = 7 with B = 1
-  (87.8%), K = 6 and 7 with B = 2 (91.0%, 90.3%) (`make slice-rate-sweep`,
-  commit 2a3c717; `open:rate-narrow-strips`). The fabric cannot feed them at
-  the top.
-- Mutants that survive the bench, each with the reason found in the RTL:
-  slice s94, s97, s99 and s108, top t19 (the landing check's run on main's
-  RTL), and slice s90, which only stops the third column of read-ahead; the
-  rate checks would catch it, but they are not among sign-off's bench runs.
+- The layouts of main's RTL are signed off only in part (see above): the
+  bin's whole sign-offs of s42 and t53 did not run, so the bin's hand-off
+  carries release 1.1's reports (`open:handoff-signoff`). No further DRC draw
+  ran on these layouts.
+- The placed slice fills 66.3% of its core, 0.3 points above the 3-point
+  band round the 63% target (`open:slice-utilization`): the held writes and
+  the tags that the horizontal pass carries to its write stage added about
+  5,200 cells, and the die stands at its locked limit. The floorplan check
+  reports the miss as listed.
+- Mutants that survive the bench, each with the reason found in the RTL
+  (`signoff/pending`): slice s16, s29, s90, s97 and s98 (s44), top t19. Two
+  of them have no better test yet. s29 drops a write that waits for its
+  slot, and s90 stops the third column of read-ahead. No bench run at the top
+  makes a write wait for its slot, and only the rate checks see the
+  read-ahead; sign-off's bench takes at most 12 runs, and a thirteenth
+  (`rate_k4_b1`) failed its design check in s43.
 - The top's drop is judged with its supplies held along its whole M9 pins,
   since no bump map has been given: 0.88% and 0.89% in the base (t45),
   0.90% and 0.92% in the bin (t47), against 2%. The chip's bumps must give the
   same or a lower drop.
-- The slices' registers are clocked 22.6 ps after the top's own on average
-  at SS (t43: mean latency 519.3 ps against 496.7 ps), because the slice
-  view's clock-tree path is shorter than the flat latency; the skew, 62.8 ps
-  in both bins, is within the 80 ps limit.
+- The slices' registers are clocked 23.3 ps after the top's own on average
+  at SS (t52: mean latency 520.5 ps against 497.2 ps), because the slice
+  view's clock-tree path is shorter than the flat latency; the skew, 67.2 ps
+  and 67.1 ps in the two bins, is within the 80 ps limit.
 - Figures that rest on the memories' typical-only views are estimates: every
   SS and FF timing figure of a memory path, the Liberty views at SS and FF,
   the memories' share of power and drop.
