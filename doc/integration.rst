@@ -226,12 +226,12 @@ levels:
      - 1%
 
 The 3% per rail counts from the bump sites, and any drop ahead of them belongs
-to the chip. On the workload run each slice draws 186.4 mW (sign-off run
-s36) and the whole block 791.3 mW (t45), both at TT; the memories' part of
+to the chip. On the workload run each slice draws 187.9 mW (sign-off run
+s44) and the whole block 797.9 mW (t54), both at TT; the memories' part of
 these rests on their typical views and is an estimate. The measured drop of
-the base is 0.66% on VDD and 0.61% on VSS in the slice (s36) and 0.88% and
-0.89% at the top with each slice loaded with its own run's power at its
-crossing pins (t45). No bump map has been given, so the top's sign-off feeds
+the base is 0.66% on VDD and 0.61% on VSS in the slice (s44) and 1.00% and
+1.07% at the top with each slice loaded with its own run's power at its crossing
+pins (t54). No bump map has been given, so the top's sign-off feeds
 its supplies along the whole length of its M9 pins; the chip's bump sites
 must give the same or a lower drop.
 
@@ -264,11 +264,11 @@ flip-flops and chains 36 and 37 its ``fab_clk`` flip-flops. For shift,
 functional use both are held at 0. With ``test_mode`` at 1 the enable of every
 memory (band-row, kernel, corner-turn and reorder memories) is held off, so
 the memories' outputs are unknown to pattern generation and results are not
-valid in test mode. In the layouts of runs s34 and t43 the slice chains hold
-2,708 or 2,709 flops, chains 32 to 35 hold 2,282 or 2,283 and chains 36 and
-37 hold 1,745, so a full load takes 2,709 shift cycles;
+valid in test mode. In the layouts of runs s41 and t52 the slice chains hold
+2,804 flops each, chains 32 to 35 hold 2,282 or 2,283 and chains 36 and 37
+hold 1,745, so a full load takes 2,804 shift cycles;
 the bin's ECO adds no flop and keeps the chains (``make scan-shift``, and
-``make own-checks CHECK_BIN=eco`` on s35 and t44). The kit's scan
+``make own-checks CHECK_BIN=eco`` on s42 and t53). The kit's scan
 flip-flops have an inverted output only, so a chain may return its load
 inverted; the scan-shift check writes each chain's length and parity to
 ``build/checks/scan_shift/chains.json``.
@@ -287,10 +287,10 @@ bin and level:
      - Layouts
    * - ``build/handoff/base/dwe_slice/``, ``build/handoff/base/dwe_top/``
      - 1.42 GHz base
-     - the flow's routed levels (runs s34 and t43)
+     - the flow's routed levels (runs s41 and t52)
    * - ``build/handoff/eco/dwe_slice/``, ``build/handoff/eco/dwe_top/``
      - 1.47 GHz bin
-     - the base's levels after one ECO round each (runs s35 and t44)
+     - the base's levels after one ECO round each (runs s42 and t53)
 
 Each bin's folder has a ``MANIFEST.txt`` (written by
 ``scripts/handoff_manifest.py``) with every file's size and SHA-256, the run
@@ -347,17 +347,17 @@ Databases and reports by bin:
      - Database (layout run)
      - Report (whole sign-off run, commit)
    * - base, ``dwe_slice``
-     - s34
-     - s36, commit b0f50c0
+     - s41
+     - s44, commit 8d874aa
    * - base, ``dwe_top``
-     - t43, with s34 in each slice
-     - t45, commit 9944fe1
+     - t52, with s41 in each slice
+     - t54, commit ef6662e
    * - bin, ``dwe_slice``
-     - s35
-     - s37, commit b0f50c0
+     - s42
+     - none yet; s37 (commit b0f50c0) of the release 1.1 layout s35
    * - bin, ``dwe_top``
-     - t44, with s35 in each slice
-     - t47, commit dd2bbd9
+     - t53, with s42 in each slice
+     - none yet; t47 (commit dd2bbd9) of the release 1.1 layout t44
 
 ``signoff/reports/index.csv`` holds the same table for ``make views``,
 with the digests of each run's GDS; ``scripts/report_index.py`` writes a
@@ -390,8 +390,11 @@ figures below rest on them and are estimates:
 Status of the views
 -------------------
 
-The base's views come from the layouts of runs s34 and t43 and the bin's
-from s35 and t44 (``runs/runs.csv``), all built from the RTL of commit
-6c69830. Which of them are signed off, by which whole run, is stated in the
+The base's views come from the layouts of runs s41 and t52 and the bin's
+from s42 and t53 (``runs/runs.csv``), built from the RTL of commit aa04606
+(the top's flow of commit 301ffef). The bin's reports in the hand-off are
+of the release 1.1 layouts until the bin's whole sign-offs run on these, and
+the manifest writes them down as reports of another layout while
+``signoff/pending`` lists ``open:handoff-signoff``. Which of them are signed off, by which whole run, is stated in the
 README's Status section and in ``runs/signoff.csv``; the items still open
 stand in ``signoff/pending``.

@@ -96,3 +96,28 @@ reader-timing`` met at both clocks (setup into the scheduler +21.9 and
 +16.7 ps, banks to crossbar +84.6 and +61.7 ps, crossbar to windows +75.7 and
 +53.1 ps), and the routed netlists of both levels are equivalent to their
 synthesis stages.
+
+Sign-off
+--------
+
+s44 (slice, base, s41, commit 8d874aa) and t54 (top, base, t52 with s41,
+commit ef6662e) end in SIGNOFF PASS: 28 and 29 checks, setup +13.0 and
++43.0 ps, hold +7.1 and +15.2 ps, workload power 187.9 and 797.9 mW at TT,
+static drop 0.66% and 0.61% in the slice and 1.00% and 1.07% at the top,
+DRC on the default windows (84 of 420 and 509 of 2,542) with no judged
+marker. Two earlier slice runs failed. s40, on s38, ran beside the layout
+and bench runs of this repair, and its gate-level and activity builds passed
+sign-off's 60 minutes. s43, on s41, had a thirteenth bench run
+(``rate_k4_b1``, meant to catch the read-ahead mutant), which the design
+check refuses above 12, and the same time-outs; the bench went back to 12
+runs and the slice's configurations got patience 4, as the top's have.
+
+Surviving mutants: slice 16, 29, 90, 97 and 98 (s44), top 19, 28 and 29
+(t54), each with its reason in ``signoff/pending``.
+
+Not run
+-------
+
+The bin's whole sign-offs (s42, t53), further DRC draws, and the landing
+check on a clean clone of the landing commit. The bin's own checks and
+``make reader-timing`` ran on s42 and t53 and passed.

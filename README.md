@@ -51,7 +51,7 @@ Status at release 1.1:
   configuration. t47 ran with the further fold layers of commit dd2bbd9
   (bench only).
 
-## Since release 1.1: the vertical pass at its stated rate
+## Since release 1.1: the vertical pass at its stated rate, the base signed off
 
 Main repairs the rate of short bands and narrow strips: a column costs
 `B x ceil(K/8)` cycles and a band `w x B x ceil(K/8)` (specification,
@@ -77,15 +77,15 @@ t53 on them (`make ci-flow`). Sign-off state:
 | level and bin | layout | whole sign-off | result |
 | --- | --- | --- | --- |
 | slice, base | s41 | s44 (commit 8d874aa) | SIGNOFF PASS, 28 checks, setup +13.0 ps, hold +7.1 ps |
-| top, base | t52 | t54 (commit ef6662e) | TOP_RESULT |
+| top, base | t52 | t54 (commit ef6662e) | SIGNOFF PASS, 29 checks, setup +43.0 ps, hold +15.2 ps |
 | slice, bin | s42 | not run | |
 | top, bin | t53 | not run | |
 
 The own checks passed on both bins' layouts (`make own-checks
 CHECK_BIN=base` and `eco`), `make reader-timing` met at both clocks, and the
 routed netlists of both levels are equivalent to their synthesis stages. The
-hand-off carries the reports of s44 and TOP_CARRIED, and release 1.1's
-reports for the rest as reports of another layout
+hand-off carries the reports of s44 and t54 for the base, and release
+1.1's reports for the bin as reports of another layout
 (`open:handoff-signoff`); release 1.1 (commit 1bd047e) stays the hand-off
 that is signed off in both bins.
 
@@ -102,6 +102,9 @@ that is signed off in both bins.
 | SLVT share, slice and top | 11.3%, 9.3% | s41, t52 | 11.8%, 10.3% | s42, t53 |
 | clock skew of the top at SS | 67.2 ps | t52 (`make clock-skew`) | 67.1 ps | t53 |
 | slice utilization after placement | 66.3% (63% target, listed miss) | s41 | the same | |
+| sign-off: workload power at TT, slice and top (estimate) | 187.9 mW, 797.9 mW | s44, t54 | not run | |
+| sign-off: static drop, slice and top share | 0.66% and 0.61%; 1.00% and 1.07% | s44, t54 | not run | |
+| sign-off: DRC windows drawn, no judged marker | 84 of 420; 509 of 2,542 | s44, t54 | not run | |
 
 ## Targets and results
 
@@ -175,15 +178,16 @@ fails) and what else is not done:
   5,200 cells, and the die stands at its locked limit. The floorplan check
   reports the miss as listed.
 - Mutants that survive the bench, each with the reason found in the RTL
-  (`signoff/pending`): slice s16, s29, s90, s97 and s98 (s44), top t19. Two
+  (`signoff/pending`): slice s16, s29, s90, s97 and s98 (s44), top t19, t28
+  and t29 (t54). Two
   of them have no better test yet. s29 drops a write that waits for its
   slot, and s90 stops the third column of read-ahead. No bench run at the top
   makes a write wait for its slot, and only the rate checks see the
   read-ahead; sign-off's bench takes at most 12 runs, and a thirteenth
   (`rate_k4_b1`) failed its design check in s43.
 - The top's drop is judged with its supplies held along its whole M9 pins,
-  since no bump map has been given: 0.88% and 0.89% in the base (t45),
-  0.90% and 0.92% in the bin (t47), against 2%. The chip's bumps must give the
+  since no bump map has been given: 1.00% and 1.07% in main's base (t54),
+  0.90% and 0.92% in release 1.1's bin (t47), against 2%. The chip's bumps must give the
   same or a lower drop.
 - The slices' registers are clocked 23.3 ps after the top's own on average
   at SS (t52: mean latency 520.5 ps against 497.2 ps), because the slice
@@ -301,8 +305,10 @@ clone of 05d572f 4 hours 30 minutes. From a clean clone of ede9ac1 at `-j
 12`, `make signoff SIGNOFF_PARTS=signoff-eco` took 2 hours 35 minutes, with
 DRC draws beside it for its first 110 minutes (s33 73 minutes, t39 52
 minutes). On the layouts of release 1.1 at `-j 12`, s36 took 65 minutes, s37
-65 minutes, t45 62 minutes and t47 67 minutes. A slice run
-needs about 20 GB of memory.
+65 minutes, t45 62 minutes and t47 67 minutes. On main's layouts at `-j 10` with patience 4, s44 took 84 minutes
+and t54 67 minutes, each with nothing else running for most of its time;
+two earlier slice runs beside layout and bench runs (s40, s43) ran out of
+time in the gate-level builds. A slice run needs about 20 GB of memory.
 `make own-checks CHECK_BIN=eco` runs the own checks on the bin alone, and
 `make standalone-sdc-selftest` and `make own-checks-selftest` their
 self-tests.
