@@ -95,3 +95,4 @@ s43,2026-12-28,dwe_slice,sign-off of the 1.42 GHz base (s41 layout; commit 9ca6f
 t52,2026-12-28,dwe_top,GDS of the 1.42 GHz base (with s41; commit 301ffef; flags and their gates at the pins),+12.4,0.0,+14.3,0,0,7687,43426
 t53,2026-12-28,dwe_top,ECO round of the 1.47 GHz bin on t52 with s42 (at 680 ps; 2.52% touched),+33.1,0.0,+17.5,0,0,7751,44066
 s44,2026-12-28,dwe_slice,sign-off of the 1.42 GHz base (s41 layout; commit 8d874aa; patience 4; SIGNOFF PASS),+13.0,0.0,+7.1,0,0,18665,121232
+t54,2026-12-28,dwe_top,sign-off of the 1.42 GHz base (t52 layout with s41; levels on s44; commit ef6662e; SIGNOFF PASS),+43.0,0.0,+15.2,0,0,7687,43426
