@@ -393,6 +393,8 @@ Output words
 For each group, strip and band, a slice sends one word for each output pixel of
 the band, column by column (``x0(j)`` to ``x0(j) + w(j) - 1``) and from the top
 row to the bottom row within a column. ``out_last`` marks the band's last word.
+A layer with ``B = 1`` and K of 8, 16 or 24 runs in bands of two rows, and the
+last band of a strip holds one row when H is odd.
 The top compares it with its own count of the band and flags a difference in
 the layer's error flag (see `Errors`_). ``out_valid``, ``out_last`` and
 ``out_data`` hold until the word is taken.
