@@ -181,6 +181,7 @@ module hpass_lane #(
   logic [11:0] seq_ahead;
   logic [11:0] part_ahead;
   logic [11:0] row_seq;
+  logic        start_late;
 
   assign phase_end = phase == last_phase;
   assign column_end = column == span - 9'd1;
@@ -196,9 +197,11 @@ module hpass_lane #(
   assign taps_ok = tap_ok && tap_group == next_group;
   // The lanes start each row together, so that their writes stay in step
   // and never meet on a bank. Taps load one lane at a time, which would
-  // otherwise leave each lane three cycles behind the one before.
-  assign start_ready = full && seq_ok && taps_ok && (!active || (issue && phase_end && column_end));
-  assign start = start_all;
+  // otherwise leave each lane three cycles behind the one before. A lane
+  // that holds through a common start takes it late, at its first cycle
+  // without a hold, and offers no start until then.
+  assign start_ready = full && seq_ok && taps_ok && !start_late && (!active || (issue && phase_end && column_end));
+  assign start = start_all || start_late;
   assign shadow_load = head_valid && head_shadow && !full;
   assign pop = (shadow_load || (issue && need_append)) && !hold;
 
@@ -439,5 +442,14 @@ module hpass_lane #(
   // a write that waits for its slot holds the whole pipeline, as a lost bank does
   assign wr_valid = wr_full && wr_ok;
   assign hold = stall || (wr_full && !wr_ok);
+
+  // a start missed under the hold, kept on the free-running clock
+  always_ff @(posedge clk) begin
+    if (!rst_n || layer_go) begin
+      start_late <= 1'b0;
+    end else begin
+      start_late <= start && hold;
+    end
+  end
 
 endmodule
