@@ -347,8 +347,10 @@ write that follows it. Since the check sits at the write stage, the
 horizontal pipeline fills behind a waiting write and the row's later columns
 follow a cycle apart. The horizontal pass therefore fills the next band's rows while the
 current band is read, also across a strip or group change. The lanes start
-each horizontal row together, so that their writes stay in step and never
-meet on a bank.
+each horizontal row together, so that their writes stay in step. A lane that
+holds in the cycle of a common start takes that start at its first cycle
+without a hold, and the next common start waits for it, so every lane starts
+every row at each accepted ``LANES``.
 
 Reorder buffer and egress
 ~~~~~~~~~~~~~~~~~~~~~~~~~
