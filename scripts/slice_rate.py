@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Rate runs of the slice's testbench with an input word offered every cycle and the output always ready.
 'check' holds each listed layer to 95% of the ideal between its first and last band, and fails on a miss, a
-mismatch, a crash, a time-out or a missing figure. 'sweep' prints figures only, over K, B and strip width."""
+mismatch, a crash, a time-out or a missing figure. 'finish' holds each layer only to finishing with every word
+right, its share given as a figure. 'sweep' prints figures only, over K, B and strip width."""
 
 import argparse
 import concurrent.futures
@@ -33,6 +34,9 @@ TESTS = {
     "slice_k6_b2_s8": (6, 2, 8, 16, 24, 1),
     "slice_k7_b2_s12": (7, 2, 12, 24, 24, 1),
 }
+
+# layers of 'finish', named k7_b1_s10_w9_h17_g1
+LAYER_NAME = re.compile(r"^k(\d+)_b(\d+)_s(\d+)_w(\d+)_h(\d+)_g(\d+)$")
 
 SWEEP_KLENS = "3 4 5 6 7 8 9 10 11 16 17 24 31"
 SWEEP_BANDS = "1 2 3 4 6 10 16"
@@ -123,6 +127,16 @@ def judge(name, text, code):
     return "FAIL", f"{shown}, below the goal"
 
 
+def judge_finish(name, text, code):
+    """(state PASS or FAIL, message) of one run that must only finish with every word right."""
+    share, passed, miss, problem = read_run(name, text, code)
+    if problem:
+        return "FAIL", problem
+    if miss or not passed:
+        return "FAIL", f"the bench failed with exit {code}"
+    return "PASS", f"every word right, {100 * share:.1f}% of the ideal"
+
+
 def prepare(args):
     if args.files:
         replacements = dict(item.split("=", 1) for item in args.replace)
@@ -169,6 +183,39 @@ def check(args):
         print(f"slice rate checks: FAIL ({len(failed)} of {len(tests)}: {' '.join(failed)})")
         return 1
     print(f"slice rate checks: PASS ({len(tests)} of {len(tests)} reach their goal)")
+    return 0
+
+
+def finish(args):
+    tests = args.tests.split()
+    layers = {test: LAYER_NAME.match(test) for test in tests}
+    unknown = [test for test, match in layers.items() if not match]
+    if unknown or not tests:
+        print(f"slice finish checks: FAIL (not a layer name: {' '.join(unknown)})" if unknown
+              else "slice finish checks: FAIL (no tests)")
+        return 1
+
+    def one(test):
+        klen, band, strip, width, height, groups = map(int, layers[test].groups())
+        plusargs = layer_plusargs(test, klen, band, strip, width, height, groups) + " +goal=0"
+        code, text, log = run_one(args, test, plusargs)
+        if code is None:
+            return "FAIL", text, log
+        state, message = judge_finish(test, text, code)
+        return state, message, log
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(one, tests))
+
+    failed = []
+    for test, (state, message, log) in zip(tests, results):
+        print(f"{test} at LANES {args.lanes}: {state} {message} (log {log})")
+        if state != "PASS":
+            failed.append(test)
+    if failed:
+        print(f"slice finish checks, LANES {args.lanes}: FAIL ({len(failed)} of {len(tests)}: {' '.join(failed)})")
+        return 1
+    print(f"slice finish checks, LANES {args.lanes}: PASS ({len(tests)} of {len(tests)} finish)")
     return 0
 
 
@@ -226,7 +273,7 @@ def sweep(args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("mode", choices=["check", "sweep"])
+    parser.add_argument("mode", choices=["check", "finish", "sweep"])
     parser.add_argument("--design", default="designs/dwe_slice.json")
     parser.add_argument("--bench-files", default="tb/dwe_model_pkg.sv tb/slice_rate_tb.sv")
     parser.add_argument("--files", help="file list to write, read by the run command")
@@ -237,12 +284,12 @@ def main():
     parser.add_argument("--klens", default=SWEEP_KLENS)
     parser.add_argument("--bands", default=SWEEP_BANDS)
     parser.add_argument("--steps", type=int, default=3, help="strip widths a K and B, narrowest to widest")
-    parser.add_argument("--lanes", default="4", help="LANES of the runs, for the table's heading")
+    parser.add_argument("--lanes", default="4", help="LANES of the runs, for the table's heading and the verdicts")
     parser.add_argument("--table", help="file that the sweep's table is also written to")
     parser.add_argument("--timeout", type=int, default=300, help="seconds a run")
     parser.add_argument("--jobs", type=int, default=MAX_JOBS)
     args = parser.parse_args()
-    name = "slice rate checks" if args.mode == "check" else "slice rate sweep"
+    name = {"check": "slice rate checks", "finish": "slice finish checks", "sweep": "slice rate sweep"}[args.mode]
 
     # each run is a simulator of its own, so the machine's share caps them
     if not 1 <= args.jobs <= MAX_JOBS:
@@ -253,7 +300,7 @@ def main():
     except (OSError, ValueError, KeyError) as error:
         print(f"{name}: FAIL (cannot run: {error})")
         return 1
-    return check(args) if args.mode == "check" else sweep(args)
+    return {"check": check, "finish": finish, "sweep": sweep}[args.mode](args)
 
 
 if __name__ == "__main__":

@@ -67,6 +67,7 @@ module slice_rate_tb #(
   string name;
   int    seed;
   int    slice;
+  real   goal;
 
   // failures
   int    failures = 0;
@@ -284,7 +285,8 @@ module slice_rate_tb #(
   endfunction
 
   // share of the ideal (one word per ceil(K/8) cycles) from the second band's
-  // first word to the last band's first word, strip changes included
+  // first word to the last band's first word, strip changes included; a goal
+  // of 0 (+goal=0) reports the share and holds the layer only to its words
   function automatic void report_rate(input desc_t d, const ref int starts[$], const ref int sizes[$]);
     int  last;
     int  steady;
@@ -306,14 +308,14 @@ module slice_rate_tb #(
     cost = ceil_div(int'(d.klen), 8);
     cycles = word_cycle[starts[last]] - word_cycle[starts[1]];
     share = real'(steady * cost) / real'(cycles);
-    $display("%s: %s, LANES %0d, slice %0d, bands 2 to %0d of %0d (words %0d to %0d), %0d words in %0d cycles, ideal %0d, goal 0.95",
-             name, desc_text(d), LANES, slice, last, starts.size(), starts[1], starts[last], steady, cycles, steady * cost);
+    $display("%s: %s, LANES %0d, slice %0d, bands 2 to %0d of %0d (words %0d to %0d), %0d words in %0d cycles, ideal %0d, goal %.2f",
+             name, desc_text(d), LANES, slice, last, starts.size(), starts[1], starts[last], steady, cycles, steady * cost, goal);
     for (int i = 1; i < last; i++)
       $display("%s: band %0d, %0d words in %0d cycles", name, i + 1, sizes[i], word_cycle[starts[i + 1]] - word_cycle[starts[i]]);
     $display("FIGURE %s_share %.4f", name, share);
     $display("FIGURE %s_pixels_per_cycle %.3f", name, real'(steady * LANES) / real'(cycles));
-    if (share < 0.95)
-      fail($sformatf("%s: rate %.4f of the ideal, below the goal of 0.95", name, share));
+    if (share < goal)
+      fail($sformatf("%s: rate %.4f of the ideal, below the goal of %.2f", name, share, goal));
   endfunction
 
   initial begin : main
@@ -329,6 +331,8 @@ module slice_rate_tb #(
       seed = 1;
     if (!$value$plusargs("slice=%d", slice))
       slice = 0;
+    if (!$value$plusargs("goal=%f", goal))
+      goal = 0.95;
     rng_seed(longint'(seed) * 1000003 + 17);
     if (slice < 0 || slice > 3) begin
       fail($sformatf("slice %0d is not 0 to 3", slice));

@@ -59,6 +59,18 @@ expect slice_timeout fail "timed out after 1 s" \
   python3 scripts/slice_rate.py check --tests slice_k3_b6 --work "$work/slice_timeout" --run "sleep 5" --timeout 1
 expect slice_unknown fail "unknown tests: slice_k99" slice check slice_good --tests "slice_k3_b6 slice_k99"
 expect slice_jobs fail "allowed 1 to 4" slice check slice_good --tests slice_k3_b6 --jobs 5
+
+# A layer of 'finish' passes only when it ends with every word right: a stop,
+# a rate miss that the bench was told to report, and a name that is no layer
+# all fail.
+layer=k7_b1_s10_w9_h17_g1
+expect finish_good pass "$layer at LANES 2: PASS every word right, 90.0% of the ideal" \
+  slice finish finish_good --tests $layer --lanes 2
+expect finish_stop fail "$layer at LANES 2: FAIL bench error: watchdog: no output word" \
+  slice finish finish_stop --tests $layer --lanes 2
+expect finish_miss fail "$layer at LANES 2: FAIL the bench failed with exit 1" \
+  slice finish finish_miss --tests $layer --lanes 2
+expect finish_name fail "not a layer name: k7_s10" slice finish finish_good --tests "$layer k7_s10" --lanes 2
 expect sweep_figures pass "  8   1   39.7%  39.7%  10: 39.7%" slice sweep sweep_figures --klens 8 --bands 1 --steps 1
 expect sweep_broken fail "1 of 1 runs gave no figure" slice sweep sweep_broken --klens 8 --bands 1 --steps 1
 
