@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Rate runs of the top's testbench: each must reach its goal on the steady part of its layer, or be listed
-in signoff/pending; a run that breaks, times out, prints no figure or mismatches fails all the same."""
+in signoff/pending unless --strict is given; a run that breaks, times out, prints no figure or mismatches fails
+all the same."""
 
 import argparse
 import concurrent.futures
@@ -114,6 +115,8 @@ def judge(test, text, code, keys):
         return "FAIL", f"{shown}, but the bench ended '{verdicts[-1]}' with exit {code}"
     if passed or not miss:
         return "FAIL", f"{shown}, but the bench reported no miss"
+    if keys is None:
+        return "FAIL", f"{shown}, below the goal, and a row in the pending list does not hold"
     row = pending_row(test)
     if row in keys:
         return "MISS", f"{shown}, row {row}"
@@ -129,6 +132,7 @@ def main():
     parser.add_argument("--work", required=True, help="folder of the logs")
     parser.add_argument("--tests", default=" ".join(TESTS))
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--strict", action="store_true", help="a miss fails even with a row in the pending list")
     parser.add_argument("--timeout", type=int, default=120, help="seconds a run")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--periods", default="", help="core clock periods in ns, each run at each; default the design's")
@@ -149,7 +153,7 @@ def main():
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"{name}: FAIL (cannot run: {error})")
         return 1
-    keys = pending_keys(args.pending)
+    keys = None if args.strict else pending_keys(args.pending)
 
     runs = [(test, period) for test in tests for period in periods]
 

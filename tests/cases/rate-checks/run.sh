@@ -25,6 +25,9 @@ check() {
 expect good pass "rate_k8_b1 at 0.703 ns: PASS 15.640" check good "$work/other_rows"
 expect below_goal fail "no row open:rate-k8-b1" check below_goal "$work/other_rows"
 expect listed_miss pass "rate_k8_b1 at 0.703 ns: listed miss 3.001" check below_goal "$work/listed"
+expect strict_miss fail "below the goal, and a row in the pending list does not hold" \
+  check below_goal "$work/listed" --strict
+expect strict_good pass "rate_k8_b1 at 0.703 ns: PASS 15.640" check good "$work/listed" --strict
 expect no_figure fail "no FIGURE rate_k8_b1_pixels_per_cycle" check no_figure "$work/listed"
 expect mismatch fail "result mismatch: egress mismatch" check mismatch "$work/listed"
 expect crash fail "exit 139 without a bench verdict" \
