@@ -37,7 +37,7 @@ ifneq ($(CHECK_SUFFIX),)
 endif
 
 .PHONY: own-checks scan-shift xcheck slvt-share clock-slew flat-timing clock-skew rate-checks rate-table \
-        slice-rate-checks slice-rate-sweep
+        slice-rate-checks slice-rate-sweep band-rate-checks slice-lanes-checks
 .PHONY: own-checks-selftest scan-shift-selftest xcheck-selftest slvt-share-selftest clock-slew-selftest \
         flat-timing-selftest clock-skew-selftest rate-checks-selftest
 
@@ -104,19 +104,66 @@ SLICE_RATE_TESTS   ?= slice_k3_b6 slice_k3_b6_long slice_k3_b6_g2 slice_k8_b1 sl
 SLICE_RATE_REPLACE ?=
 SLICE_RATE_OUT     ?= $(RATE_OUT)/slice
 SLICE_LANES        ?= 4
-slice_rate_run = --run "$(call BENCH_SIM,$(1)/files.f,slice_rate_tb,$(CHECK_SEED),$(call BENCH_PARAM,LANES,$(SLICE_LANES)) {plusargs})"
+slice_run = --run "$(call BENCH_SIM,$(1)/files.f,slice_rate_tb,$(CHECK_SEED),$(call BENCH_PARAM,LANES,$(2)) {plusargs})"
+slice_rate_run = $(call slice_run,$(1),$(SLICE_LANES))
 SLICE_RATE_CHECK = python3 scripts/slice_rate.py check --files $(SLICE_RATE_OUT)/files.f $(SLICE_RATE_REPLACE) \
   --work $(SLICE_RATE_OUT) --tests "$(SLICE_RATE_TESTS)" --jobs $(RATE_JOBS) $(call slice_rate_run,$(SLICE_RATE_OUT))
 
-# both levels run, and the target fails at the end if either failed
+# one-row bands of narrow strips, one-row last bands and a group change, each
+# top layer at the clock it is stated for and the slice's at LANES 2; these
+# hold their goal with no listed miss
+BAND_RATE_TESTS_703 ?= rate_k3_s8 rate_k3_s16 rate_k3_s28 rate_k5_g16 rate_k8_h5 rate_k16_h5
+BAND_RATE_TESTS_680 ?= rate_k3_g2
+BAND_RATE_OUT       ?= $(RATE_OUT)/band
+top_band_rate_check = python3 scripts/rate_checks.py --files $(BAND_RATE_OUT)/files.f $(RATE_REPLACE) \
+  --work $(BAND_RATE_OUT) --tests "$(1)" --periods $(2) --strict --jobs $(RATE_JOBS) \
+  --run "$(call BENCH_SIM,$(BAND_RATE_OUT)/files.f,dwe_tb,$(CHECK_SEED),{plusargs})"
+SLICE_BAND_RATE_TESTS ?= slice_k8_h3 slice_k16_h3 slice_k24_h3 slice_k3_g2_s10 slice_k3_s4
+SLICE_BAND_RATE_OUT   ?= $(SLICE_RATE_OUT)/lanes2
+SLICE_BAND_RATE_CHECK = python3 scripts/slice_rate.py check --files $(SLICE_BAND_RATE_OUT)/files.f \
+  $(SLICE_RATE_REPLACE) --work $(SLICE_BAND_RATE_OUT) --tests "$(SLICE_BAND_RATE_TESTS)" --jobs $(RATE_JOBS) \
+  $(call slice_run,$(SLICE_BAND_RATE_OUT),2)
+BAND_RATE_CHECKS = $(call top_band_rate_check,$(BAND_RATE_TESTS_703),0.703) || status=1; \
+  $(call top_band_rate_check,$(BAND_RATE_TESTS_680),0.680) || status=1; \
+  $(SLICE_BAND_RATE_CHECK) || status=1
+
+# Layers of one-row bands at K = 6 and 7 that a slice of two or three lanes
+# must finish with every word right. The rate of these is a figure only,
+# because many are too narrow for one input word a cycle to feed.
+SLICE_FINISH_TESTS_2 ?= k7_b1_s10_w9_h17_g1 k6_b1_s10_w9_h17_g1 k6_b1_s10_w9_h17_g2 k7_b1_s10_w9_h17_g2 \
+                        k6_b1_s4_w8_h17_g2 k6_b1_s8_w15_h4_g2 k7_b1_s8_w15_h4_g2 k6_b1_s10_w19_h4_g1 \
+                        k6_b1_s10_w19_h4_g2 k7_b1_s10_w19_h4_g1 k7_b1_s10_w19_h4_g2 k7_b1_s4_w7_h4_g2 \
+                        k7_b1_s4_w7_h17_g2 k7_b1_s6_w7_h4_g2 k7_b1_s6_w7_h17_g2 k7_b1_s10_w3_h17_g1
+SLICE_FINISH_TESTS_3 ?= k6_b1_s4_w4_h4_g2 k7_b1_s4_w7_h4_g1 k6_b1_s6_w6_h17_g2 k7_b1_s8_w12_h17_g1 \
+                        k6_b1_s10_w19_h17_g1 k7_b1_s10_w3_h17_g1
+SLICE_FINISH_OUT     ?= $(SLICE_RATE_OUT)/finish
+slice_finish_check = python3 scripts/slice_rate.py finish --files $(SLICE_FINISH_OUT)/lanes$(1)/files.f \
+  $(SLICE_RATE_REPLACE) --work $(SLICE_FINISH_OUT)/lanes$(1) --tests "$(2)" --lanes $(1) --jobs $(RATE_JOBS) \
+  $(call slice_run,$(SLICE_FINISH_OUT)/lanes$(1),$(1))
+SLICE_FINISH_CHECKS = $(call slice_finish_check,2,$(SLICE_FINISH_TESTS_2)) || status=1; \
+  $(call slice_finish_check,3,$(SLICE_FINISH_TESTS_3)) || status=1
+
+# every part runs, and the target fails at the end if any failed
 rate-checks:
 	@status=0; \
 	$(TOP_RATE_CHECK) || status=1; \
 	$(SLICE_RATE_CHECK) || status=1; \
+	$(BAND_RATE_CHECKS); \
+	$(SLICE_FINISH_CHECKS); \
 	exit $$status
 
 slice-rate-checks:
 	@$(SLICE_RATE_CHECK)
+
+band-rate-checks:
+	@status=0; \
+	$(BAND_RATE_CHECKS); \
+	exit $$status
+
+slice-lanes-checks:
+	@status=0; \
+	$(SLICE_FINISH_CHECKS); \
+	exit $$status
 
 # figures only: the slice's share of the ideal over K, B and three strip widths
 SWEEP_KLENS ?= 3 4 5 6 7 8 9 10 11 16 17 24 31

@@ -33,6 +33,12 @@ TESTS = {
     "slice_k7_b1_s8": (7, 1, 8, 16, 24, 1),
     "slice_k6_b2_s8": (6, 2, 8, 16, 24, 1),
     "slice_k7_b2_s12": (7, 2, 12, 24, 24, 1),
+    # one-row last bands, a group change and four-cycle bands, run at LANES 2
+    "slice_k8_h3": (8, 1, 40, 80, 3, 1),
+    "slice_k16_h3": (16, 1, 20, 40, 3, 1),
+    "slice_k24_h3": (24, 1, 20, 40, 3, 1),
+    "slice_k3_g2_s10": (3, 1, 10, 10, 3, 2),
+    "slice_k3_s4": (3, 1, 4, 8, 24, 1),
 }
 
 # layers of 'finish', named k7_b1_s10_w9_h17_g1

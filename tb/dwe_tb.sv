@@ -1235,6 +1235,15 @@ module dwe_tb;
       // so they could reach only 15.0 channel-pixels a cycle. Six columns
       // need 4 beats for 6 cycles (0.95 G beats/s, at most 16.9).
       "rate_short":  test_rate(scaled_layer(24, 48, 3, 6, 6, 1));
+
+      // one-row bands of narrow strips, one-row last bands and a group change
+      "rate_k3_s8":  test_rate(scaled_layer(16, 24, 3, 1, 8, 1));
+      "rate_k3_s16": test_rate(scaled_layer(32, 24, 3, 1, 16, 1));
+      "rate_k3_s28": test_rate(scaled_layer(56, 56, 3, 1, 28, 1));
+      "rate_k5_g16": test_rate(scaled_layer(14, 14, 5, 1, 14, 16));
+      "rate_k8_h5":  test_rate(scaled_layer(80, 5, 8, 1, 40, 1));
+      "rate_k16_h5": test_rate(scaled_layer(80, 5, 16, 1, 40, 1));
+      "rate_k3_g2":  test_rate(scaled_layer(10, 3, 3, 1, 10, 2));
       "rate_layer":  test_rate(plusarg_layer());
       default:       fail({"unknown test ", test_name});
     endcase
