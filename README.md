@@ -64,8 +64,8 @@ rows, and the horizontal taps load a lane a cycle (commits b1b5efc to
 2a3c717). The horizontal pass checks its slot's clearance at the write
 stage, and each lane has a held write in the arbiter, so a write that meets
 a read no longer holds the lane (commits 9da5a0b and aa04606). Every bench
-run passes bit for bit. `make rate-checks` (18 top runs at 703 and 680 ps,
-15 slice runs) passes with no pending row, `rate_k8_b1` at 15.99
+run passes bit for bit. The first two sets of `make rate-checks` (18 top
+runs at 703 and 680 ps, 15 slice runs) pass with no pending row, `rate_k8_b1` at 15.99
 channel-pixels a cycle (6.40 in release 1.1), and the slice's sweep reaches
 99.4% or more on every layer. The record is
 `runs/s41_t53_narrow_strips.rst`, after `runs/s38_t49_short_band_rate.rst`.
@@ -185,6 +185,32 @@ fails) and what else is not done:
   makes a write wait for its slot, and only the rate checks see the
   read-ahead; sign-off's bench takes at most 12 runs, and a thirteenth
   (`rate_k4_b1`) failed its design check in s43.
+- Two sets of `make rate-checks` fail on main's RTL (commit 5ec93f2). A
+  slice built with two or three lanes stops for good on one-row bands at
+  K = 6 and 7, because a lane that holds in the cycle of a common row start
+  misses it (`make slice-lanes-checks`: every one of 16 layers at `LANES` 2
+  and 6 at `LANES` 3 stops, W = 9, H = 17, K = 7, S = 10 after 36 of 153
+  words). One-row bands of narrow strips, one-row last bands at K = 8 and 16,
+  group changes and four-cycle bands stay below 95% of the peak
+  (`make band-rate-checks`):
+
+  | Layer | Clock or `LANES` | Rate | Share of the peak |
+  | --- | --- | --- | --- |
+  | W = 16, H = 24, K = 3, B = 1, S = 8 | 703 ps | 14.22 | 88.9% |
+  | W = 32, H = 24, K = 3, B = 1, S = 16 | 703 ps | 15.05 | 94.1% |
+  | W = H = 56, K = 3, B = 1, S = 28 | 703 ps | 15.19 | 94.9% |
+  | W = H = 14, G = 16, K = 5, B = 1, S = 14 | 703 ps | 14.41 | 90.1% |
+  | W = 80, H = 5, K = 8, B = 1, S = 40 | 703 ps | 13.79 | 86.2% |
+  | W = 80, H = 5, K = 16, B = 1, S = 40 | 703 ps | 7.42 of 8 | 92.8% |
+  | W = 10, H = 3, G = 2, K = 3, B = 1, S = 10 | 680 ps | 12.09 | 75.6% |
+  | W = 80, H = 3, K = 8, B = 1, S = 40 | `LANES` 2 | | 75.0% |
+  | W = 40, H = 3, K = 16, B = 1, S = 20 | `LANES` 2 | | 85.7% |
+  | W = 40, H = 3, K = 24, B = 1, S = 20 | `LANES` 2 | | 90.0% |
+  | W = 10, H = 3, G = 2, K = 3, B = 1, S = 10 | `LANES` 2 | | 83.3% |
+  | W = 8, H = 24, K = 3, B = 1, S = 4 | `LANES` 2 | | 80.0% |
+
+  Rates are channel-pixels a cycle at the top's ports; a slice's share is
+  of one output a lane per `ceil(K/8)` cycles.
 - The top's drop is judged with its supplies held along its whole M9 pins,
   since no bump map has been given: 1.00% and 1.07% in main's base (t54),
   0.90% and 0.92% in release 1.1's bin (t47), against 2%. The chip's bumps must give the
@@ -268,9 +294,16 @@ the routed netlists with the RTL. The function checks of both levels run
 side by side and beside the flow, and the checks after the flow run side by
 side, with the self-tests of the hand-off manifest and of the DRC window
 union, and the rate checks of low and short bands at 703 and 680 ps (`make
-rate-checks`, about 15 s, the top's runs and the slice's own rate bench;
-a top run's miss fails unless `signoff/pending` lists it)
-with their self-test. `build/ci/times.txt` gives each part's time.
+rate-checks`, about 20 s with `BENCH_THREADS=1`, the top's runs and the
+slice's own rate bench) with their self-test. `build/ci/times.txt` gives
+each part's time. `make rate-checks` runs four sets, and fails if any fails:
+
+| Set | Target | Runs | Rule |
+| --- | --- | --- | --- |
+| low and short bands at the top | (in `rate-checks`) | 9 layers at 703 and 680 ps | 95% of the peak, or a row in `signoff/pending` |
+| low and short bands at a slice | `slice-rate-checks` | 15 layers, `LANES` 4 | 95% of the peak |
+| one-row, last and group-change bands | `band-rate-checks` | 6 top layers at 703 ps, 1 at 680 ps, 5 slice layers at `LANES` 2 | 95% of the peak, no pending row |
+| one-row bands at K = 6 and 7 | `slice-lanes-checks` | 16 layers at `LANES` 2, 6 at `LANES` 3 | every word right, within the bench's time-out |
 
 The ECO rounds take the base's hand-off extraction, so each base level is
 extracted once, and the flow runs as three make calls, the middle two side
