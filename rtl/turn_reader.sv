@@ -84,7 +84,7 @@ module turn_reader #(
   logic [11:0] top;
   logic [5:0]  top_slot;
   logic [11:0] top_seq;
-  logic [2:0]  settle;
+  logic [1:0]  settle;
 
   logic [4:0]  rows;
   logic [6:0]  start_slot;
@@ -258,7 +258,7 @@ module turn_reader #(
   end
 
   // the next band loads as the current one issues its last read
-  assign load = run && more && settle == 3'd0 && walk_ready && (!band_set || (go && band_end));
+  assign load = run && more && settle == 2'd0 && walk_ready && (!band_set || (go && band_end));
   assign walk_restart = layer_go || (load && band_last && walk_last);
   assign walk_next = load && band_last && !walk_last;
 
@@ -275,7 +275,7 @@ module turn_reader #(
       run <= 1'b1;
       more <= 1'b1;
       band_set <= 1'b0;
-      settle <= 3'd4;
+      settle <= 2'd3;
       group <= '0;
       top <= '0;
       top_slot <= '0;
@@ -287,8 +287,8 @@ module turn_reader #(
       part_seq <= '0;
       part_span <= '0;
     end else begin
-      if (settle != 3'd0) begin
-        settle <= settle - 3'd1;
+      if (settle != 2'd0) begin
+        settle <= settle - 2'd1;
       end
 
       if (go) begin
@@ -339,7 +339,7 @@ module turn_reader #(
         part_seq <= (band_last && walk_last && group == groups - 5'd1) ? release_next : part_next;
         part_span <= walk_span;
 
-        settle <= 3'd4;
+        settle <= 2'd3;
         top <= band_last ? 12'd0 : top + {7'd0, rows};
         top_slot <= ({1'b0, top_slot} + {2'd0, rows} >= ring_rows)
                     ? 6'({1'b0, top_slot} + {2'd0, rows} - ring_rows)
