@@ -186,46 +186,57 @@ module slice_ctrl #(
     end
   end
 
-  // vertical taps, every lane in turn
-  logic [2:0] vstate;
+  // Vertical taps, every lane in turn. An issue with the new taps reaches the
+  // lanes' operands three cycles after the done pulse at the earliest, so at
+  // a group change the pulse leaves two cycles ahead of the last lane's load.
+  // The first taps of a layer are reported three cycles after the last load
+  // instead, which keeps the horizontal pass's lead at the layer's start. A
+  // pass that runs at its full rate needs that lead at a strip change.
+  logic       vbusy;
+  logic       vfirst;
+  logic       vlate;
   logic [2:0] vlane;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      vstate <= '0;
+      vbusy <= 1'b0;
+      vfirst <= 1'b1;
+      vlate <= 1'b0;
       vkern_read <= 1'b0;
       vtap_load <= '0;
       vtap_done <= 1'b0;
     end else begin
       vkern_read <= 1'b0;
       vtap_load <= '0;
-      vtap_done <= 1'b0;
-      case (vstate)
-        3'd0: begin
-          if (vtap_request) begin
-            vstate <= 3'd1;
-            vlane <= '0;
-            vkern_read <= 1'b1;
-            vkern_addr <= {vtap_group, 2'd0};
-          end
+      vlate <= 1'b0;
+      vtap_done <= vlate;
+      if (layer_go) begin
+        vfirst <= 1'b1;
+      end else if (vlate) begin
+        vfirst <= 1'b0;
+      end
+
+      if (!vbusy) begin
+        if (vtap_request) begin
+          vbusy <= 1'b1;
+          vlane <= '0;
+          vkern_read <= 1'b1;
+          vkern_addr <= {vtap_group, 2'd0};
+          vtap_done <= LANES == 2 && !vfirst;
         end
-        3'd1: begin
-          vtap_load[vlane[1:0]] <= 1'b1;
-          vtap_mask <= kernel_mask & {32{kern_loaded[{1'b1, vkern_addr}]}};
-          if (vlane == 3'(LANES - 1)) begin
-            vstate <= 3'd2;
-          end else begin
-            vlane <= vlane + 3'd1;
-            vkern_read <= 1'b1;
-            vkern_addr <= {vtap_group, 2'(vlane + 3'd1)};
-          end
+      end else begin
+        vtap_load[vlane[1:0]] <= 1'b1;
+        vtap_mask <= kernel_mask & {32{kern_loaded[{1'b1, vkern_addr}]}};
+        vtap_done <= vlane == 3'(LANES - 3) && !vfirst;
+        if (vlane == 3'(LANES - 1)) begin
+          vbusy <= 1'b0;
+          vlate <= vfirst;
+        end else begin
+          vlane <= vlane + 3'd1;
+          vkern_read <= 1'b1;
+          vkern_addr <= {vtap_group, 2'(vlane + 3'd1)};
         end
-        3'd2: begin
-          vstate <= 3'd3;
-          vtap_done <= 1'b1;
-        end
-        default: vstate <= 3'd0;
-      endcase
+      end
     end
   end
 

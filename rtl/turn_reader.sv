@@ -565,7 +565,9 @@ module turn_reader #(
   assign issue_now = active && (step != 2'd0 || credit);
   assign taps_ok = vtap_ok && vtap_group == next_group;
   assign transfer_now = shadow_now && taps_ok && (!active || (issue_now && phase_end && row_end));
-  assign tap_request = shadow_now && !active && !taps_ok;
+  // A new group's taps are asked for in the last issue of the group before,
+  // since the first lane's load lands two cycles later.
+  assign tap_request = !taps_ok && (active ? issue_now && phase_end && row_end && queue_count != 2'd0 : shadow_now);
   assign tap_group = next_group;
 
   always_comb begin
