@@ -159,9 +159,13 @@ fails below 95% of the peak. Figures of commit aa04606:
      - 16.01
 
 At the slice, K = 3 and B = 6 on strips of four columns reach 100% of one
-output a lane a cycle on 24 and on 48 rows, and 96.8% with a group change on
+output a lane a cycle on 24 and on 48 rows, and 98.5% with a group change on
 24 rows. Three layers on narrow strips reach 100%: K = 7 with B = 1 and K = 6
 with B = 2 on strips of eight columns, and K = 7 with B = 2 on strips of 12.
+A group change costs the vertical pass ``LANES + 2`` cycles (see Vertical
+pass), so layers of short groups stay below 95%. At the slice, W = 10, H = 3,
+G = 2, K = 3, B = 1 and S = 10 reach 90.9% at LANES = 2 and 87.0% at
+LANES = 4.
 ``make rate-table`` measures a grid of K from 3 to 31 and B from 1 to 4 at the
 top, and ``make slice-rate-sweep`` measures 13 kernel lengths from 3 to 31,
 seven band heights from 1 to 16 and, by default, three strip widths each at
@@ -226,6 +230,13 @@ that subtraction, so padding stands for real zero whatever the zero point.
 The sum is shifted with rounding by ``HSHIFT`` and saturated to INT16. The
 window for the next row is loaded while the current row finishes, so a strip
 row of width ``w`` costs exactly ``w x ceil(K/8)`` cycles.
+
+Each lane holds the horizontal taps of one group, loaded from the horizontal
+kernel memory one lane a cycle. A lane asks for the next group's taps once
+its last row of the group has ended, so the lanes start the new group's first
+row ``LANES + 3`` cycles after the last issue of the row before. The
+horizontal pass runs ahead of the vertical one (see Vertical pass), which
+hides these cycles where the input rate allows it.
 
 Corner-turn buffer
 ~~~~~~~~~~~~~~~~~~
@@ -336,12 +347,15 @@ than its one cycle reads. The slice's output order (see Reorder buffer and
 egress) follows the band height that it runs; the egress order does not
 depend on it.
 
-The next band's setup is computed while the current band is read, and it
-loads in the cycle of the current band's last read. As it loads, the rows that
-only the band before read are released to the horizontal pass, and the rows
-that only the loading band reads are offered behind its reads: a row may
-start into them, and each of its writes waits at the write stage until the
-band has issued its reads of that column. The clearance is taken a cycle
+The next band's setup is computed while the current band is read, in three
+register steps from the position of the band before, and it loads in the
+cycle of the current band's last read. A band loads at least four cycles
+after the band before, and at least five at a strip change, where the strip's
+span takes one cycle more. As it loads, the rows that only the band before
+read are released to the horizontal pass, and the rows that only the loading
+band reads are offered behind its reads: a row may start into them, and each
+of its writes waits at the write stage until the band has issued its reads of
+that column. The clearance is taken a cycle
 ahead, and a read issued is sampled by its bank at least two edges before the
 write that follows it. Since the check sits at the write stage, the
 horizontal pipeline fills behind a waiting write and the row's later columns
@@ -349,6 +363,18 @@ follow a cycle apart. The horizontal pass therefore fills the next band's rows w
 current band is read, also across a strip or group change. The lanes start
 each horizontal row together, so that their writes stay in step and never
 meet on a bank.
+
+Each vertical lane holds the vertical taps of one group, loaded from the
+vertical kernel memory one lane a cycle. At a group change the reader asks
+for the next group's taps in the cycle of the old group's last issue, and
+lane 0's load lands two cycles later, once that issue has taken its taps. The
+new group's first column is copied ``LANES`` cycles after the last issue, the
+earliest cycle at which its first issue meets the last lane's taps. The reads
+of the new group's columns wait for the taps, so the band that follows starts
+two cycles late as well. The first taps of a layer are reported three cycles
+after the last lane's load, which keeps the horizontal pass's lead at the
+layer's start, since a horizontal pass that runs at its full rate needs that
+lead at a strip change.
 
 Reorder buffer and egress
 ~~~~~~~~~~~~~~~~~~~~~~~~~
