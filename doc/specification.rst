@@ -159,7 +159,7 @@ fails below 95% of the peak. Figures of commit aa04606:
      - 16.01
 
 At the slice, K = 3 and B = 6 on strips of four columns reach 100% of one
-output a lane a cycle on 24 and on 48 rows, and 98.5% with a group change on
+output a lane a cycle on 24 and on 48 rows, and 97.7% with a group change on
 24 rows. Three layers on narrow strips reach 100%: K = 7 with B = 1 and K = 6
 with B = 2 on strips of eight columns, and K = 7 with B = 2 on strips of 12.
 A group change costs the vertical pass ``LANES + 2`` cycles (see Vertical

@@ -217,7 +217,7 @@ module slice_ctrl #(
       end
 
       if (!vbusy) begin
-        if (vtap_request) begin
+        if (vtap_request && !vlate && !vtap_done) begin
           vbusy <= 1'b1;
           vlane <= '0;
           vkern_read <= 1'b1;
