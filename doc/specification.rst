@@ -370,8 +370,8 @@ for the next group's taps in the cycle of the old group's last issue, and
 lane 0's load lands two cycles later, once that issue has taken its taps. The
 new group's first column is copied ``LANES`` cycles after the last issue, the
 earliest cycle at which its first issue meets the last lane's taps. The reads
-of the new group's columns wait for the taps, so the band that follows starts
-two cycles late as well. The first taps of a layer are reported three cycles
+of the new group's columns wait for the taps too, so the copies that follow
+lose two more cycles before the reads run ahead of the lane again. The first taps of a layer are reported three cycles
 after the last lane's load, which keeps the horizontal pass's lead at the
 layer's start, since a horizontal pass that runs at its full rate needs that
 lead at a strip change.
