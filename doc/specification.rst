@@ -319,8 +319,11 @@ data lands three cycles after the read. The reader knows this from the lane's
 issues left, the lane cycles of the waiting columns, the cycle in which their
 last read lands, the lane's credit and its taps.
 
-A column whose ``B + K - 1`` rows start at row ``o`` of a word spans
-``n = ceil((o + B + K - 1) / 4)`` words. Each half of a lane's read has its
+A column's ``B + K - 1`` rows start at row ``o`` of a word. Rows below the
+image's bottom edge are padding, which enters the window as zeros and is not
+read. A column is therefore read down to its last row inside the image,
+``h`` rows in all (``h = B + K - 1`` away from the edge), and spans
+``n = ceil((o + h) / 4)`` words. Each half of a lane's read has its
 own word, bank rotation and shadow block, so the two words of a read are any
 two words of the column that lie in banks of different parity, or one word
 twice. A column reads ``ceil(n / 2)`` times in pairs of words that start at
@@ -332,7 +335,10 @@ at odd indices. A column longer than a ring of an even number of words writes
 its last block from its first read instead of reading the same words again.
 A band of one row at K = 8, 16 or 24 runs as a band of two rows on the same
 ring, since a column of K rows that starts inside a word spans one word more
-than its one cycle reads. The slice's output order (see Reorder buffer and
+than its one cycle reads. Where H is odd, the last band of each strip still
+has one row. Its column holds at most ``K / 2`` rows down to the image's last
+row, which span at most two words at K = 8, three at K = 16 and four at
+K = 24, so the band reads within its ``w x ceil(K/8)`` cycles. The slice's output order (see Reorder buffer and
 egress) follows the band height that it runs; the egress order does not
 depend on it.
 
