@@ -102,7 +102,6 @@ module turn_reader #(
   logic [11:0] need;
   logic [11:0] release_next;
   logic        band_last;
-  logic [9:0]  extent;
   logic [5:0]  words;
   logic [5:0]  wrap_index;
   logic        skew;
@@ -112,17 +111,12 @@ module turn_reader #(
   logic [6:0]  span_down;
   logic [3:0]  half_ring;
   logic [6:0]  start_wrap;
-  logic [5:0]  last_row;
 
   assign below = {1'b0, top_slot} - {3'd0, reach};
   assign span_down = {2'd0, rows} + {2'd0, kernel} - 7'd2 - {3'd0, reach};
   assign left = height - top;
   assign half_ring = ring_words[4:1];
   assign start_wrap = below[6] ? below + ring_rows : below;
-
-  // A column is read down to its last row inside the layer, so the words that
-  // hold only rows below the bottom edge are not read and transfer as zeros.
-  assign last_row = reach_down + {2'd0, reach} + {4'd0, start_slot[1:0]};
 
   always_ff @(posedge clk) begin
     rows <= (left < {7'd0, band}) ? left[4:0] : band;
@@ -134,13 +128,15 @@ module turn_reader #(
     offset <= start_slot[1:0];
     first_word <= {1'b0, start_slot[6:2]};
     low <= {4'd0, start_slot[1:0]} + drop;
-    high <= last_row;
-    extent <= {4'd0, last_row} + 10'd8;
-    words <= 6'(({1'b0, last_row} + 7'd4) >> 2);
+    // A column is read down to its last row inside the image (high). Rows
+    // below the bottom edge are padding, so the words that hold only those
+    // rows are not read, and the window copy zeroes them.
+    high <= reach_down + {2'd0, reach} + {4'd0, start_slot[1:0]};
     wrap_index <= ring_words - 6'd1 - {1'b0, start_slot[6:2]};
-    chunks <= extent[6:3];
-    skew <= ring_words[0] && ring_words != 6'd1 && !wrap_index[0] && wrap_index + 6'd1 < words;
-    skew_words <= (words > ring_words) ? ring_words : words;
+    words <= {2'd0, high[5:2]} + 6'd1;
+    chunks <= {1'b0, high[5:3]} + 4'd1;
+    skew <= ring_words[0] && ring_words != 6'd1 && !wrap_index[0] && wrap_index < {2'd0, high[5:2]};
+    skew_words <= ({2'd0, high[5:2]} >= ring_words) ? ring_words : {2'd0, high[5:2]} + 6'd1;
     need <= top_seq + {6'd0, reach_down} + 12'd1;
     release_next <= top_seq - reach_up;
   end
