@@ -37,7 +37,7 @@ module reorder_buffer (
   logic [3:0]  info_row_pairs [2];
   logic [6:0]  info_last_pair [2];
   logic [1:0]  info_last;
-  logic [1:0]  band_full;
+  logic [1:0]  info_single;
   logic [3:0]  written [2];
   logic [3:0]  read_done [2];
 
@@ -166,12 +166,14 @@ module reorder_buffer (
         info_row_pairs[h] <= '0;
         info_last_pair[h] <= '0;
         info_last[h] <= 1'b0;
+        info_single[h] <= 1'b0;
       end else if (fill_half[h]) begin
         info_valid[h] <= 1'b1;
         info_last_row[h] <= band_rows - 5'd1;
         info_row_pairs[h] <= band_rows[4:1] + {3'd0, band_rows[0]};
         info_last_pair[h] <= band_cols[7:1] + {6'd0, band_cols[0]} - 7'd1;
         info_last[h] <= last_band_row && last_strip && last_group;
+        info_single[h] <= band_rows == 5'd1;
       end else if (free_half[h]) begin
         info_valid[h] <= 1'b0;
       end
@@ -345,8 +347,11 @@ module reorder_buffer (
 
     // read side, row by row, waiting for the bank's own writes
     logic         read_half;
+    logic         read_half_next;
     logic [4:0]   read_row;
     logic [6:0]   read_pair;
+    logic [6:0]   read_pair_next;
+    logic         read_clear;
     logic [6:0]   read_addr;
     logic         read_open;
     logic         read_last_pair;
@@ -362,7 +367,7 @@ module reorder_buffer (
     logic [127:0] bank_rdata;
 
     // at most three entries and one read in flight fill the four-entry queue
-    assign read_open = band_full[read_half] && !read_done[read_half][s];
+    assign read_open = read_clear && !read_done[read_half][s];
     assign read_last_pair = read_pair == info_last_pair[read_half];
     assign read_last_row = read_row == info_last_row[read_half];
     assign read_issue[s] = read_open && !write_valid[s] && queue_count < 3'd3;
@@ -371,11 +376,37 @@ module reorder_buffer (
       assign read_done_set[h][s] = read_issue[s] && read_last_pair && read_last_row && read_half == h;
     end
 
+    always_comb begin
+      read_pair_next = read_pair;
+      read_half_next = read_half;
+      if (!rst_n || layer_start) begin
+        read_pair_next = '0;
+        read_half_next = 1'b0;
+      end else if (read_issue[s]) begin
+        read_pair_next = read_last_pair ? 7'd0 : read_pair + 7'd1;
+        read_half_next = read_half ^ (read_last_pair && read_last_row);
+      end
+    end
+
+    // The next read is cleared a cycle ahead, once the bank holds its pair of
+    // columns: the bank has written the whole band, or, in a band of one row,
+    // the writer is in the band and past the pair. Bands of more rows wait for
+    // the whole band, so that a layer's first beat leaves no earlier.
+    always_ff @(posedge core_clk) begin
+      read_half <= read_half_next;
+      read_pair <= read_pair_next;
+      if (!rst_n || layer_start) begin
+        read_clear <= 1'b0;
+      end else begin
+        read_clear <= written[read_half_next][s] || written_set[read_half_next][s]
+                      || info_single[read_half_next] && write_half_next == read_half_next
+                         && write_col_next[8:1] > {1'b0, read_pair_next};
+      end
+    end
+
     always_ff @(posedge core_clk) begin
       if (!rst_n || layer_start) begin
-        read_half <= 1'b0;
         read_row <= '0;
-        read_pair <= '0;
         read_addr <= '0;
         in_flight <= 1'b0;
         flight_odd <= 1'b0;
@@ -386,18 +417,13 @@ module reorder_buffer (
         flight_tag <= info_last[read_half] && read_last_pair && read_last_row;
         if (read_issue[s]) begin
           if (!read_last_pair) begin
-            read_pair <= read_pair + 7'd1;
             read_addr <= read_addr + {3'd0, info_row_pairs[read_half]};
+          end else if (!read_last_row) begin
+            read_row <= read_row + 5'd1;
+            read_addr <= {3'd0, read_row[4:1] + {3'd0, read_row[0]}};
           end else begin
-            read_pair <= '0;
-            if (!read_last_row) begin
-              read_row <= read_row + 5'd1;
-              read_addr <= {3'd0, read_row[4:1] + {3'd0, read_row[0]}};
-            end else begin
-              read_row <= '0;
-              read_addr <= '0;
-              read_half <= !read_half;
-            end
+            read_row <= '0;
+            read_addr <= '0;
           end
         end
       end
@@ -465,18 +491,12 @@ module reorder_buffer (
   // band bookkeeping shared by the banks
   for (genvar h = 0; h < 2; h++) begin : g_progress
     always_ff @(posedge core_clk) begin
-      if (!rst_n || layer_start) begin
+      if (!rst_n || layer_start || free_half[h]) begin
         written[h] <= '0;
         read_done[h] <= '0;
-        band_full[h] <= 1'b0;
-      end else if (free_half[h]) begin
-        written[h] <= '0;
-        read_done[h] <= '0;
-        band_full[h] <= 1'b0;
       end else begin
         written[h] <= written[h] | written_set[h];
         read_done[h] <= read_done[h] | read_done_set[h];
-        band_full[h] <= &(written[h] | written_set[h]);
       end
     end
   end
