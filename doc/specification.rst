@@ -361,15 +361,34 @@ columns by four channels. A holding register keeps one column of the band
 (``B x 32`` bits), and a word is written when the matching pair of rows of the
 next column arrives.
 
-The port load of a bank at the peak rate is:
+The bank holds two bands, one in each half. A half is filled with the next
+band's geometry once its band has been read. The port load of a bank at the
+peak rate of 16 channel-pixels a cycle is:
 
-- writes: 4 bytes a cycle into 16-byte words, 0.25 writes a cycle
-- reads: one word from each bank for every 256-bit egress beat, and at the
-  fabric's full rate of one beat per ``fab_clk`` cycle that is
-  703 / 1000 = 0.70 reads a core cycle
+.. list-table::
+   :header-rows: 1
 
-The sum of 0.95 accesses a cycle fits the single port. The read side works
-in row-major order within a band and is double-buffered by band.
+   * - Band height
+     - Writes a cycle
+     - Reads a cycle
+     - Port load
+   * - B = 1
+     - 0.5 (two words of one row)
+     - 0.5
+     - 1.0
+   * - B >= 2
+     - 0.25 to 0.33 (two rows by two columns)
+     - 0.5
+     - 0.75 to 0.83
+
+Writes take the port first, and a read waits for a cycle without a write.
+The read side works in row-major order within a band. Each bank clears its
+next read a cycle ahead from its own progress, so the banks read
+independently and the beat assembly waits for all four. A band of two or
+more rows is read once the bank has written the whole band. A band of one row
+leaves the port no spare cycle, so its reads follow the writes: a pair of
+columns is read as soon as the bank has written it, and the band turn costs
+no port cycle.
 
 The write side places each word by its own count of the band's rows and
 columns. The slice's ``out_last`` is captured at the slice edge with its word
