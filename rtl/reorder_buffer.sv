@@ -388,10 +388,9 @@ module reorder_buffer (
       end
     end
 
-    // The next read is cleared a cycle ahead, once the bank holds its pair of
-    // columns: the bank has written the whole band, or, in a band of one row,
-    // the writer is in the band and past the pair. Bands of more rows wait for
-    // the whole band, so that a layer's first beat leaves no earlier.
+    // the next read is cleared a cycle ahead once the bank holds its columns.
+    // a one-row band is read behind its writes, because its port has no spare
+    // cycle; taller bands wait for the whole band.
     always_ff @(posedge core_clk) begin
       read_half <= read_half_next;
       read_pair <= read_pair_next;
