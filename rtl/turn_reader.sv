@@ -591,13 +591,39 @@ module turn_reader #(
                      && (queue_count < 2'd2 || queue_group[1] == vtap_group)
                      && (queue_count < 2'd3 || queue_group[2] == vtap_group);
 
+  // At a group change the head column's taps are due a fixed time after the
+  // request of the last issue, and the done pulse comes one cycle ahead of
+  // them. The reads behind the head go two cycles ahead (taps_soon) and one
+  // cycle ahead (taps_next), as if the head were copied at that time.
+  logic taps_soon;
+  logic taps_next;
+
+  assign taps_next = tap_done && vtap_ok;
+
+  if (LANES == 2) begin : g_soon
+    assign taps_soon = active && phase_end && row_end && vtap_ok && !taps_ok;
+  end else begin : g_soon
+    logic [LANES-3:0] soon;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        soon <= '0;
+      end else begin
+        soon <= (LANES-2)'({soon, tap_request && active && vtap_ok});
+      end
+    end
+
+    assign taps_soon = soon[LANES-3] && vtap_ok;
+  end
+
   always_comb begin
     case (queue_count)
       2'd0: start_ok = 1'b1;
-      2'd1: start_ok = groups_ok && (!active || (remaining <= 7'd3 && credit_sure));
-      2'd2: start_ok = groups_ok && credit_sure
-                       && ((queue_cost[0] == 2'd1 && remaining <= 7'd2)
-                           || (queue_cost[0] == 2'd2 && shadow_now && remaining <= 7'd1));
+      2'd1: start_ok = (groups_ok || taps_soon || taps_next) && (!active || (remaining <= 7'd3 && credit_sure));
+      2'd2: start_ok = credit_sure
+                       && ((groups_ok && ((queue_cost[0] == 2'd1 && remaining <= 7'd2)
+                                          || (queue_cost[0] == 2'd2 && shadow_now && remaining <= 7'd1)))
+                           || (taps_next && queue_cost[0] == 2'd1 && queue_group[1] == queue_group[0]));
       default: start_ok = groups_ok && credit_sure && queue_cost[0] == 2'd1 && queue_cost[1] == 2'd1
                           && remaining <= 7'd1;
     endcase
