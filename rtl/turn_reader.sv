@@ -567,8 +567,11 @@ module turn_reader #(
   assign taps_ok = vtap_ok && vtap_group == next_group;
   assign transfer_now = shadow_now && taps_ok && (!active || (issue_now && phase_end && row_end));
   // A new group's taps are asked for in the last issue of the group before,
-  // since the first lane's load lands two cycles later.
-  assign tap_request = !taps_ok && (active ? issue_now && phase_end && row_end && queue_count != 2'd0 : shadow_now);
+  // since the first lane's load lands two cycles later, or by an idle lane
+  // once the new group's first read has gone. The first taps of a layer wait
+  // for that column's data.
+  assign tap_request = !taps_ok && (active ? issue_now && phase_end && row_end && queue_count != 2'd0
+                                           : (vtap_ok ? queue_count != 2'd0 : shadow_now));
   assign tap_group = next_group;
 
   always_comb begin
