@@ -159,13 +159,13 @@ fails below 95% of the peak. Figures of commit aa04606:
      - 16.01
 
 At the slice, K = 3 and B = 6 on strips of four columns reach 100% of one
-output a lane a cycle on 24 and on 48 rows, and 97.7% with a group change on
+output a lane a cycle on 24 and on 48 rows, and 98.0% with a group change on
 24 rows. Three layers on narrow strips reach 100%: K = 7 with B = 1 and K = 6
 with B = 2 on strips of eight columns, and K = 7 with B = 2 on strips of 12.
-A group change costs the vertical pass ``LANES + 2`` cycles (see Vertical
-pass), so layers of short groups stay below 95%. At the slice, W = 10, H = 3,
-G = 2, K = 3, B = 1 and S = 10 reach 90.9% at LANES = 2 and 87.0% at
-LANES = 4.
+A group change costs the vertical pass ``LANES`` cycles (see Vertical pass),
+so layers of short groups can stay below 95%. At the slice, W = 10, H = 3,
+G = 2, K = 3, B = 1 and S = 10 reach 95.2% at LANES = 2, 93.0% at LANES = 3
+and 90.9% at LANES = 4.
 ``make rate-table`` measures a grid of K from 3 to 31 and B from 1 to 4 at the
 top, and ``make slice-rate-sweep`` measures 13 kernel lengths from 3 to 31,
 seven band heights from 1 to 16 and, by default, three strip widths each at
@@ -377,9 +377,11 @@ vertical kernel memory one lane a cycle. At a group change the reader asks
 for the next group's taps in the cycle of the old group's last issue, and
 lane 0's load lands two cycles later, once that issue has taken its taps. The
 new group's first column is copied ``LANES`` cycles after the last issue, the
-earliest cycle at which its first issue meets the last lane's taps. The reads
-of the new group's columns wait for the taps too, so the copies that follow
-lose two more cycles before the reads run ahead of the lane again. The first taps of a layer are reported three cycles
+earliest cycle at which its first issue meets the last lane's taps. The
+reads behind that column go two cycles before the taps are due, so the
+copies that follow lose no cycle. A lane that is idle at a group change asks
+for the taps once the new group's first read has gone. The first taps of a
+layer are asked for once that column's data has landed, and are reported three cycles
 after the last lane's load, which keeps the horizontal pass's lead at the
 layer's start, since a horizontal pass that runs at its full rate needs that
 lead at a strip change.
