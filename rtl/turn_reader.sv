@@ -567,8 +567,11 @@ module turn_reader #(
   assign taps_ok = vtap_ok && vtap_group == next_group;
   assign transfer_now = shadow_now && taps_ok && (!active || (issue_now && phase_end && row_end));
   // A new group's taps are asked for in the last issue of the group before,
-  // since the first lane's load lands two cycles later.
-  assign tap_request = !taps_ok && (active ? issue_now && phase_end && row_end && queue_count != 2'd0 : shadow_now);
+  // since the first lane's load lands two cycles later, or by an idle lane
+  // once the new group's first read has gone. The first taps of a layer wait
+  // for that column's data.
+  assign tap_request = !taps_ok && (active ? issue_now && phase_end && row_end && queue_count != 2'd0
+                                           : (vtap_ok ? queue_count != 2'd0 : shadow_now));
   assign tap_group = next_group;
 
   always_comb begin
@@ -591,13 +594,39 @@ module turn_reader #(
                      && (queue_count < 2'd2 || queue_group[1] == vtap_group)
                      && (queue_count < 2'd3 || queue_group[2] == vtap_group);
 
+  // At a group change the head column's taps are due a fixed time after the
+  // request of the last issue, and the done pulse comes one cycle ahead of
+  // them. The reads behind the head go two cycles ahead (taps_soon) and one
+  // cycle ahead (taps_next), as if the head were copied at that time.
+  logic taps_soon;
+  logic taps_next;
+
+  assign taps_next = tap_done && vtap_ok;
+
+  if (LANES == 2) begin : g_soon
+    assign taps_soon = active && phase_end && row_end && vtap_ok && !taps_ok;
+  end else begin : g_soon
+    logic [LANES-3:0] soon;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        soon <= '0;
+      end else begin
+        soon <= (LANES-2)'({soon, tap_request && active && vtap_ok});
+      end
+    end
+
+    assign taps_soon = soon[LANES-3] && vtap_ok;
+  end
+
   always_comb begin
     case (queue_count)
       2'd0: start_ok = 1'b1;
-      2'd1: start_ok = groups_ok && (!active || (remaining <= 7'd3 && credit_sure));
-      2'd2: start_ok = groups_ok && credit_sure
-                       && ((queue_cost[0] == 2'd1 && remaining <= 7'd2)
-                           || (queue_cost[0] == 2'd2 && shadow_now && remaining <= 7'd1));
+      2'd1: start_ok = (groups_ok || taps_soon || taps_next) && (!active || (remaining <= 7'd3 && credit_sure));
+      2'd2: start_ok = credit_sure
+                       && ((groups_ok && ((queue_cost[0] == 2'd1 && remaining <= 7'd2)
+                                          || (queue_cost[0] == 2'd2 && shadow_now && remaining <= 7'd1)))
+                           || (taps_next && queue_cost[0] == 2'd1 && queue_group[1] == queue_group[0]));
       default: start_ok = groups_ok && credit_sure && queue_cost[0] == 2'd1 && queue_cost[1] == 2'd1
                           && remaining <= 7'd1;
     endcase
