@@ -37,7 +37,7 @@ module reorder_buffer (
   logic [3:0]  info_row_pairs [2];
   logic [6:0]  info_last_pair [2];
   logic [1:0]  info_last;
-  logic [1:0]  info_single;
+  logic [1:0]  info_behind;
   logic [3:0]  written [2];
   logic [3:0]  read_done [2];
 
@@ -166,16 +166,27 @@ module reorder_buffer (
         info_row_pairs[h] <= '0;
         info_last_pair[h] <= '0;
         info_last[h] <= 1'b0;
-        info_single[h] <= 1'b0;
       end else if (fill_half[h]) begin
         info_valid[h] <= 1'b1;
         info_last_row[h] <= band_rows - 5'd1;
         info_row_pairs[h] <= band_rows[4:1] + {3'd0, band_rows[0]};
         info_last_pair[h] <= band_cols[7:1] + {6'd0, band_cols[0]} - 7'd1;
         info_last[h] <= last_band_row && last_strip && last_group;
-        info_single[h] <= band_rows == 5'd1;
       end else if (free_half[h]) begin
         info_valid[h] <= 1'b0;
+      end
+    end
+
+    // a one-row band is read behind its writes, and so is the band before it,
+    // because the one-row band's writes leave too few port cycles to read a
+    // whole band before the writer needs its half
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        info_behind[h] <= 1'b0;
+      end else if (fill && band_rows == 5'd1) begin
+        info_behind[h] <= 1'b1;
+      end else if (fill_half[h]) begin
+        info_behind[h] <= 1'b0;
       end
     end
 
@@ -388,9 +399,8 @@ module reorder_buffer (
       end
     end
 
-    // the next read is cleared a cycle ahead once the bank holds its columns.
-    // a one-row band is read behind its writes, because its port has no spare
-    // cycle; taller bands wait for the whole band.
+    // the next read is cleared a cycle ahead once the bank holds its columns,
+    // pair by pair in a band read behind its writes, else when the band is whole
     always_ff @(posedge core_clk) begin
       read_half <= read_half_next;
       read_pair <= read_pair_next;
@@ -398,7 +408,7 @@ module reorder_buffer (
         read_clear <= 1'b0;
       end else begin
         read_clear <= written[read_half_next][s] || written_set[read_half_next][s]
-                      || info_single[read_half_next] && write_half_next == read_half_next
+                      || info_behind[read_half_next] && write_half_next == read_half_next
                          && write_col_next[8:1] > {1'b0, read_pair_next};
       end
     end
