@@ -422,7 +422,10 @@ independently and the beat assembly waits for all four. A band of two or
 more rows is read once the bank has written the whole band. A band of one row
 leaves the port no spare cycle, so its reads follow the writes: a pair of
 columns is read as soon as the bank has written it, and the band turn costs
-no port cycle.
+no port cycle. The band before a one-row band, such as the last band of a
+strip of five rows in bands of two, is read the same way from the cycle the
+one-row band's half is filled. Otherwise the writer would need that band's
+half before the port had found the cycles to read it.
 
 The write side places each word by its own count of the band's rows and
 columns. The slice's ``out_last`` is captured at the slice edge with its word
