@@ -264,7 +264,8 @@ flip-flops and chains 36 and 37 its ``fab_clk`` flip-flops. For shift,
 functional use both are held at 0. With ``test_mode`` at 1 the enable of every
 memory (band-row, kernel, corner-turn and reorder memories) is held off, so
 the memories' outputs are unknown to pattern generation and results are not
-valid in test mode. In the layouts of runs s41 and t52 the slice chains hold
+valid in test mode. In the layouts of runs s41 and t52 (the scan check has
+not run on s45 and t55) the slice chains hold
 2,804 flops each, chains 32 to 35 hold 2,282 or 2,283 and chains 36 and 37
 hold 1,745, so a full load takes 2,804 shift cycles;
 the bin's ECO adds no flop and keeps the chains (``make scan-shift``, and
@@ -287,10 +288,10 @@ bin and level:
      - Layouts
    * - ``build/handoff/base/dwe_slice/``, ``build/handoff/base/dwe_top/``
      - 1.42 GHz base
-     - the flow's routed levels (runs s41 and t52)
+     - the flow's routed levels (runs s45 and t55)
    * - ``build/handoff/eco/dwe_slice/``, ``build/handoff/eco/dwe_top/``
      - 1.47 GHz bin
-     - the base's levels after one ECO round each (runs s42 and t53)
+     - the base's levels after one ECO round each (runs s46 and t56)
 
 Each bin's folder has a ``MANIFEST.txt`` (written by
 ``scripts/handoff_manifest.py``) with every file's size and SHA-256, the run
@@ -347,16 +348,16 @@ Databases and reports by bin:
      - Database (layout run)
      - Report (whole sign-off run, commit)
    * - base, ``dwe_slice``
-     - s41
-     - s44, commit 8d874aa
+     - s45
+     - none yet; s44 (commit 8d874aa) of the layout s41
    * - base, ``dwe_top``
-     - t52, with s41 in each slice
-     - t54, commit ef6662e
+     - t55, with s45 in each slice
+     - none yet; t54 (commit ef6662e) of the layout t52
    * - bin, ``dwe_slice``
-     - s42
+     - s46
      - none yet; s37 (commit b0f50c0) of the release 1.1 layout s35
    * - bin, ``dwe_top``
-     - t53, with s42 in each slice
+     - t56, with s46 in each slice
      - none yet; t47 (commit dd2bbd9) of the release 1.1 layout t44
 
 ``signoff/reports/index.csv`` holds the same table for ``make views``,
@@ -390,11 +391,11 @@ figures below rest on them and are estimates:
 Status of the views
 -------------------
 
-The base's views come from the layouts of runs s41 and t52 and the bin's
-from s42 and t53 (``runs/runs.csv``), built from the RTL of commit aa04606
-(the top's flow of commit 301ffef). The bin's reports in the hand-off are
-of the release 1.1 layouts until the bin's whole sign-offs run on these, and
-the manifest writes them down as reports of another layout while
+The base's views come from the layouts of runs s45 and t55 and the bin's
+from s46 and t56 (``runs/runs.csv``), built from the RTL of commit 1d00f7f.
+The reports in the hand-off are of earlier layouts (s41 and t52 for the
+base, release 1.1's s35 and t44 for the bin) until the whole sign-offs run
+on these, and the manifest writes them down as reports of another layout while
 ``signoff/pending`` lists ``open:handoff-signoff``. Which of them are signed off, by which whole run, is stated in the
 README's Status section and in ``runs/signoff.csv``; the items still open
 stand in ``signoff/pending``.

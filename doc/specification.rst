@@ -97,83 +97,134 @@ figure is below its goal.
 Between a layer's first and last band, the lanes sustain at least 95% of the
 peak on every accepted K, B and strip width wherever the inner strip rows need
 at most 90% of the input rate, one beat a ``fab_clk`` cycle at the top (see
-Ingress load) and one input word a cycle at a slice. ``make rate-checks``
-measures 18 runs of the top's testbench and 15 of the slice's own rate bench
-(``slice_rate_tb``: one input word offered every cycle, the output always
-ready, every output word checked against the reference model), each from the
-first output of the second band to the first output of the last band, and
-fails below 95% of the peak. Figures of commit aa04606:
+Ingress load) and one input word a cycle at a slice, with the two exceptions
+listed below. ``make rate-checks`` measures the top's testbench and the
+slice's own rate bench (``slice_rate_tb``: one input word offered every
+cycle, the output always ready, every output word checked against the
+reference model), each from the first output of the second band to the first
+output of the last band, and fails below 95% of the peak. Figures of commit
+1d00f7f, channel-pixels a cycle at the top:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Layer (G = 1, two strips wide)
+     - Layer (G = 1 unless given)
      - Peak
      - Measured at 703 ps
      - Measured at 680 ps
    * - ``rate_k4_b1``
-     - K = 4, B = 1, H = 24, S = 72
+     - K = 4, B = 1, H = 24, S = 72, W = 144
      - 16
-     - 15.68
-     - 15.67
+     - 16.00
+     - 16.00
    * - ``rate_k8_b1``
-     - K = 8, B = 1, H = 24, S = 40
+     - K = 8, B = 1, H = 24, S = 40, W = 80
      - 16
      - 15.99
      - 16.00
    * - ``rate_k9_b1``
-     - K = 9, B = 1, H = 24, S = 40
+     - K = 9, B = 1, H = 24, S = 40, W = 80
      - 8
      - 8.00
      - 8.00
    * - ``rate_k5_b2``
-     - K = 5, B = 2, H = 24, S = 40
+     - K = 5, B = 2, H = 24, S = 40, W = 80
      - 16
      - 16.00
      - 16.00
    * - ``rate_k7_b3``
-     - K = 7, B = 3, H = 24, S = 60
+     - K = 7, B = 3, H = 24, S = 60, W = 120
      - 16
      - 16.01
      - 16.00
    * - ``rate_k3_b10``
-     - K = 3, B = 10, H = 30, S = 18
+     - K = 3, B = 10, H = 30, S = 18, W = 36
      - 16
      - 16.01
      - 16.02
    * - ``rate_k17_b2``
-     - K = 17, B = 2, H = 24, S = 50
+     - K = 17, B = 2, H = 24, S = 50, W = 100
      - 5.33
      - 5.33
      - 5.33
    * - ``rate_k31_b1``
-     - K = 31, B = 1, H = 24, S = 32
+     - K = 31, B = 1, H = 24, S = 32, W = 64
      - 4
      - 4.00
      - 4.00
    * - ``rate_short``
-     - K = 3, B = 6, H = 48, S = 6
+     - K = 3, B = 6, H = 48, S = 6, W = 12
      - 16
      - 16.01
      - 16.01
+   * - ``rate_k3_s8``
+     - K = 3, B = 1, H = 24, S = 8, W = 16
+     - 16
+     - 15.98
+     -
+   * - ``rate_k3_s16``
+     - K = 3, B = 1, H = 24, S = 16, W = 32
+     - 16
+     - 15.98
+     -
+   * - ``rate_k3_s28``
+     - K = 3, B = 1, H = 56, S = 28, W = 56
+     - 16
+     - 16.00
+     -
+   * - ``rate_k5_g16``
+     - K = 5, B = 1, H = 14, S = 14, W = 14, G = 16
+     - 16
+     - 15.51
+     -
+   * - ``rate_k8_h5``
+     - K = 8, B = 1, H = 5, S = 40, W = 80
+     - 16
+     - 17.06
+     -
+   * - ``rate_k16_h5``
+     - K = 16, B = 1, H = 5, S = 40, W = 80
+     - 8
+     - 9.11
+     -
+   * - ``rate_k3_g2``
+     - K = 3, B = 1, H = 3, S = 10, W = 10, G = 2
+     - 16
+     -
+     - 14.51 (listed miss)
 
-At the slice, K = 3 and B = 6 on strips of four columns reach 100% of one
-output a lane a cycle on 24 and on 48 rows, and 98.0% with a group change on
-24 rows. Three layers on narrow strips reach 100%: K = 7 with B = 1 and K = 6
-with B = 2 on strips of eight columns, and K = 7 with B = 2 on strips of 12.
-A group change costs the vertical pass ``LANES`` cycles (see Vertical pass),
-so layers of short groups can stay below 95%. At the slice, W = 10, H = 3,
-G = 2, K = 3, B = 1 and S = 10 reach 95.2% at LANES = 2, 93.0% at LANES = 3
-and 90.9% at LANES = 4.
+On layers of few bands the window can hold more than a band's share of
+cycles saved, so ``rate_k8_h5`` and ``rate_k16_h5`` read above the peak. At
+the slice, with ``LANES`` = 4, the 15 layers of ``make slice-rate-checks``
+reach 100% of one output a lane a cycle but K = 3 and B = 6 with a group
+change on strips of four columns (98.0%). With ``LANES`` = 2, one-row bands
+at K = 8, 16 and 24 with a one-row last band reach 100%, K = 3, B = 1 on
+strips of four columns 99.5%, and K = 3, B = 1, S = 10, G = 2 on three rows
+95.2% (``make band-rate-checks``). Every band costs ``w x B x ceil(K/8)``
+cycles, also a strip's or group's first and last band, but for the cycles of
+a group change below.
+
+Two kinds of layer stay below 95% of the peak:
+
+- Layers of short groups. A group change costs the vertical pass ``LANES``
+  cycles (see Vertical pass), so W = 10, H = 3, G = 2, K = 3, B = 1, S = 10
+  reaches 14.51 at the top at 680 ps (90.7%), and at a slice 95.2% with
+  ``LANES`` = 2, 93.0% with 3 and 90.9% with 4.
+- Layers of two or three bands of four or more rows whose last band is
+  short. The reorder buffer reads such a band only once it is whole (see
+  Reorder buffer and egress), and with so few bands the turn is not made up.
+  At 703 ps, W = 24, H = 9, K = 3, B = 4, S = 12 reaches 14.87, W = 24, H = 9,
+  K = 3, B = 6, S = 12 14.13, W = 24, H = 13, K = 3, B = 6, S = 12 14.33 and
+  W = 40, H = 13, K = 5, B = 6, S = 20 14.30.
+
 ``make rate-table`` measures a grid of K from 3 to 31 and B from 1 to 4 at the
-top, and ``make slice-rate-sweep`` measures 13 kernel lengths from 3 to 31,
-seven band heights from 1 to 16 and, by default, three strip widths each at
-the slice, from the narrowest that the input word rate can feed to the widest
-accepted. On commit aa04606 every layer of the grid reached 97.7% of its peak
-or more at 703 and at 680 ps. Of the sweep with six strip widths each (545
-runs), every layer reached 100% but K = 3, 4 and 5 with B = 2 on strips of 80
-to 128 columns, at 99.4% to 99.7%.
+top (W = 2S, H = 24), and ``make slice-rate-sweep`` measures 13 kernel
+lengths from 3 to 31, seven band heights from 1 to 16 and, by default, three
+strip widths each at the slice, from the narrowest that the input word rate
+can feed to the widest accepted. On commit 1d00f7f every layer of the grid
+reached 100% of its peak at 703 and at 680 ps, and every layer of the sweep
+(273 runs) 99.3% or more.
 
 Data flow
 ---------

@@ -96,3 +96,7 @@ t52,2026-12-28,dwe_top,GDS of the 1.42 GHz base (with s41; commit 301ffef; flags
 t53,2026-12-28,dwe_top,ECO round of the 1.47 GHz bin on t52 with s42 (at 680 ps; 2.52% touched),+33.1,0.0,+17.5,0,0,7751,44066
 s44,2026-12-28,dwe_slice,sign-off of the 1.42 GHz base (s41 layout; commit 8d874aa; patience 4; SIGNOFF PASS),+13.0,0.0,+7.1,0,0,18665,121232
 t54,2026-12-28,dwe_top,sign-off of the 1.42 GHz base (t52 layout with s41; levels on s44; commit ef6662e; SIGNOFF PASS),+43.0,0.0,+15.2,0,0,7687,43426
+s45,2026-12-29,dwe_slice,GDS of the 1.42 GHz base (commit 1d00f7f; make ci),+8.4,0.0,+8.8,0,0,18589,121494
+t55,2026-12-29,dwe_top,GDS of the 1.42 GHz base (with s45; commit 1d00f7f; make ci),+33.1,0.0,+17.3,0,0,7738,44214
+s46,2026-12-29,dwe_slice,ECO round of the 1.47 GHz bin on s45 (at 680 ps; 1.53% touched; one endpoint at -2.5 ps on the flow's extraction),-2.5,-2.5,+11.4,0,0,18638,122095
+t56,2026-12-29,dwe_top,ECO round of the 1.47 GHz bin on t55 with s46 (at 680 ps; 0.61% touched),+15.0,0.0,+18.1,0,0,7755,44434

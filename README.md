@@ -51,60 +51,60 @@ Status at release 1.1:
   configuration. t47 ran with the further fold layers of commit dd2bbd9
   (bench only).
 
-## Since release 1.1: the vertical pass at its stated rate, the base signed off
+## Since release 1.1: the stated rate, main's layouts
 
 Main repairs the rate of short bands and narrow strips: a column costs
 `B x ceil(K/8)` cycles and a band `w x B x ceil(K/8)` (specification,
-Vertical pass, Corner-turn buffer and Throughput). The reader reads up to
-three columns ahead, each half of a read has its own word and block, odd
-rings read skewed, the next band's rows are released as it loads and offered
-behind its reads, the lanes start rows together, the ring grows into the
+Vertical pass, Corner-turn buffer, Reorder buffer and egress, and
+Throughput). The reader reads up to three columns ahead, each half of a read
+has its own word and block, odd rings read skewed, the next band's rows are
+released as it loads and offered behind its reads, the ring grows into the
 words that narrow strips leave, one-row bands at K = 8, 16 and 24 run as two
 rows, and the horizontal taps load a lane a cycle (commits b1b5efc to
 2a3c717). The horizontal pass checks its slot's clearance at the write
-stage, and each lane has a held write in the arbiter, so a write that meets
-a read no longer holds the lane (commits 9da5a0b and aa04606). Every bench
-run passes bit for bit. The first two sets of `make rate-checks` (18 top
-runs at 703 and 680 ps, 15 slice runs) pass with no pending row, `rate_k8_b1` at 15.99
-channel-pixels a cycle (6.40 in release 1.1), and the slice's sweep reaches
-99.4% or more on every layer. The record is
-`runs/s41_t53_narrow_strips.rst`, after `runs/s38_t49_short_band_rate.rst`.
+stage, and each lane has a held write in the arbiter (commits 9da5a0b and
+aa04606). A lane that holds in the cycle of a common row start takes it late,
+so slices of two and three lanes finish every layer (commit 217b71b). The
+reorder buffer reads a one-row band, and the band before one, behind its
+writes, a column is read only down to the image's last row, a new group's
+vertical taps are asked for in the old group's last issue with its reads
+going ahead of them, and a band loads four cycles after the one before
+(merged in commit 1d00f7f). Every bench run passes bit for bit, and `make
+rate-checks` passes with one listed miss (`rate_k3_g2`, below). The record
+is `runs/s45_t55_lane_start_and_band_turns.rst`, after
+`runs/s41_t53_narrow_strips.rst`.
 
-The layouts of this RTL are s41 (slice) and t52 (top, commit 301ffef, with
-each slice's idle flag placed at its pin), and the bin's ECO rounds s42 and
-t53 on them (`make ci-flow`). Sign-off state:
+The layouts of this RTL are s45 (slice) and t55 (top), and the bin's ECO
+rounds s46 and t56 on them, all from the landing check of commit 1d00f7f
+(`make ci`, 46 minutes, passed). Sign-off state:
 
 | level and bin | layout | whole sign-off | result |
 | --- | --- | --- | --- |
-| slice, base | s41 | s44 (commit 8d874aa) | SIGNOFF PASS, 28 checks, setup +13.0 ps, hold +7.1 ps |
-| top, base | t52 | t54 (commit ef6662e) | SIGNOFF PASS, 29 checks, setup +43.0 ps, hold +15.2 ps |
-| slice, bin | s42 | not run | |
-| top, bin | t53 | not run | |
+| slice, base | s45 | not run | |
+| top, base | t55 | not run | |
+| slice, bin | s46 | not run | |
+| top, bin | t56 | not run | |
 
-The own checks passed on both bins' layouts (`make own-checks
-CHECK_BIN=base` and `eco`), `make reader-timing` met at both clocks, and the
-routed netlists of both levels are equivalent to their synthesis stages. The
-hand-off carries the reports of s44 and t54 for the base, and release
-1.1's reports for the bin as reports of another layout
-(`open:handoff-signoff`); release 1.1 (commit 1bd047e) stays the hand-off
-that is signed off in both bins.
+None of main's layouts is signed off yet, so the hand-off of `make views`
+carries reports of other layouts (`open:handoff-signoff`). The last layouts
+that are signed off are those of the RTL of commit aa04606 (s41 and t52):
+their base by s44 (commit 8d874aa) and t54 (commit ef6662e), both SIGNOFF
+PASS, with no whole sign-off of their bin. Release 1.1 (commit 1bd047e)
+stays the hand-off that is signed off in both bins, and the hand-off stays
+on it. The ECO scripts of the bin are the same round on the new layouts; no
+ECO script or metal patch of an earlier layout is needed.
 
 | figure (flow's extraction) | base, 703 ps | run | bin, 680 ps | run |
 | --- | --- | --- | --- | --- |
-| setup at SS, slice | +4.9 ps | s41 | +7.1 ps | s42 |
-| setup at SS, top | +12.4 ps | t52 | +33.1 ps | t53 |
-| hold at FF, slice and top | +9.5 ps, +14.3 ps | s41, t52 | +12.0 ps, +17.5 ps | s42, t53 |
-| flat timing, both levels, SS setup and FF hold | +4.9 ps, +9.5 ps | s41 with t52 (`make flat-timing`) | +7.1 ps, +12.0 ps | s42 with t53 |
-| vertical read path, setup (`make reader-timing`) | +21.9 ps into the scheduler, +84.6 ps banks to crossbar, +75.7 ps crossbar to windows | s41 | +16.7, +61.7 and +53.1 ps | s42 |
-| router markers | 0, 0 | s41, t52 | 0, 0 | s42, t53 |
-| cells, slice and top | 121,232 and 43,426 | s41, t52 | 121,838 and 44,066 | s42, t53 |
-| cells touched by the ECO round | | | 1.51% and 2.52% | s42, t53 |
-| SLVT share, slice and top | 11.3%, 9.3% | s41, t52 | 11.8%, 10.3% | s42, t53 |
-| clock skew of the top at SS | 67.2 ps | t52 (`make clock-skew`) | 67.1 ps | t53 |
-| slice utilization after placement | 66.3% (63% target, listed miss) | s41 | the same | |
-| sign-off: workload power at TT, slice and top (estimate) | 187.9 mW, 797.9 mW | s44, t54 | not run | |
-| sign-off: static drop, slice and top share | 0.66% and 0.61%; 1.00% and 1.07% | s44, t54 | not run | |
-| sign-off: DRC windows drawn, no judged marker | 84 of 420; 509 of 2,542 | s44, t54 | not run | |
+| setup at SS, slice | +8.4 ps | s45 | -2.5 ps (one endpoint) | s46 |
+| setup at SS, top | +33.1 ps | t55 | +15.0 ps | t56 |
+| hold at FF, slice and top | +8.8 ps, +17.3 ps | s45, t55 | +11.4 ps, +18.1 ps | s46, t56 |
+| vertical read path, setup (`make reader-timing`) | +21.1 ps into the scheduler, +10.8 ps from it to the write clearance, +74.6 ps banks to crossbar, +77.5 ps crossbar to windows | s45 | +13.3, +4.8, +51.6 and +54.6 ps | s46 |
+| router markers | 0, 0 | s45, t55 | 0, 0 | s46, t56 |
+| cells, slice and top | 121,494 and 44,214 | s45, t55 | 122,095 and 44,434 | s46, t56 |
+| cells touched by the ECO round | | | 1.53% and 0.61% | s46, t56 |
+| SLVT share, slice and top | 10.5%, 9.9% | s45, t55 | 10.9%, 9.8% | s46, t56 |
+| slice utilization after placement | 66.2% (63% target, listed miss) | s45 (`make check-floorplan`) | the same | |
 
 ## Targets and results
 
@@ -133,7 +133,7 @@ on the kit's abstract, typical-only SRAM views are estimates (see
 | routing | no overflow, no router marker | 0 markers | s36, t45 | 0 markers | s37, t47 |
 | K = 8 rate, workload | >= 15.2 channel-pixels a cycle (stall-free 16) | 15.28 | s36, t45 (`bench`) | 15.26 (fabric at 1 GHz against 680 ps) | s37, t47 |
 | K = 31 rate, workload | >= 3.8 (stall-free 4) | 3.95 | s36, t45 | 3.95 | s37, t47 |
-| rate of low and short bands | 95% of the peak | K = 31, B = 1: 3.99; K = 17, B = 2: 5.32; K = 3, B = 6: 15.34; K = 8, B = 1: 6.40 (miss) | `make rate-checks` on the RTL of release 1.1 | on main (commit aa04606): every one of 18 runs at 703 and 680 ps and 15 slice runs at 95% or more, K = 8, B = 1: 15.99 | `make rate-checks` |
+| rate of low and short bands | 95% of the peak | K = 31, B = 1: 3.99; K = 17, B = 2: 5.32; K = 3, B = 6: 15.34; K = 8, B = 1: 6.40 (miss) | `make rate-checks` on the RTL of release 1.1 | on main (commit 1d00f7f): every one of the 18 runs at 703 and 680 ps, the 15 slice runs and the 12 one-row, last and group-change runs at 95% or more but `rate_k3_g2` (14.51, listed), K = 8, B = 1: 15.99 | `make rate-checks` |
 | cells, slice | about 72,000; sign-off fits 110,000 synthesized | 105,147 synthesized, 115,602 routed | s36 | 116,179 routed | s37 |
 | cells, top | about 30,000 | 28,167 synthesized, 42,611 routed | t45 | 42,824 routed | t47 |
 | die area | slice at most 40,817 um2, top 248,285 um2 | 297.0 x 137.43 um, 610.2 x 406.89 um | s36, t45 (`goals`) | the same (frozen) | s37, t47 (`frozen`) |
@@ -168,55 +168,44 @@ engine, and which views, database and report belong to which bin.
 The rows of `signoff/pending` (the project's own rows; no sign-off check
 fails) and what else is not done:
 
-- The layouts of main's RTL are signed off only in part (see above): the
-  bin's whole sign-offs of s42 and t53 did not run, so the bin's hand-off
-  carries release 1.1's reports (`open:handoff-signoff`). No further DRC draw
-  ran on these layouts.
-- The placed slice fills 66.3% of its core, 0.3 points above the 3-point
-  band round the 63% target (`open:slice-utilization`): the held writes and
-  the tags that the horizontal pass carries to its write stage added about
+- No whole sign-off has run on main's layouts s45, t55, s46 and t56, so the
+  hand-off carries reports of other layouts (`open:handoff-signoff`; see
+  above). The own checks (`make own-checks`) have not run on them either:
+  the scan chain lengths, flat timing, clock skew and clock slew in this
+  README and in `doc/integration.rst` are those of earlier layouts, each
+  named with its run. No further DRC draw ran on them.
+- The slice's ECO round s46 ends with one endpoint at -2.5 ps at 680 ps on
+  the flow's extraction. At the round's start, sign-off's extraction read
+  the base 4.6 ps better than the flow's (-10.0 against -14.6 ps); whether
+  the bin's slice passes is for its whole sign-off to show.
+- The placed slice fills 66.2% of its core (s45), above the 3-point band
+  round the 63% target (`open:slice-utilization`): the held writes and the
+  tags that the horizontal pass carries to its write stage added about
   5,200 cells, and the die stands at its locked limit. The floorplan check
   reports the miss as listed.
 - Mutants that survive the bench, each with the reason found in the RTL
-  (`signoff/pending`): slice s16, s29, s90, s97 and s98 (s44), top t19, t28
-  and t29 (t54). Two
-  of them have no better test yet. s29 drops a write that waits for its
-  slot, and s90 stops the third column of read-ahead. No bench run at the top
-  makes a write wait for its slot, and only the rate checks see the
-  read-ahead; sign-off's bench takes at most 12 runs, and a thirteenth
-  (`rate_k4_b1`) failed its design check in s43.
-- Two sets of `make rate-checks` fail on main's RTL (commit 5ec93f2). A
-  slice built with two or three lanes stops for good on one-row bands at
-  K = 6 and 7, because a lane that holds in the cycle of a common row start
-  misses it (`make slice-lanes-checks`: every one of 16 layers at `LANES` 2
-  and 6 at `LANES` 3 stops, W = 9, H = 17, K = 7, S = 10 after 36 of 153
-  words). One-row bands of narrow strips, one-row last bands at K = 8 and 16,
-  group changes and four-cycle bands stay below 95% of the peak
-  (`make band-rate-checks`):
-
-  | Layer | Clock or `LANES` | Rate | Share of the peak |
-  | --- | --- | --- | --- |
-  | W = 16, H = 24, K = 3, B = 1, S = 8 | 703 ps | 14.22 | 88.9% |
-  | W = 32, H = 24, K = 3, B = 1, S = 16 | 703 ps | 15.05 | 94.1% |
-  | W = H = 56, K = 3, B = 1, S = 28 | 703 ps | 15.19 | 94.9% |
-  | W = H = 14, G = 16, K = 5, B = 1, S = 14 | 703 ps | 14.41 | 90.1% |
-  | W = 80, H = 5, K = 8, B = 1, S = 40 | 703 ps | 13.79 | 86.2% |
-  | W = 80, H = 5, K = 16, B = 1, S = 40 | 703 ps | 7.42 of 8 | 92.8% |
-  | W = 10, H = 3, G = 2, K = 3, B = 1, S = 10 | 680 ps | 12.09 | 75.6% |
-  | W = 80, H = 3, K = 8, B = 1, S = 40 | `LANES` 2 | | 75.0% |
-  | W = 40, H = 3, K = 16, B = 1, S = 20 | `LANES` 2 | | 85.7% |
-  | W = 40, H = 3, K = 24, B = 1, S = 20 | `LANES` 2 | | 90.0% |
-  | W = 10, H = 3, G = 2, K = 3, B = 1, S = 10 | `LANES` 2 | | 83.3% |
-  | W = 8, H = 24, K = 3, B = 1, S = 4 | `LANES` 2 | | 80.0% |
-
-  Rates are channel-pixels a cycle at the top's ports; a slice's share is
-  of one output a lane per `ceil(K/8)` cycles.
+  (`signoff/pending`): slice s16, s29, s90, s97 and s98, top t19, t27 and
+  t28 (the landing check of 1d00f7f). Two of them have no better test yet.
+  s29 drops a write that waits for its slot, and s90 stops the third column
+  of read-ahead. No bench run at the top makes a write wait for its slot, and
+  only the rate checks see the read-ahead; sign-off's bench takes at most 12
+  runs, and a thirteenth (`rate_k4_b1`) failed its design check in s43.
+- Two kinds of legal layer stay below 95% of the peak (specification,
+  Throughput). Layers of short groups: `rate_k3_g2` (W = 10, H = 3, G = 2,
+  K = 3, B = 1, S = 10) reaches 14.51 channel-pixels a cycle at 680 ps
+  against 15.20, since a group change costs the slices `LANES` cycles of tap
+  loading (`open:rate-k3-g2`, a listed miss of `make band-rate-checks`).
+  Layers of two or three bands of B = 4 or 6 whose last band is short, found
+  by a probe of 72 top layers and not among the rate checks: W = 24, H = 9,
+  K = 3, B = 4, S = 12 reaches 14.87 at 703 ps, and three more stand in
+  `open:rate-short-tall-bands`; the reorder buffer reads a band of two or
+  more rows only once it is whole.
 - The top's drop is judged with its supplies held along its whole M9 pins,
-  since no bump map has been given: 1.00% and 1.07% in main's base (t54),
+  since no bump map has been given: 1.00% and 1.07% in the base of aa04606's layouts (t54),
   0.90% and 0.92% in release 1.1's bin (t47), against 2%. The chip's bumps must give the
   same or a lower drop.
 - The slices' registers are clocked 23.3 ps after the top's own on average
-  at SS (t52: mean latency 520.5 ps against 497.2 ps), because the slice
+  at SS (t52, the layouts of aa04606: mean latency 520.5 ps against 497.2 ps), because the slice
   view's clock-tree path is shorter than the flat latency; the skew, 67.2 ps
   and 67.1 ps in the two bins, is within the 80 ps limit.
 - Figures that rest on the memories' typical-only views are estimates: every
@@ -224,13 +213,11 @@ fails) and what else is not done:
   the memories' share of power and drop.
 - The kit has one set of extraction rules, so the hand-off's SPEF files of
   the three corners hold the same parasitics.
-- Sign-off's DRC has checked part of each die, not all of it. On the new
-  layouts, each whole run drew its default windows (84 of the slice's 420,
-  509 of the top's 2,542), and two further draws on the slice's base GDS
-  (`make drc-draws`, seeds 1 and 2) bring the slice to 197 of 420 windows
-  (46.9%); no further draw was made on the top. No draw found a marker. The
-  further draws of release 1.0.1 (61.0% of the top's windows, 66.7% of the
-  slice's) were made on the previous layouts and do not count for these.
+- Sign-off's DRC has checked part of each die, not all of it. On the
+  layouts of aa04606 (s41, t52), each whole run drew its default windows (84
+  of the slice's 420, 509 of the top's 2,542), and two further draws on the
+  slice's base GDS (`make drc-draws`, seeds 1 and 2) brought the slice to 197
+  of 420 windows (46.9%); no draw has run on main's layouts s45 to t56.
 - `make signoff` did not run as one command: its base part stopped after
   the slice (s36), and s37, t45 and t47 ran one at a time with the commands
   that it gives. It has not run from a clean clone of release 1.1.
@@ -302,7 +289,7 @@ each part's time. `make rate-checks` runs four sets, and fails if any fails:
 | --- | --- | --- | --- |
 | low and short bands at the top | (in `rate-checks`) | 9 layers at 703 and 680 ps | 95% of the peak, or a row in `signoff/pending` |
 | low and short bands at a slice | `slice-rate-checks` | 15 layers, `LANES` 4 | 95% of the peak |
-| one-row, last and group-change bands | `band-rate-checks` | 6 top layers at 703 ps, 1 at 680 ps, 5 slice layers at `LANES` 2 | 95% of the peak, no pending row |
+| one-row, last and group-change bands | `band-rate-checks` | 6 top layers at 703 ps, 1 at 680 ps, 5 slice layers at `LANES` 2 | 95% of the peak with no pending row, but the 680 ps layer, a listed miss (`open:rate-k3-g2`) |
 | one-row bands at K = 6 and 7 | `slice-lanes-checks` | 16 layers at `LANES` 2, 6 at `LANES` 3 | every word right, within the bench's time-out |
 
 The ECO rounds take the base's hand-off extraction, so each base level is
@@ -327,7 +314,11 @@ was not run on a clean clone before it landed. Of its parts, the rate checks,
 and the floorplan and placement checks with their self-tests, ran on the
 release's layouts, and the function checks ran inside the whole sign-offs;
 the routed netlists' equivalence, the feed-point check and the layout gate
-did not run outside the landing check itself.
+did not run outside the landing check itself. A clean clone of 5ec93f2 with
+an empty HOME passed in 41 minutes (2,474 s) on this machine, and the landing
+check of 1d00f7f, run in the working checkout with an empty build folder,
+passed in 46 minutes (function checks 2,393 s beside the flow and views
+2,289 s, then the checks after the flow 449 s).
 
 The whole sign-offs of both levels of both bins and the own checks on each
 bin's layouts run with `make signoff`, outside the landing check, one whole
@@ -338,7 +329,7 @@ clone of 05d572f 4 hours 30 minutes. From a clean clone of ede9ac1 at `-j
 12`, `make signoff SIGNOFF_PARTS=signoff-eco` took 2 hours 35 minutes, with
 DRC draws beside it for its first 110 minutes (s33 73 minutes, t39 52
 minutes). On the layouts of release 1.1 at `-j 12`, s36 took 65 minutes, s37
-65 minutes, t45 62 minutes and t47 67 minutes. On main's layouts at `-j 10` with patience 4, s44 took 84 minutes
+65 minutes, t45 62 minutes and t47 67 minutes. On the layouts of aa04606 at `-j 10` with patience 4, s44 took 84 minutes
 and t54 67 minutes, each with nothing else running for most of its time;
 two earlier slice runs beside layout and bench runs (s40, s43) ran out of
 time in the gate-level builds. A slice run needs about 20 GB of memory.
