@@ -72,9 +72,9 @@ start = "$base/final.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # The round moves no start cell that it does not resize (eco/eco_round.tcl
 # puts such a cell back and fails on one that stands elsewhere). These
-# 54 it resized, and the legalization set each on the nearest free
-# site (the round's moved_resized list on the layouts of commit 301ffef).
-except = ["_116047_", "_123081_", "_123145_", "_124894_", "_133001_", "_134416_", "_136881_", "_146525_", "_149714_", "_150390_", "_150403_", "_154934_", "_154947_", "_162487_", "_166794_", "_167580_", "_167992_", "_171528_", "_181677_", "_181688_", "_196147_", "_196150_", "_196264_", "_196319_", "_196320_", "_196352_", "_198165_", "g_hpass[0].u_hpass.op_tap[7][1]$_DFF_P_", "g_hpass[1].u_hpass.op_tap[1][0]$_DFF_P_", "g_hpass[2].u_hpass.op_tap[3][1]$_DFF_P_", "g_vpass[1].u_vpass.op_tap[3][0]$_DFF_P_", "g_vpass[1].u_vpass.op_tap[5][3]$_DFF_P_", "g_vpass[2].u_vpass.op_value[7][1]$_DFF_P_", "rebuffer12151", "rebuffer12164", "rebuffer12910", "rebuffer12915", "rebuffer15529", "rebuffer16359", "rebuffer16384", "rebuffer16817", "rebuffer16833", "rebuffer17074", "rebuffer17090", "rebuffer202", "rebuffer20343", "rebuffer4132", "rebuffer8848", "rebuffer8894", "rebuffer8966", "remap13886", "remap16517", "remap16521", "remap20682"]
+# 77 it resized, and the legalization set each on the nearest free
+# site (the round's moved_resized list on the layouts of commit 1d00f7f).
+except = ["_115783_", "_115950_", "_136566_", "_136705_", "_136709_", "_136732_", "_136737_", "_136800_", "_136809_", "_136900_", "_137126_", "_141708_", "_151024_", "_154487_", "_154576_", "_154585_", "_154596_", "_192393_", "_192406_", "_192461_", "_194745_", "_194752_", "_194754_", "_194758_", "_194803_", "_194805_", "_194818_", "_194869_", "_197669_", "_197807_", "_197824_", "_197917_", "_197955_", "_199162_", "_200097_", "g_hpass[0].u_hpass.op_tap[5][3]$_DFF_P_", "g_hpass[1].u_hpass.op_tap[4][1]$_DFF_P_", "g_hpass[2].u_hpass.op_tap[5][3]$_DFF_P_", "g_vpass[0].u_vpass.op_tap[7][1]$_DFF_P_", "g_vpass[0].u_vpass.op_tap[7][2]$_DFF_P_", "g_vpass[1].u_vpass.op_tap[1][3]$_DFF_P_", "g_vpass[1].u_vpass.op_tap[4][1]$_DFF_P_", "g_vpass[1].u_vpass.op_tap[5][1]$_DFF_P_", "g_vpass[1].u_vpass.op_tap[7][1]$_DFF_P_", "g_vpass[2].u_vpass.op_value[7][0]$_DFF_P_", "g_vpass[3].u_vpass.op_tap[4][0]$_DFF_P_", "g_vpass[3].u_vpass.op_tap[6][2]$_DFF_P_", "rebuffer10923", "rebuffer11753", "rebuffer17478", "rebuffer17700", "rebuffer17853", "rebuffer18608", "rebuffer18784", "rebuffer18934", "rebuffer18939", "rebuffer18940", "rebuffer23084", "rebuffer243", "rebuffer381", "rebuffer7279", "remap13919", "remap16045", "remap18335", "remap20927", "u_reader.rd_addr[0]$_DFFE_PP_", "u_reader.rd_addr[11]$_DFFE_PP_", "u_reader.rd_addr[13]$_DFFE_PP_", "u_reader.rd_addr[14]$_DFFE_PP_", "u_reader.rd_addr[19]$_DFFE_PP_", "u_reader.rd_addr[28]$_DFFE_PP_", "u_reader.rd_addr[31]$_DFFE_PP_", "u_reader.rd_addr[34]$_DFFE_PP_", "u_reader.rd_addr[35]$_DFFE_PP_", "u_reader.rd_addr[3]$_DFFE_PP_", "u_reader.rd_addr[49]$_DFFE_PP_", "u_reader.rd_addr[51]$_DFFE_PP_"]
 reason = "cells that the ECO round resized, legalized on the nearest free site; the round moves no other start cell and removes none"
 
 # One round may touch 4% of the start's standard cells. placed_cells counts

@@ -131,10 +131,9 @@ keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placeme
 # V7 and V8 carry the power grid alone.
 layers = ["V7", "M8", "V8", "M9"]
 # The round moves no start cell that it does not resize (eco/eco_round.tcl
-# puts such a cell back and fails on one that stands elsewhere). These
-# 72 it resized, and the legalization set each on the nearest free
-# site (the round's moved_resized list on the layouts of commit 301ffef).
-except = ["_29972_", "_33564_", "_36309_", "_37030_", "_41339_", "_41342_", "_41453_", "_41536_", "_41537_", "_41673_", "_41678_", "_41811_", "_42032_", "_42089_", "_42327_", "_42338_", "_43040_", "_43043_", "_43064_", "_43096_", "_43098_", "_43104_", "_43285_", "_43287_", "_43297_", "_43899_", "input16", "load_slew12866", "load_slew12868", "load_slew13324", "load_slew13445", "load_slew13707", "load_slew13807", "load_slew14063", "load_slew14118", "load_slew14463", "load_slew14470", "load_slew14471", "load_slew7386", "rebuffer14620", "rebuffer14637", "rebuffer14638", "rebuffer1527", "rebuffer1568", "rebuffer2223", "rebuffer2941", "rebuffer2966", "rebuffer3174", "rebuffer4552", "rebuffer4640", "rebuffer4668", "rebuffer4704", "rebuffer4941", "rebuffer5005", "rebuffer5042", "rebuffer5045", "rebuffer5053", "rebuffer5257", "rebuffer5987", "rebuffer5988", "rebuffer5989", "rebuffer5991", "rebuffer5992", "rebuffer5993", "rebuffer5994", "rebuffer5995", "rebuffer6338", "rebuffer6423", "rebuffer6728", "rebuffer7817", "rebuffer8572", "remap7861"]
+# puts such a cell back and fails on one that stands elsewhere), and on the
+# layouts of commit 1d00f7f its legalization moved none that it resized.
+except = []
 reason = "cells that the ECO round resized, legalized on the nearest free site; the round moves no other start cell and removes none"
 
 # One round may touch 4% of the start's standard cells. placed_cells counts
