@@ -349,7 +349,7 @@ Databases and reports by bin:
      - Report (whole sign-off run, commit)
    * - base, ``dwe_slice``
      - s45
-     - none yet; s44 (commit 8d874aa) of the layout s41
+     - s47, commit a557450
    * - base, ``dwe_top``
      - t55, with s45 in each slice
      - none yet; t54 (commit ef6662e) of the layout t52
@@ -393,9 +393,9 @@ Status of the views
 
 The base's views come from the layouts of runs s45 and t55 and the bin's
 from s46 and t56 (``runs/runs.csv``), built from the RTL of commit 1d00f7f.
-The reports in the hand-off are of earlier layouts (s41 and t52 for the
-base, release 1.1's s35 and t44 for the bin) until the whole sign-offs run
-on these, and the manifest writes them down as reports of another layout while
+The base slice's report is s47 of s45. The other reports in the hand-off
+are of earlier layouts (t54 of t52 for the base top, release 1.1's s37 and
+t47 for the bin) until the whole sign-offs run on these, and the manifest writes them down as reports of another layout while
 ``signoff/pending`` lists ``open:handoff-signoff``. Which of them are signed off, by which whole run, is stated in the
 README's Status section and in ``runs/signoff.csv``; the items still open
 stand in ``signoff/pending``.

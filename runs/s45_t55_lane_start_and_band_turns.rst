@@ -132,8 +132,22 @@ s45 +21.1 ps into the scheduler, +10.8 ps from it to the write clearance,
 +74.6 and +77.5 ps through the crossbar; on s46 +13.3, +4.8, +51.6 and
 +54.6 ps. s46 ends with one endpoint at -2.5 ps (TNS -2.5 ps) on the flow's
 extraction; at the round's start sign-off's extraction read the base 4.6 ps
-better than the flow's. The sign-offs and the own checks of these layouts
-had not run when this record was written.
+better than the flow's.
+
+The slice's base is signed off: s47 (commit a557450, ``-j 10``, patience 4,
+88 minutes with nothing else running) ends in SIGNOFF PASS, 28 checks:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 724 s
+   PASS  bench        15 of 15 items passed, 1956 s
+   PASS  gatesim      24 of 24 items passed, 4413 s
+   PASS  ir           2 of 2 items passed, 5272 s
+   SIGNOFF PASS dwe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +13.1 ps and hold +6.9 ps, 187.3 mW on the workload at TT, and a
+static drop of 0.66% (VDD) and 0.61% (VSS). The own checks had not run on
+these layouts when this record was written.
 
 The landing check's function part passed: the top's 12 bench runs bit for
 bit with the workload at 15.277 and 3.954, coverage, and the mutants, with

@@ -3,18 +3,18 @@ dwe_slice,bench_k31_model_pixels_per_cycle,4
 dwe_slice,bench_k31_pixels_per_cycle,3.954
 dwe_slice,bench_k8_model_pixels_per_cycle,16
 dwe_slice,bench_k8_pixels_per_cycle,15.277
-dwe_slice,cell_area_um2,18664.6
+dwe_slice,cell_area_um2,18588.8
 dwe_slice,core_area_um2,39883
 dwe_slice,die_area_um2,40816.7
 dwe_slice,excepted_endpoints,0
 dwe_slice,exceptions,4
-dwe_slice,hold_slack_ns,0.007136
+dwe_slice,hold_slack_ns,0.006916
 dwe_slice,period_ns,0.703
-dwe_slice,power_mw,187.876
-dwe_slice,setup_slack_ns,0.013037
-dwe_slice,synth_cells,109743
-dwe_slice,timed_endpoints,93752
-dwe_slice,wire_length_um,838834
+dwe_slice,power_mw,187.312
+dwe_slice,setup_slack_ns,0.013092
+dwe_slice,synth_cells,109948
+dwe_slice,timed_endpoints,93758
+dwe_slice,wire_length_um,838241
 dwe_slice_eco,bench_k31_model_pixels_per_cycle,4
 dwe_slice_eco,bench_k31_pixels_per_cycle,3.953
 dwe_slice_eco,bench_k8_model_pixels_per_cycle,16

@@ -80,13 +80,13 @@ rounds s46 and t56 on them, all from the landing check of commit 1d00f7f
 
 | level and bin | layout | whole sign-off | result |
 | --- | --- | --- | --- |
-| slice, base | s45 | not run | |
+| slice, base | s45 | s47 (commit a557450) | SIGNOFF PASS, 28 checks, setup +13.1 ps, hold +6.9 ps, 88 minutes at `-j 10` |
 | top, base | t55 | not run | |
 | slice, bin | s46 | not run | |
 | top, bin | t56 | not run | |
 
-None of main's layouts is signed off yet, so the hand-off of `make views`
-carries reports of other layouts (`open:handoff-signoff`). The last layouts
+Only the slice's base is signed off, so for the other three the hand-off of
+`make views` carries reports of other layouts (`open:handoff-signoff`). The last layouts
 that are signed off are those of the RTL of commit aa04606 (s41 and t52):
 their base by s44 (commit 8d874aa) and t54 (commit ef6662e), both SIGNOFF
 PASS, with no whole sign-off of their bin. Release 1.1 (commit 1bd047e)
@@ -105,6 +105,9 @@ ECO script or metal patch of an earlier layout is needed.
 | cells touched by the ECO round | | | 1.53% and 0.61% | s46, t56 |
 | SLVT share, slice and top | 10.5%, 9.9% | s45, t55 | 10.9%, 9.8% | s46, t56 |
 | slice utilization after placement | 66.2% (63% target, listed miss) | s45 (`make check-floorplan`) | the same | |
+| sign-off: workload power at TT, slice (estimate) | 187.3 mW | s47 | not run | |
+| sign-off: static drop, slice share | 0.66% VDD, 0.61% VSS | s47 | not run | |
+| sign-off: DRC windows drawn, slice, no judged marker | 84 of 420 | s47 | not run | |
 
 ## Targets and results
 
@@ -168,9 +171,9 @@ engine, and which views, database and report belong to which bin.
 The rows of `signoff/pending` (the project's own rows; no sign-off check
 fails) and what else is not done:
 
-- No whole sign-off has run on main's layouts s45, t55, s46 and t56, so the
-  hand-off carries reports of other layouts (`open:handoff-signoff`; see
-  above). The own checks (`make own-checks`) have not run on them either:
+- Of main's layouts only the slice's base (s45) is signed off, by s47; no
+  whole sign-off has run on t55, s46 and t56, so the hand-off carries
+  reports of other layouts for them (`open:handoff-signoff`; see above). The own checks (`make own-checks`) have not run on them either:
   the scan chain lengths, flat timing, clock skew and clock slew in this
   README and in `doc/integration.rst` are those of earlier layouts, each
   named with its run. No further DRC draw ran on them.
