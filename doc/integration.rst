@@ -352,7 +352,7 @@ Databases and reports by bin:
      - s47, commit a557450
    * - base, ``dwe_top``
      - t55, with s45 in each slice
-     - none yet; t54 (commit ef6662e) of the layout t52
+     - t57, commit 0bbef61
    * - bin, ``dwe_slice``
      - s46
      - none yet; s37 (commit b0f50c0) of the release 1.1 layout s35
@@ -393,9 +393,9 @@ Status of the views
 
 The base's views come from the layouts of runs s45 and t55 and the bin's
 from s46 and t56 (``runs/runs.csv``), built from the RTL of commit 1d00f7f.
-The base slice's report is s47 of s45. The other reports in the hand-off
-are of earlier layouts (t54 of t52 for the base top, release 1.1's s37 and
-t47 for the bin) until the whole sign-offs run on these, and the manifest writes them down as reports of another layout while
+The base's reports are s47 and t57 of these layouts. The bin's reports in
+the hand-off are release 1.1's s37 and t47 until the bin's whole sign-offs
+run on s46 and t56, and the manifest writes them down as reports of another layout while
 ``signoff/pending`` lists ``open:handoff-signoff``. Which of them are signed off, by which whole run, is stated in the
 README's Status section and in ``runs/signoff.csv``; the items still open
 stand in ``signoff/pending``.

@@ -101,3 +101,4 @@ t55,2026-12-29,dwe_top,GDS of the 1.42 GHz base (with s45; commit 1d00f7f; make 
 s46,2026-12-29,dwe_slice,ECO round of the 1.47 GHz bin on s45 (at 680 ps; 1.53% touched; one endpoint at -2.5 ps on the flow's extraction),-2.5,-2.5,+11.4,0,0,18638,122095
 t56,2026-12-29,dwe_top,ECO round of the 1.47 GHz bin on t55 with s46 (at 680 ps; 0.61% touched),+15.0,0.0,+18.1,0,0,7755,44434
 s47,2026-12-29,dwe_slice,sign-off of the 1.42 GHz base (s45 layout; commit a557450; patience 4; SIGNOFF PASS),+13.1,0.0,+6.9,0,0,18589,121494
+t57,2026-12-29,dwe_top,sign-off of the 1.42 GHz base (t55 layout with s45; levels on s47; commit 0bbef61; SIGNOFF PASS),+43.6,0.0,+15.1,0,0,7738,44214

@@ -146,8 +146,18 @@ The slice's base is signed off: s47 (commit a557450, ``-j 10``, patience 4,
    SIGNOFF PASS dwe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 with setup +13.1 ps and hold +6.9 ps, 187.3 mW on the workload at TT, and a
-static drop of 0.66% (VDD) and 0.61% (VSS). The own checks had not run on
-these layouts when this record was written.
+static drop of 0.66% (VDD) and 0.61% (VSS). The top's base is signed off
+too: t57 (commit 0bbef61, 70 minutes, levels on s47) ends in SIGNOFF PASS,
+29 checks, setup +43.6 ps, hold +15.1 ps, 795.2 mW, drop 0.84% and 0.89%.
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 147 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS dwe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The bin's whole sign-offs and the own checks had not run on these layouts
+when this record was written.
 
 The landing check's function part passed: the top's 12 bench runs bit for
 bit with the workload at 15.277 and 3.954, coverage, and the mutants, with

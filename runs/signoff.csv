@@ -36,19 +36,19 @@ dwe_top,bench_k31_model_pixels_per_cycle,4
 dwe_top,bench_k31_pixels_per_cycle,3.954
 dwe_top,bench_k8_model_pixels_per_cycle,16
 dwe_top,bench_k8_pixels_per_cycle,15.277
-dwe_top,cell_area_um2,7686.78
+dwe_top,cell_area_um2,7737.85
 dwe_top,core_area_um2,243909
 dwe_top,die_area_um2,248284
-dwe_top,excepted_endpoints,2206
+dwe_top,excepted_endpoints,2208
 dwe_top,exceptions,19
-dwe_top,hold_slack_ns,0.015181
+dwe_top,hold_slack_ns,0.015092
 dwe_top,max_delays_ns,0.6
 dwe_top,period_ns,0.703
-dwe_top,power_mw,797.852
-dwe_top,setup_slack_ns,0.04297
-dwe_top,synth_cells,28159
-dwe_top,timed_endpoints,53131
-dwe_top,wire_length_um,578957
+dwe_top,power_mw,795.191
+dwe_top,setup_slack_ns,0.043569
+dwe_top,synth_cells,28108
+dwe_top,timed_endpoints,53148
+dwe_top,wire_length_um,563180
 dwe_top_eco,bench_k31_model_pixels_per_cycle,4
 dwe_top_eco,bench_k31_pixels_per_cycle,3.953
 dwe_top_eco,bench_k8_model_pixels_per_cycle,16

@@ -81,17 +81,16 @@ rounds s46 and t56 on them, all from the landing check of commit 1d00f7f
 | level and bin | layout | whole sign-off | result |
 | --- | --- | --- | --- |
 | slice, base | s45 | s47 (commit a557450) | SIGNOFF PASS, 28 checks, setup +13.1 ps, hold +6.9 ps, 88 minutes at `-j 10` |
-| top, base | t55 | not run | |
+| top, base | t55 | t57 (commit 0bbef61) | SIGNOFF PASS, 29 checks, setup +43.6 ps, hold +15.1 ps, 70 minutes at `-j 10` |
 | slice, bin | s46 | not run | |
 | top, bin | t56 | not run | |
 
-Only the slice's base is signed off, so for the other three the hand-off of
-`make views` carries reports of other layouts (`open:handoff-signoff`). The last layouts
-that are signed off are those of the RTL of commit aa04606 (s41 and t52):
-their base by s44 (commit 8d874aa) and t54 (commit ef6662e), both SIGNOFF
-PASS, with no whole sign-off of their bin. Release 1.1 (commit 1bd047e)
-stays the hand-off that is signed off in both bins, and the hand-off stays
-on it. The ECO scripts of the bin are the same round on the new layouts; no
+The base of main's layouts is signed off (s47 and t57, SIGNOFF PASS), and
+the hand-off of `make views` carries their reports. The bin's whole
+sign-offs of s46 and t56 have not run, so for the bin it carries release
+1.1's reports as reports of other layouts (`open:handoff-signoff`). Release
+1.1 (commit 1bd047e) stays the hand-off that is signed off in both bins, and
+the bin's hand-off stays on it. The ECO scripts of the bin are the same round on the new layouts; no
 ECO script or metal patch of an earlier layout is needed.
 
 | figure (flow's extraction) | base, 703 ps | run | bin, 680 ps | run |
@@ -105,9 +104,9 @@ ECO script or metal patch of an earlier layout is needed.
 | cells touched by the ECO round | | | 1.53% and 0.61% | s46, t56 |
 | SLVT share, slice and top | 10.5%, 9.9% | s45, t55 | 10.9%, 9.8% | s46, t56 |
 | slice utilization after placement | 66.2% (63% target, listed miss) | s45 (`make check-floorplan`) | the same | |
-| sign-off: workload power at TT, slice (estimate) | 187.3 mW | s47 | not run | |
-| sign-off: static drop, slice share | 0.66% VDD, 0.61% VSS | s47 | not run | |
-| sign-off: DRC windows drawn, slice, no judged marker | 84 of 420 | s47 | not run | |
+| sign-off: workload power at TT, slice and top (estimate) | 187.3 mW, 795.2 mW | s47, t57 | not run | |
+| sign-off: static drop, slice and top share | 0.66% and 0.61%; 0.84% and 0.89% | s47, t57 | not run | |
+| sign-off: DRC windows drawn, no judged marker | 84 of 420; 509 of 2,542 | s47, t57 | not run | |
 
 ## Targets and results
 
@@ -171,9 +170,9 @@ engine, and which views, database and report belong to which bin.
 The rows of `signoff/pending` (the project's own rows; no sign-off check
 fails) and what else is not done:
 
-- Of main's layouts only the slice's base (s45) is signed off, by s47; no
-  whole sign-off has run on t55, s46 and t56, so the hand-off carries
-  reports of other layouts for them (`open:handoff-signoff`; see above). The own checks (`make own-checks`) have not run on them either:
+- Main's base layouts are signed off (s47, t57), but no whole sign-off has
+  run on the bin's s46 and t56, so the bin's hand-off carries release 1.1's
+  reports (`open:handoff-signoff`; see above). The own checks (`make own-checks`) have not run on them either:
   the scan chain lengths, flat timing, clock skew and clock slew in this
   README and in `doc/integration.rst` are those of earlier layouts, each
   named with its run. No further DRC draw ran on them.
@@ -204,7 +203,7 @@ fails) and what else is not done:
   `open:rate-short-tall-bands`; the reorder buffer reads a band of two or
   more rows only once it is whole.
 - The top's drop is judged with its supplies held along its whole M9 pins,
-  since no bump map has been given: 1.00% and 1.07% in the base of aa04606's layouts (t54),
+  since no bump map has been given: 0.84% and 0.89% in main's base (t57),
   0.90% and 0.92% in release 1.1's bin (t47), against 2%. The chip's bumps must give the
   same or a lower drop.
 - The slices' registers are clocked 23.3 ps after the top's own on average
