@@ -15,5 +15,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
        DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
 
+# the layout tool's settings for the bin's timing ECO round
+ECO_REPAIR_TCL := $(abspath tools/eco_repair.tcl)
+
 # equivalence of a netlist of the layout with the RTL
 EQUIVALENCE = tools/eqcheck.sh
