@@ -5,7 +5,7 @@
 CI_OUT      := $(BUILD)/ci
 CI_FUNCTION ?= lock,design,bench,mutants,coverage
 CI_JOBS     ?= 4
-CI_LEVELS_ROUTED ?= dwe_slice dwe_top
+CI_LEVELS_ROUTED ?= dwe_slice dwe_top dwe_slice_eco dwe_top_eco
 
 # The slice is tested where it stands, by the top's bench on the same RTL, so
 # its bench runs are the top's. The landing check runs them at the top only;
@@ -80,7 +80,8 @@ ci-checks:
 	$(MAKE) --no-print-directory handoff-manifest-selftest drc-windows-selftest
 	$(MAKE) --no-print-directory rate-checks rate-checks-selftest
 
-# router markers and negative slack of each routed level must be listed in signoff/pending
+# router markers and negative slack of each routed level, the bin's ECO
+# rounds too, must be listed in signoff/pending
 ci-layout-gate:
 	@for level in $(CI_LEVELS_ROUTED); do \
 	  python3 scripts/layout_gate.py --level $$level --reports $(BUILD)/$$level/reports || exit 1; \

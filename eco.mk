@@ -13,11 +13,13 @@ ECO_SLVT_PCT           ?= 28
 ECO_SETUP_MARGIN       ?= 15
 ECO_UTILIZATION_GROWTH ?= 2
 ECO_HOLD_BUFFER_PCT    ?= 0.5
+# passes of repair on the flow's extraction of the routed round, while it misses
+ECO_ROUTED_PASSES      ?= 2
 # 1: time the start on sign-off's own extraction of it, 0: on the flow's SPEF
 ECO_SIGNOFF_PARASITICS ?= 1
 # empty: the level's own HOLD_SLACK_MARGIN
 ECO_HOLD_MARGIN        ?=
-ECO_SETTINGS = $(ECO_BUDGET_PCT) $(ECO_SLVT_PCT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER_PCT) $(ECO_UTILIZATION_GROWTH) $(ECO_SIGNOFF_PARASITICS)
+ECO_SETTINGS = $(ECO_BUDGET_PCT) $(ECO_SLVT_PCT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER_PCT) $(ECO_UTILIZATION_GROWTH) $(ECO_SIGNOFF_PARASITICS) $(ECO_ROUTED_PASSES)
 
 # folders, flow call and inputs of a level's round: $(1) level
 define eco_rules
@@ -28,7 +30,7 @@ $(1)_ECO_FLOW     = $(ORFS) NUM_CORES=$(ECO_THREADS) DESIGN_CONFIG=$(abspath flo
                     WORK_HOME=$(abspath $(ECO_BUILD)/$(1)_eco/orfs) FLOW_VARIANT=eco \
                     SLICE_VIEWS=$(abspath $(ECO_BUILD)/dwe_slice_eco/views) \
                     SLICE_GDS=$(abspath $(ECO_BUILD)/dwe_slice_eco/final.gds)
-$(1)_ECO_INPUTS  := eco/eco_round.tcl eco.mk tools/tools.mk flow/$(1)/config.mk flow/$(1)/route.mk \
+$(1)_ECO_INPUTS  := eco/eco_round.tcl eco.mk tools/tools.mk tools/eco_repair.tcl flow/$(1)/config.mk flow/$(1)/route.mk \
                     flow/common/report_stage.tcl constraints/$(1)_func.sdc constraints/$(1)_eco_func.sdc \
                     signoff/$(1)_eco.toml
 # The round times its start on sign-off's extraction. Started from the
@@ -75,14 +77,15 @@ else \
     fi; \
   fi; \
   ECO_SIGNOFF_SPEF_DIR=$$spef_dir ECO_START_ODB=$(abspath $($(1)_ECO_START)/final.odb) ECO_START_SPEF=$(abspath $($(1)_ECO_START)/final.spef) \
-    ECO_SDC=$(abspath constraints/$(1)_eco_func.sdc) ECO_RESULTS=$(abspath $($(1)_ECO_RESULTS)) \
+    ECO_SDC=$(abspath constraints/$(1)_eco_func.sdc) ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) ECO_RESULTS=$(abspath $($(1)_ECO_RESULTS)) \
     ECO_REPORTS=$(abspath $($(1)_ECO_OUT)/reports) ECO_BUDGET_PCT=$(ECO_BUDGET_PCT) ECO_SLVT_PCT=$(ECO_SLVT_PCT) \
     ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_BUFFER_PCT=$(ECO_HOLD_BUFFER_PCT) \
-    ECO_UTILIZATION_GROWTH=$(ECO_UTILIZATION_GROWTH) \
+    ECO_UTILIZATION_GROWTH=$(ECO_UTILIZATION_GROWTH) ECO_ROUTED_PASSES=$(ECO_ROUTED_PASSES) \
     $($(1)_ECO_FLOW) ROUTE_STAGES=1 run RUN_SCRIPT=$(abspath eco/eco_round.tcl) RUN_LOG_NAME_STEM=eco_round \
     > $($(1)_ECO_OUT)/eco.log 2>&1 || true; \
   grep -v "^fault" $($(1)_ECO_OUT)/reports/eco_summary.txt || true; \
   grep "^fault" $($(1)_ECO_OUT)/reports/eco_summary.txt || true; \
+  grep "^drc_violations " $($(1)_ECO_OUT)/reports/eco_summary.txt > $($(1)_ECO_OUT)/reports/route_drc.txt || true; \
   test -s $($(1)_ECO_RESULTS)/6_1_fill.odb -a -s $($(1)_ECO_RESULTS)/5_route.sdc \
     || { tail -20 $($(1)_ECO_OUT)/eco.log; echo "$(1): ECO round failed"; exit 1; }; \
   echo "$(1): final report and GDS of the ECO"; \

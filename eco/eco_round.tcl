@@ -29,6 +29,10 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
   source $::env(FASTROUTE_TCL)
 }
 set_dont_use $::env(DONT_USE_CELLS)
+# the layout tool's own settings for the round's repairs
+if {[env_var_exists_and_non_empty ECO_REPAIR_TCL]} {
+  source $::env(ECO_REPAIR_TCL)
+}
 
 set block [ord::get_db_block]
 set results $::env(ECO_RESULTS)
@@ -158,7 +162,14 @@ foreach kind $kinds {
 # Changes against the start, by kind. A cell that is resized and moved counts
 # under both, as sign-off's figures count it.
 proc changes {} {
-  global block start_cells
+  global start_cells
+  return [changes_from $start_cells]
+}
+
+# the same against another state of the cells (name: master x y orient)
+proc changes_from {reference} {
+  global block
+  set start_cells $reference
   set seen [dict create]
   set result [dict create added {} removed {} resized {} moved {}]
   foreach inst [$block getInsts] {
@@ -233,79 +244,162 @@ record hold_margin_ps $hold_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent -warn_on_max_buffer_count \
   -max_utilization $max_utilization -verbose
 
+# the cells as they stand (name: master x y orient), for the changes of one pass
+proc cell_states {} {
+  global block
+  set states [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [physical_only $master]} continue
+    dict set states [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
 # Only the cells that the repairs added or resized are legalized. A start
 # cell that a repair moved without resizing it goes back to its start site,
 # and every other cell is locked where it stands, or the placer would shift
-# whole rows around each change.
-set change [changes]
-set movable [dict create]
-foreach name [concat [dict get $change added] [dict get $change resized]] {
-  dict set movable $name 1
+# whole rows around each change. Returns the number of cells put back.
+proc legalize {} {
+  global block start_cells
+  set change [changes]
+  set movable [dict create]
+  foreach name [concat [dict get $change added] [dict get $change resized]] {
+    dict set movable $name 1
+  }
+  set restored 0
+  foreach name [dict get $change moved] {
+    if {[dict exists $movable $name]} continue
+    lassign [dict get $start_cells $name] start_master x y orient
+    set inst [$block findInst $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr restored
+  }
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $movable [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend kept $inst
+    }
+  }
+  detailed_placement
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  return $restored
 }
-set restored 0
-foreach name [dict get $change moved] {
-  if {[dict exists $movable $name]} continue
-  lassign [dict get $start_cells $name] start_master x y orient
-  set inst [$block findInst $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  incr restored
+
+# Removes the wires of nets whose terminals changed or moved since the given
+# state of the cells and of the nets' terminals; returns their number.
+proc unroute_changed {cells_before terminals_before} {
+  global block
+  set change [changes_from $cells_before]
+  set shifted [dict create]
+  foreach name [concat [dict get $change added] [dict get $change resized] [dict get $change moved]] {
+    dict set shifted $name 1
+  }
+  set rerouted 0
+  dict for {name terminals} [net_terminals $block] {
+    set stale [expr {![dict exists $terminals_before $name] || [dict get $terminals_before $name] ne $terminals}]
+    if {!$stale} {
+      foreach terminal $terminals {
+        if {[dict exists $shifted [lindex [split $terminal /] 0]]} {
+          set stale 1
+          break
+        }
+      }
+    }
+    if {!$stale} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  return $rerouted
 }
-record cells_restored $restored
-set kept {}
-foreach inst [$block getInsts] {
-  if {[dict exists $movable [$inst getName]]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend kept $inst
+
+# detailed route of the unrouted wires, fillers and supply connections
+proc route_and_fill {} {
+  global reports
+  detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+}
+
+record cells_restored [legalize]
+
+record nets_rerouted [unroute_changed $start_cells $start_terminals]
+global_route -end_incremental
+route_and_fill
+
+# The repairs above time the nets that they change on estimates, while the
+# level's timing views are written on the flow's extraction of the result,
+# and the top's sign-off holds the bin's period against the slice view's
+# minimum period. So the routed result is extracted as the flow's final
+# report does it, and while setup or hold misses there, another pass repairs
+# it on that extraction, up to ECO_ROUTED_PASSES passes, each legalized and
+# routed as above. The last extraction's figures are recorded (routed*).
+define_process_corner -ext_model_index 0 X
+proc routed_timing {} {
+  global results
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $results/eco_routed.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $results/eco_routed.spef
   }
 }
-detailed_placement
-foreach inst $kept {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# a self-test's bad input: a script that changes the layout after the
-# legalization, which the checks below must catch (tests/cases/eco-round)
-if {[env_var_exists_and_non_empty ECO_TEST_HOOK]} {
-  source $::env(ECO_TEST_HOOK)
-}
-
-# wires of nets whose terminals changed or moved
-set change [changes]
-set shifted [dict create]
-foreach name [concat [dict get $change added] [dict get $change resized] [dict get $change moved]] {
-  dict set shifted $name 1
-}
-set end_terminals [net_terminals $block]
-set rerouted 0
-dict for {name terminals} $end_terminals {
-  set stale [expr {![dict exists $start_terminals $name] || [dict get $start_terminals $name] ne $terminals}]
-  if {!$stale} {
-    foreach terminal $terminals {
-      if {[dict exists $shifted [lindex [split $terminal /] 0]]} {
-        set stale 1
-        break
+# the kinds of check (setup, hold) that miss at some corner
+proc routed_misses {pass} {
+  set misses {}
+  foreach corner $::env(CORNERS) {
+    foreach {kind name} {max setup min hold} {
+      set slack [slack_ps $corner $kind]
+      record routed${pass}_${corner}_${name}_wns_ps $slack
+      if {$slack < 0 && $name ni $misses} {
+        lappend misses $name
       }
     }
   }
-  if {!$stale} continue
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
+  return $misses
 }
-record nets_rerouted $rerouted
-global_route -end_incremental
+set passes $::env(ECO_ROUTED_PASSES)
+for {set pass 1} {1} {incr pass} {
+  routed_timing
+  set misses [routed_misses $pass]
+  if {[llength $misses] == 0 || $pass > $passes} break
+  set cells_before [cell_states]
+  set terminals_before [net_terminals $block]
+  remove_fillers
+  global_route -start_incremental
+  # each repair only where its check misses: hold repair pads ends that
+  # meet its margin too, which here only adds cells
+  if {"setup" in $misses} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_last_gasp \
+      -max_utilization $max_utilization -verbose
+  }
+  if {"hold" in $misses} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent -warn_on_max_buffer_count \
+      -max_utilization $max_utilization -verbose
+  }
+  record routed${pass}_cells_restored [legalize]
+  record routed${pass}_nets_rerouted [unroute_changed $cells_before $terminals_before]
+  global_route -end_incremental
+  route_and_fill
+}
+record routed_passes [expr {$pass - 1}]
+set routed_setup_ps [slack_ps [lindex $::env(CORNERS) 0] max]
+record routed_setup_wns_ps $routed_setup_ps
 
-# route, fill and connect
-detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+# a self-test's bad input: a script that changes the layout after the
+# legalization and the route, which the checks below must catch (tests/cases/eco-round)
+if {[env_var_exists_and_non_empty ECO_TEST_HOOK]} {
+  source $::env(ECO_TEST_HOOK)
+}
 
 # figures of the round
 set change [changes]
