@@ -72,9 +72,10 @@ start = "$base/final.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # The round moves no start cell that it does not resize (eco/eco_round.tcl
 # puts such a cell back and fails on one that stands elsewhere). These
-# 77 it resized, and the legalization set each on the nearest free
-# site (the round's moved_resized list on the layouts of commit 1d00f7f).
-except = ["_115783_", "_115950_", "_136566_", "_136705_", "_136709_", "_136732_", "_136737_", "_136800_", "_136809_", "_136900_", "_137126_", "_141708_", "_151024_", "_154487_", "_154576_", "_154585_", "_154596_", "_192393_", "_192406_", "_192461_", "_194745_", "_194752_", "_194754_", "_194758_", "_194803_", "_194805_", "_194818_", "_194869_", "_197669_", "_197807_", "_197824_", "_197917_", "_197955_", "_199162_", "_200097_", "g_hpass[0].u_hpass.op_tap[5][3]$_DFF_P_", "g_hpass[1].u_hpass.op_tap[4][1]$_DFF_P_", "g_hpass[2].u_hpass.op_tap[5][3]$_DFF_P_", "g_vpass[0].u_vpass.op_tap[7][1]$_DFF_P_", "g_vpass[0].u_vpass.op_tap[7][2]$_DFF_P_", "g_vpass[1].u_vpass.op_tap[1][3]$_DFF_P_", "g_vpass[1].u_vpass.op_tap[4][1]$_DFF_P_", "g_vpass[1].u_vpass.op_tap[5][1]$_DFF_P_", "g_vpass[1].u_vpass.op_tap[7][1]$_DFF_P_", "g_vpass[2].u_vpass.op_value[7][0]$_DFF_P_", "g_vpass[3].u_vpass.op_tap[4][0]$_DFF_P_", "g_vpass[3].u_vpass.op_tap[6][2]$_DFF_P_", "rebuffer10923", "rebuffer11753", "rebuffer17478", "rebuffer17700", "rebuffer17853", "rebuffer18608", "rebuffer18784", "rebuffer18934", "rebuffer18939", "rebuffer18940", "rebuffer23084", "rebuffer243", "rebuffer381", "rebuffer7279", "remap13919", "remap16045", "remap18335", "remap20927", "u_reader.rd_addr[0]$_DFFE_PP_", "u_reader.rd_addr[11]$_DFFE_PP_", "u_reader.rd_addr[13]$_DFFE_PP_", "u_reader.rd_addr[14]$_DFFE_PP_", "u_reader.rd_addr[19]$_DFFE_PP_", "u_reader.rd_addr[28]$_DFFE_PP_", "u_reader.rd_addr[31]$_DFFE_PP_", "u_reader.rd_addr[34]$_DFFE_PP_", "u_reader.rd_addr[35]$_DFFE_PP_", "u_reader.rd_addr[3]$_DFFE_PP_", "u_reader.rd_addr[49]$_DFFE_PP_", "u_reader.rd_addr[51]$_DFFE_PP_"]
+# 85 it resized, and the legalization set each on the nearest free
+# site (the round's moved_resized list on the layouts of commit 1d00f7f
+# with the round of issue 37's mend).
+except = ["_115783_", "_115950_", "_136709_", "_136732_", "_136737_", "_141708_", "_147554_", "_151024_", "_154466_", "_154488_", "_154585_", "_154596_", "_154597_", "_154723_", "_167158_", "_192393_", "_192406_", "_192433_", "_192461_", "_194745_", "_194752_", "_194754_", "_194758_", "_194803_", "_194805_", "_194818_", "_197760_", "_197807_", "_197824_", "_197917_", "_197955_", "_200097_", "_200184_", "g_hpass[0].u_hpass.op_tap[5][3]$_DFF_P_", "g_hpass[1].u_hpass.op_tap[0][3]$_DFF_P_", "g_hpass[1].u_hpass.op_tap[4][1]$_DFF_P_", "g_hpass[3].u_hpass.op_tap[5][1]$_DFF_P_", "g_vpass[0].u_vpass.op_tap[2][1]$_DFF_P_", "g_vpass[0].u_vpass.op_tap[2][3]$_DFF_P_", "g_vpass[0].u_vpass.op_tap[7][1]$_DFF_P_", "g_vpass[0].u_vpass.op_tap[7][2]$_DFF_P_", "g_vpass[0].u_vpass.product[3][5]$_DFF_P_", "g_vpass[1].u_vpass.op_tap[1][3]$_DFF_P_", "g_vpass[1].u_vpass.op_tap[4][1]$_DFF_P_", "g_vpass[1].u_vpass.op_tap[4][3]$_DFF_P_", "g_vpass[1].u_vpass.op_tap[5][1]$_DFF_P_", "g_vpass[1].u_vpass.op_tap[7][1]$_DFF_P_", "g_vpass[2].u_vpass.op_tap[1][2]$_DFF_P_", "g_vpass[2].u_vpass.op_tap[1][3]$_DFF_P_", "g_vpass[2].u_vpass.op_value[7][0]$_DFF_P_", "g_vpass[3].u_vpass.op_tap[6][0]$_DFF_P_", "g_vpass[3].u_vpass.op_tap[6][2]$_DFF_P_", "rebuffer10923", "rebuffer11753", "rebuffer17700", "rebuffer17853", "rebuffer18608", "rebuffer18784", "rebuffer18933", "rebuffer18934", "rebuffer18939", "rebuffer21435", "rebuffer23084", "rebuffer240", "rebuffer243", "rebuffer381", "rebuffer7449", "rebuffer8178", "remap13919", "remap18302", "remap18330", "remap20927", "remap21224", "u_reader.rd_addr[0]$_DFFE_PP_", "u_reader.rd_addr[11]$_DFFE_PP_", "u_reader.rd_addr[13]$_DFFE_PP_", "u_reader.rd_addr[14]$_DFFE_PP_", "u_reader.rd_addr[28]$_DFFE_PP_", "u_reader.rd_addr[31]$_DFFE_PP_", "u_reader.rd_addr[33]$_DFFE_PP_", "u_reader.rd_addr[34]$_DFFE_PP_", "u_reader.rd_addr[35]$_DFFE_PP_", "u_reader.rd_addr[3]$_DFFE_PP_", "u_reader.rd_addr[49]$_DFFE_PP_", "u_reader.rd_addr[51]$_DFFE_PP_"]
 reason = "cells that the ECO round resized, legalized on the nearest free site; the round moves no other start cell and removes none"
 
 # One round may touch 4% of the start's standard cells. placed_cells counts

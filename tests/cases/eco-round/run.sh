@@ -3,8 +3,8 @@
 # touched cells (0.2%, and 0) or its SLVT cap is set below what the round
 # needs, when a start cell that it did not resize stands elsewhere after the
 # round, and when its power grid gained or lost a shape. The last two are bad
-# inputs given by a script that the round sources after its legalization
-# (ECO_TEST_HOOK). The five rounds run side by side.
+# inputs given by a script that the round sources after its legalization and
+# route (ECO_TEST_HOOK). The five rounds run side by side.
 set -u
 here=$(dirname "$0")
 build=${BUILD:-build}
@@ -38,9 +38,9 @@ eco_case() {
 expect tight_budget fail "touched cells over the budget" eco_case tight_budget ECO_BUDGET_PCT=0.2 \
   > "$work/tight_budget.verdict" &
 expect slvt_cap fail "SLVT share" eco_case slvt_cap ECO_SLVT_PCT=1 > "$work/slvt_cap.verdict" &
-# On s34, timed on the flow's SPEF, the round needs 170 cells (0.15%), so
-# the 0.2% budget above no longer binds (a listed miss of this self-test); a
-# budget of 0 is below any round that changes a cell.
+# The 0.2% budget binds only while the round needs more cells than that (on
+# s45, timed on the flow's SPEF, it needs 635, 0.52%); a budget of 0 is
+# below any round that changes a cell.
 expect zero_budget fail "touched cells over the budget of 0" eco_case zero_budget ECO_BUDGET_PCT=0 \
   > "$work/zero_budget.verdict" &
 ECO_TEST_HOOK=$(realpath "$here/swap_cells.tcl") \

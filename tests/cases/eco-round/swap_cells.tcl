@@ -1,7 +1,14 @@
-# Deliberate bad input of the ECO round's self-test: after the legalization,
-# two start cells of one master that the round did not touch trade places.
+# Deliberate bad input of the ECO round's self-test: after the legalization
+# and the route, two start cells of one master that the round did not touch
+# trade places.
 # The layout stays legal, so only the round's placement check can see it.
 set block [ord::get_db_block]
+# the cells that the round touched are left alone
+set change [changes]
+set movable [dict create]
+foreach name [concat [dict get $change added] [dict get $change resized] [dict get $change moved]] {
+  dict set movable $name 1
+}
 set by_master [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
