@@ -102,3 +102,6 @@ s46,2026-12-29,dwe_slice,ECO round of the 1.47 GHz bin on s45 (at 680 ps; 1.53% 
 t56,2026-12-29,dwe_top,ECO round of the 1.47 GHz bin on t55 with s46 (at 680 ps; 0.61% touched),+15.0,0.0,+18.1,0,0,7755,44434
 s47,2026-12-29,dwe_slice,sign-off of the 1.42 GHz base (s45 layout; commit a557450; patience 4; SIGNOFF PASS),+13.1,0.0,+6.9,0,0,18589,121494
 t57,2026-12-29,dwe_top,sign-off of the 1.42 GHz base (t55 layout with s45; levels on s47; commit 0bbef61; SIGNOFF PASS),+43.6,0.0,+15.1,0,0,7738,44214
+s48,2026-12-30,dwe_slice,ECO round of the 1.47 GHz bin on s45 (at 680 ps; commit e608b9f with the layout tool's price of speed and routed passes; empty build folder; 1.56% touched; no further pass needed),+0.5,0.0,+11.3,0,0,18639,122094
+t58,2026-12-30,dwe_top,ECO round of the 1.47 GHz bin on t55 with s48 (at 680 ps; commit e608b9f; 0.61% touched),+15.0,0.0,+18.1,0,0,7755,44434
+s49,2026-12-30,dwe_slice,sign-off of the 1.47 GHz bin (s48 layout; commit e608b9f; patience 4; --record; SIGNOFF PASS),+8.0,0.0,+11.1,0,0,18639,122094

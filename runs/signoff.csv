@@ -16,22 +16,22 @@ dwe_slice,synth_cells,109948
 dwe_slice,timed_endpoints,93758
 dwe_slice,wire_length_um,838241
 dwe_slice_eco,bench_k31_model_pixels_per_cycle,4
-dwe_slice_eco,bench_k31_pixels_per_cycle,3.953
+dwe_slice_eco,bench_k31_pixels_per_cycle,3.952
 dwe_slice_eco,bench_k8_model_pixels_per_cycle,16
 dwe_slice_eco,bench_k8_pixels_per_cycle,15.257
-dwe_slice_eco,cell_area_um2,17961.7
+dwe_slice_eco,cell_area_um2,18639.3
 dwe_slice_eco,core_area_um2,39883
 dwe_slice_eco,die_area_um2,40816.7
-dwe_slice_eco,eco_touched_pct,0.616771
+dwe_slice_eco,eco_touched_pct,1.5581
 dwe_slice_eco,excepted_endpoints,0
 dwe_slice_eco,exceptions,4
-dwe_slice_eco,hold_slack_ns,0.011847
+dwe_slice_eco,hold_slack_ns,0.011148
 dwe_slice_eco,period_ns,0.68
-dwe_slice_eco,power_mw,192.105
-dwe_slice_eco,setup_slack_ns,0.017567
-dwe_slice_eco,synth_cells,105147
-dwe_slice_eco,timed_endpoints,90690
-dwe_slice_eco,wire_length_um,788441
+dwe_slice_eco,power_mw,193.165
+dwe_slice_eco,setup_slack_ns,0.00796
+dwe_slice_eco,synth_cells,109948
+dwe_slice_eco,timed_endpoints,93758
+dwe_slice_eco,wire_length_um,838901
 dwe_top,bench_k31_model_pixels_per_cycle,4
 dwe_top,bench_k31_pixels_per_cycle,3.954
 dwe_top,bench_k8_model_pixels_per_cycle,16
