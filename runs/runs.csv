@@ -105,3 +105,4 @@ t57,2026-12-29,dwe_top,sign-off of the 1.42 GHz base (t55 layout with s45; level
 s48,2026-12-30,dwe_slice,ECO round of the 1.47 GHz bin on s45 (at 680 ps; commit e608b9f with the layout tool's price of speed and routed passes; empty build folder; 1.56% touched; no further pass needed),+0.5,0.0,+11.3,0,0,18639,122094
 t58,2026-12-30,dwe_top,ECO round of the 1.47 GHz bin on t55 with s48 (at 680 ps; commit e608b9f; 0.61% touched),+15.0,0.0,+18.1,0,0,7755,44434
 s49,2026-12-30,dwe_slice,sign-off of the 1.47 GHz bin (s48 layout; commit e608b9f; patience 4; --record; SIGNOFF PASS),+8.0,0.0,+11.1,0,0,18639,122094
+t59,2026-12-30,dwe_top,sign-off of the 1.47 GHz bin (t58 layout with s48; levels on s49; commit c711f98; patience 4; --record; SIGNOFF PASS),+20.5,0.0,+17.7,0,0,7755,44434

@@ -50,20 +50,20 @@ dwe_top,synth_cells,28108
 dwe_top,timed_endpoints,53148
 dwe_top,wire_length_um,563180
 dwe_top_eco,bench_k31_model_pixels_per_cycle,4
-dwe_top_eco,bench_k31_pixels_per_cycle,3.953
+dwe_top_eco,bench_k31_pixels_per_cycle,3.952
 dwe_top_eco,bench_k8_model_pixels_per_cycle,16
 dwe_top_eco,bench_k8_pixels_per_cycle,15.257
-dwe_top_eco,cell_area_um2,7579.53
+dwe_top_eco,cell_area_um2,7754.85
 dwe_top_eco,core_area_um2,243909
 dwe_top_eco,die_area_um2,248284
-dwe_top_eco,eco_touched_pct,0.610171
-dwe_top_eco,excepted_endpoints,2206
+dwe_top_eco,eco_touched_pct,0.608405
+dwe_top_eco,excepted_endpoints,2208
 dwe_top_eco,exceptions,19
-dwe_top_eco,hold_slack_ns,0.015102
+dwe_top_eco,hold_slack_ns,0.017734
 dwe_top_eco,max_delays_ns,0.6
 dwe_top_eco,period_ns,0.68
-dwe_top_eco,power_mw,815.183
-dwe_top_eco,setup_slack_ns,0.015911
-dwe_top_eco,synth_cells,28167
-dwe_top_eco,timed_endpoints,53131
-dwe_top_eco,wire_length_um,549549
+dwe_top_eco,power_mw,819.769
+dwe_top_eco,setup_slack_ns,0.020462
+dwe_top_eco,synth_cells,28108
+dwe_top_eco,timed_endpoints,53148
+dwe_top_eco,wire_length_um,563333
