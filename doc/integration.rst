@@ -264,12 +264,12 @@ flip-flops and chains 36 and 37 its ``fab_clk`` flip-flops. For shift,
 functional use both are held at 0. With ``test_mode`` at 1 the enable of every
 memory (band-row, kernel, corner-turn and reorder memories) is held off, so
 the memories' outputs are unknown to pattern generation and results are not
-valid in test mode. In the layouts of runs s41 and t52 (the scan check has
-not run on s45 and t55) the slice chains hold
-2,804 flops each, chains 32 to 35 hold 2,282 or 2,283 and chains 36 and 37
-hold 1,745, so a full load takes 2,804 shift cycles;
-the bin's ECO adds no flop and keeps the chains (``make scan-shift``, and
-``make own-checks CHECK_BIN=eco`` on s42 and t53). The kit's scan
+valid in test mode. In the layouts of runs s45 and t55 the slice chains hold
+2,804 flops each but the last, which holds 2,805, chains 32 to 35 hold 2,283
+or 2,284 and chains 36 and 37 hold 1,745, so a full load takes 2,805 shift
+cycles; the bin's ECO adds no flop and keeps the chains (``make own-checks``
+with ``CHECK_BIN=base`` on s45 and t55 and with ``CHECK_BIN=eco`` on s48 and
+t58, commits e608b9f and c711f98). The kit's scan
 flip-flops have an inverted output only, so a chain may return its load
 inverted; the scan-shift check writes each chain's length and parity to
 ``build/checks/scan_shift/chains.json``.
@@ -291,7 +291,7 @@ bin and level:
      - the flow's routed levels (runs s45 and t55)
    * - ``build/handoff/eco/dwe_slice/``, ``build/handoff/eco/dwe_top/``
      - 1.47 GHz bin
-     - the base's levels after one ECO round each (runs s46 and t56)
+     - the base's levels after one ECO round each (runs s48 and t58)
 
 Each bin's folder has a ``MANIFEST.txt`` (written by
 ``scripts/handoff_manifest.py``) with every file's size and SHA-256, the run
@@ -354,11 +354,11 @@ Databases and reports by bin:
      - t55, with s45 in each slice
      - t57, commit 0bbef61
    * - bin, ``dwe_slice``
-     - s46
-     - none yet; s37 (commit b0f50c0) of the release 1.1 layout s35
+     - s48
+     - s49, commit e608b9f
    * - bin, ``dwe_top``
-     - t56, with s46 in each slice
-     - none yet; t47 (commit dd2bbd9) of the release 1.1 layout t44
+     - t58, with s48 in each slice
+     - t59, commit c711f98
 
 ``signoff/reports/index.csv`` holds the same table for ``make views``,
 with the digests of each run's GDS; ``scripts/report_index.py`` writes a
@@ -392,10 +392,8 @@ Status of the views
 -------------------
 
 The base's views come from the layouts of runs s45 and t55 and the bin's
-from s46 and t56 (``runs/runs.csv``), built from the RTL of commit 1d00f7f.
-The base's reports are s47 and t57 of these layouts. The bin's reports in
-the hand-off are release 1.1's s37 and t47 until the bin's whole sign-offs
-run on s46 and t56, and the manifest writes them down as reports of another layout while
-``signoff/pending`` lists ``open:handoff-signoff``. Which of them are signed off, by which whole run, is stated in the
+from s48 and t58 (``runs/runs.csv``), built from the RTL of commit 1d00f7f.
+The base's reports are s47 and t57 of these layouts, and the bin's s49 and
+t59. Which of them are signed off, by which whole run, is stated in the
 README's Status section and in ``runs/signoff.csv``; the items still open
 stand in ``signoff/pending``.

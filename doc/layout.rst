@@ -563,6 +563,8 @@ Each round runs in one session of the layout tool (``eco/eco_round.tcl``):
    (``build/LEVEL/extraction``, made once for ``make views``), which is the
    same file but for its date line; started from a folder of copies, the
    stage runs the extraction itself.
+#. The layout tool's own settings for the repairs are read from ``tools/``
+   (``ECO_REPAIR_TCL``: its price of speed; see ``tools/README.rst``).
 #. Fillers are removed and an incremental global route is opened.
 #. The scan enable tree is repaired for slew with its case analysis lifted,
    since the functional constraints hide it from the timer while sign-off
@@ -581,6 +583,15 @@ Each round runs in one session of the layout tool (``eco/eco_round.tcl``):
 #. The wires of every net whose terminals changed or moved are removed, the
    global route is closed, and the detailed router reroutes those nets.
 #. Fillers are placed again and the supplies connected.
+#. The routed result is extracted as the flow's final report extracts it,
+   and its worst slacks at both corners are recorded (``routed1_*``). While
+   setup or hold misses at either corner, a further pass repairs the check
+   that misses on that extraction, legalizes and routes as above and
+   extracts again, up to ``ECO_ROUTED_PASSES`` passes. The repairs before
+   the route time the nets that they change on estimates, while the
+   level's timing views are written on this extraction, and the slice's
+   view states a minimum period of ``core_clk`` that the top's sign-off
+   holds against the bin's period.
 
 Sign-off sets its own via resistances before it extracts. On the top's long
 wires sign-off's timing was up to 27 ps slower than the flow's, while in the
@@ -655,7 +666,8 @@ Target                Work                                             Results i
                       SLVT cap of 1%, on two untouched start cells
                       that trade places and on one more M5 shape in
                       the grid (the last two added by a script that
-                      the round sources after its legalization,
+                      the round sources after its legalization and
+                      route,
                       ``ECO_TEST_HOOK``)
 ===================== ================================================ ==========================================
 
@@ -674,12 +686,18 @@ Variable                    Default Meaning
 ``ECO_HOLD_MARGIN``         (empty) hold margin in ps, the level's own if empty
 ``ECO_HOLD_BUFFER_PCT``     0.5     hold buffers, percent of the base's cells
 ``ECO_UTILIZATION_GROWTH``  2       utilization above the base's, points
+``ECO_ROUTED_PASSES``       2       repair passes on the routed extraction while it misses
 =========================== ======= =====================================================
 
 ``reports/eco_summary.txt`` gives the start's slack at both corners, the
 budget, the cells added, removed, resized and moved, their share, the SLVT
-share, the rerouted nets and the router's violations, and a ``fault`` line for
-each broken limit. ``reports/final_summary.txt`` holds the slack of the
+share, the rerouted nets and the router's violations, the worst slacks of
+each routed extraction (``routedN_*``, N = 1 before any further pass) and the
+number of further passes, and a ``fault`` line for each broken limit. The
+round also writes ``reports/route_drc.txt``, from which, with
+``reports/final_summary.txt``, the landing check's layout gate
+(``ci-layout-gate``) fails a round with negative slack or router markers that
+``signoff/pending`` does not list. ``reports/final_summary.txt`` holds the slack of the
 extracted result, as for the base.
 
 Sign-off
@@ -729,6 +747,40 @@ bound ``core_clk`` at the base's 0.703 ns, so each bin configuration has a
 goal on ``period_core_clk_ns`` of at most 0.680. The functional constraints
 are the variable ``func_sdc``, so that a run can put the base's file in
 their place; such a run fails that goal (``runs/s30_t37_release_1_0_1.rst``).
+
+Rounds on main's base, s48 and t58
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make ci-flow`` on commit e608b9f with an empty build folder, on the base's
+layouts s45 and t55 (RTL of commit 1d00f7f, which the same call laid out
+again with the figures of the landing check of 1d00f7f), 8 threads, each
+round taking the base's hand-off extraction. Slack in ps; the start on sign-off's extraction and on the
+flow's, the result on the flow's, then on sign-off's whole run.
+
+=============================== ============== ==============
+Figure                          slice, s48     top, t58
+=============================== ============== ==============
+start, setup at SS (sign-off)   -10.0          +18.7
+start, setup at SS (flow)       -14.6          +10.1
+after, setup at SS (flow)       +0.5           +15.0
+after, hold at FF (flow)        +11.3          +18.1
+further routed passes           0              0
+cells added, resized, moved     600, 1208, 85  220, 49, 0
+touched share                   1.56%          0.61%
+SLVT share                      10.9%          9.8%
+router markers                  0              0
+stage time (round, GDS, report) 116 s          101 s
+whole sign-off, setup at SS     +8.0 (s49)     +20.5 (t59)
+whole sign-off, hold            +11.1 (s49)    +17.7 (t59)
+=============================== ============== ==============
+
+The slice's worst path, ``u_arbiter.held_bank`` to the write-clearance flag
+``wr_ok`` of a lane, is all SLVT cells, keeps its logic (the bin freezes it)
+and is captured 56.5 ps earlier than it is launched by the base's clock
+tree, which the bin freezes too; the round ends at that path's reach, 0.5 ps
+inside the period. The layout tool's prices of speed tried on this start are
+listed in ``tools/README.rst``. The slice's view at SS states a minimum
+period of 679.5 ps.
 
 Rounds on the final base, s35 and t44
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -16,7 +16,7 @@ The routed top of run t43 (610.2 x 406.89 um): four slices, the spine with
 the reorder banks at its ends and the thermal keep-out, the south strip with
 every pin, and the M9 supply straps. Drawn by `make images`
 (`flow/common/save_image.tcl`); `doc/images` also holds the placed top and
-the placed and routed slice (s34). The bin's ECO rounds change 0.6% of the
+the placed and routed slice (s34). The bin's ECO rounds (s48, t58) change 1.6% of the slice's and 0.6% of the top's
 cells and none of what the picture shows.
 
 ## Release 1.1
@@ -74,39 +74,45 @@ rate-checks` passes with one listed miss (`rate_k3_g2`, below). The record
 is `runs/s45_t55_lane_start_and_band_turns.rst`, after
 `runs/s41_t53_narrow_strips.rst`.
 
-The layouts of this RTL are s45 (slice) and t55 (top), and the bin's ECO
-rounds s46 and t56 on them, all from the landing check of commit 1d00f7f
-(`make ci`, 46 minutes, passed). Sign-off state:
+The layouts of this RTL are s45 (slice) and t55 (top), from the landing
+check of commit 1d00f7f (`make ci`, 46 minutes, passed), and the bin's ECO
+rounds s48 and t58 on them, from `make ci-flow` on commit e608b9f with an
+empty build folder (52 minutes; the same call laid s45 and t55 out again
+with the same figures and GDS content). The bin's round sets the layout
+tool's price of speed and repairs again on the extraction of its routed
+result while it misses (`doc/layout.rst`, Timing ECO of the 1.47 GHz bin; the record is
+`runs/s48_t59_bin_round_at_reach.rst`). Sign-off state:
 
 | level and bin | layout | whole sign-off | result |
 | --- | --- | --- | --- |
 | slice, base | s45 | s47 (commit a557450) | SIGNOFF PASS, 28 checks, setup +13.1 ps, hold +6.9 ps, 88 minutes at `-j 10` |
 | top, base | t55 | t57 (commit 0bbef61) | SIGNOFF PASS, 29 checks, setup +43.6 ps, hold +15.1 ps, 70 minutes at `-j 10` |
-| slice, bin | s46 | not run | |
-| top, bin | t56 | not run | |
+| slice, bin | s48 | s49 (commit e608b9f) | SIGNOFF PASS, 29 checks, setup +8.0 ps, hold +11.1 ps, 98 minutes at `-j 10` |
+| top, bin | t58, with s48 | t59 (commit c711f98) | SIGNOFF PASS, 30 checks, setup +20.5 ps, hold +17.7 ps, the slices' minimum period +0.5 ps, 118 minutes at `-j 10` |
 
-The base of main's layouts is signed off (s47 and t57, SIGNOFF PASS), and
-the hand-off of `make views` carries their reports. The bin's whole
-sign-offs of s46 and t56 have not run, so for the bin it carries release
-1.1's reports as reports of other layouts (`open:handoff-signoff`). Release
-1.1 (commit 1bd047e) stays the hand-off that is signed off in both bins, and
-the bin's hand-off stays on it. The ECO scripts of the bin are the same round on the new layouts; no
-ECO script or metal patch of an earlier layout is needed.
+Both bins of main's layouts are signed off: the base by s47 and t57, the
+bin by s49 and t59 (`make signoff-eco SIGNOFF_ARGS=--record`, whose figures
+stand in `runs/signoff.csv`), and the hand-off of `make views` carries these
+four reports, each a SIGNOFF PASS of the DEF and GDS that it hands off. The
+bin's ECO scripts are the same round on the new layouts; no ECO script or
+metal patch of an earlier layout is needed.
 
 | figure (flow's extraction) | base, 703 ps | run | bin, 680 ps | run |
 | --- | --- | --- | --- | --- |
-| setup at SS, slice | +8.4 ps | s45 | -2.5 ps (one endpoint) | s46 |
-| setup at SS, top | +33.1 ps | t55 | +15.0 ps | t56 |
-| hold at FF, slice and top | +8.8 ps, +17.3 ps | s45, t55 | +11.4 ps, +18.1 ps | s46, t56 |
-| vertical read path, setup (`make reader-timing`) | +21.1 ps into the scheduler, +10.8 ps from it to the write clearance, +74.6 ps banks to crossbar, +77.5 ps crossbar to windows | s45 | +13.3, +4.8, +51.6 and +54.6 ps | s46 |
-| router markers | 0, 0 | s45, t55 | 0, 0 | s46, t56 |
-| cells, slice and top | 121,494 and 44,214 | s45, t55 | 122,095 and 44,434 | s46, t56 |
-| cells touched by the ECO round | | | 1.53% and 0.61% | s46, t56 |
-| SLVT share, slice and top | 10.5%, 9.9% | s45, t55 | 10.9%, 9.8% | s46, t56 |
+| setup at SS, slice | +8.4 ps | s45 | +0.5 ps | s48 |
+| setup at SS, top | +33.1 ps | t55 | +15.0 ps | t58 |
+| hold at FF, slice and top | +8.8 ps, +17.3 ps | s45, t55 | +11.3 ps, +18.1 ps | s48, t58 |
+| slice's minimum period in its SS view | | | 679.5 ps | s48 |
+| vertical read path, setup (`make reader-timing`, commit e608b9f) | +21.1 ps into the scheduler, +10.8 ps from it to the write clearance, +74.6 ps banks to crossbar, +77.5 ps crossbar to windows | s45 | +9.8, +5.4, +51.6 and +54.5 ps | s48 |
+| router markers | 0, 0 | s45, t55 | 0, 0 | s48, t58 |
+| cells, slice and top | 121,494 and 44,214 | s45, t55 | 122,094 and 44,434 | s48, t58 |
+| cells touched by the ECO round | | | 1.56% and 0.61% | s48, t58 |
+| SLVT share, slice and top | 10.5%, 9.9% | s45, t55 | 10.9%, 9.8% | s48, t58 |
 | slice utilization after placement | 66.2% (63% target, listed miss) | s45 (`make check-floorplan`) | the same | |
-| sign-off: workload power at TT, slice and top (estimate) | 187.3 mW, 795.2 mW | s47, t57 | not run | |
-| sign-off: static drop, slice and top share | 0.66% and 0.61%; 0.84% and 0.89% | s47, t57 | not run | |
-| sign-off: DRC windows drawn, no judged marker | 84 of 420; 509 of 2,542 | s47, t57 | not run | |
+| own checks (`make own-checks`; base on commit e608b9f, bin on c711f98) | passed: 8 slice chains of up to 2,805 flops and 38 top chains, clock slew at TT 53.2 and 53.3 ps, flat timing and clock skew met | s45, t55 | passed: the same chains, clock slew at TT 53.2 and 53.3 ps, flat timing and clock skew met | s48, t58 |
+| sign-off: workload power at TT, slice and top (estimate) | 187.3 mW, 795.2 mW | s47, t57 | 193.2 mW, 819.8 mW | s49, t59 |
+| sign-off: static drop, slice and top share | 0.66% and 0.61%; 0.84% and 0.89% | s47, t57 | 0.68% and 0.63%; 0.86% and 0.92% | s49, t59 |
+| sign-off: DRC windows drawn, no judged marker | 84 of 420; 509 of 2,542 | s47, t57 | 84 of 420; 509 of 2,542 | s49, t59 |
 
 ## Targets and results
 
@@ -158,7 +164,7 @@ on the kit's abstract, typical-only SRAM views are estimates (see
 database (`.odb` and DEF), LEF, Liberty at SS, TT and FF, the routed netlist,
 SPEF for each corner (the sign-off's extraction), stand-alone constraints of
 the `func` and `shift` modes, and the summary and `report.json` of the whole
-sign-off that signed the layout off: s36 and t45 for the base, s37 and t47 for
+sign-off that signed the layout off: s47 and t57 for the base, s49 and t59 for
 the bin. Each bin's manifest names every file's run and commit, and `make
 views` fails unless each report is a SIGNOFF PASS of the handed-off DEF and,
 but for the stream's time stamps, of its GDS. `doc/integration.rst` tells
@@ -170,16 +176,15 @@ engine, and which views, database and report belong to which bin.
 The rows of `signoff/pending` (the project's own rows; no sign-off check
 fails) and what else is not done:
 
-- Main's base layouts are signed off (s47, t57), but no whole sign-off has
-  run on the bin's s46 and t56, so the bin's hand-off carries release 1.1's
-  reports (`open:handoff-signoff`; see above). The own checks (`make own-checks`) have not run on them either:
-  the scan chain lengths, flat timing, clock skew and clock slew in this
-  README and in `doc/integration.rst` are those of earlier layouts, each
-  named with its run. No further DRC draw ran on them.
-- The slice's ECO round s46 ends with one endpoint at -2.5 ps at 680 ps on
-  the flow's extraction. At the round's start, sign-off's extraction read
-  the base 4.6 ps better than the flow's (-10.0 against -14.6 ps); whether
-  the bin's slice passes is for its whole sign-off to show.
+- The bin's slice has 0.5 ps of margin where the top holds it: s48 ends at
+  +0.5 ps of setup at SS on the flow's extraction, and its SS view states a
+  minimum period of 679.5 ps against the bin's 680 ps. Its worst path
+  (`u_arbiter.held_bank` to a lane's `wr_ok`) is all SLVT, keeps its logic
+  and is captured 56.5 ps before it is launched by the base's clock tree,
+  which the bin freezes, so the round ends at that path's reach. Any change
+  to the base slice's layout or to the extraction can turn it into a miss,
+  which the landing check's layout gate and the bin top's sign-off then
+  report.
 - The placed slice fills 66.2% of its core (s45), above the 3-point band
   round the 63% target (`open:slice-utilization`): the held writes and the
   tags that the horizontal pass carries to its write stage added about
@@ -204,7 +209,7 @@ fails) and what else is not done:
   more rows only once it is whole.
 - The top's drop is judged with its supplies held along its whole M9 pins,
   since no bump map has been given: 0.84% and 0.89% in main's base (t57),
-  0.90% and 0.92% in release 1.1's bin (t47), against 2%. The chip's bumps must give the
+  0.86% and 0.92% in main's bin (t59), against 2%. The chip's bumps must give the
   same or a lower drop.
 - The slices' registers are clocked 23.3 ps after the top's own on average
   at SS (t52, the layouts of aa04606: mean latency 520.5 ps against 497.2 ps), because the slice
@@ -219,17 +224,17 @@ fails) and what else is not done:
   layouts of aa04606 (s41, t52), each whole run drew its default windows (84
   of the slice's 420, 509 of the top's 2,542), and two further draws on the
   slice's base GDS (`make drc-draws`, seeds 1 and 2) brought the slice to 197
-  of 420 windows (46.9%); no draw has run on main's layouts s45 to t56.
-- `make signoff` did not run as one command: its base part stopped after
-  the slice (s36), and s37, t45 and t47 ran one at a time with the commands
-  that it gives. It has not run from a clean clone of release 1.1.
+  of 420 windows (46.9%); no draw has run on main's layouts s45 to t58.
+- `make signoff` has not run as one command on main: the base's runs s47
+  and t57 ran one at a time (commits a557450 and 0bbef61) on s45 and t55,
+  which `make ci-flow` on commit e608b9f rebuilt with the same GDS content.
+  The bin's part (`make signoff-eco SIGNOFF_ARGS=--record`) ran s49 on
+  commit e608b9f, in the build folder that `make ci-flow` had just filled;
+  its top run was stopped for want of memory, and t59 and the own checks on
+  s48 and t58 then ran with the commands that it gives, on commit c711f98,
+  which adds only s49's report. No part has run from a clean clone.
 - The slice's runs s36 and s37 used the bench of commit b0f50c0, whose strips
   run lacks the fold and short-band layers that t45 and t47 ran.
-- The ECO round's self-test (`make eco-selftest`) keeps a case that no
-  longer fails: on s34 the round needs 170 cells (0.15%) when timed on the
-  flow's SPEF, below the case's 0.2% budget, so it passes and writes a
-  database. The case stays in as a listed miss; a budget of 0 fails as it
-  must, as do the SLVT cap, the moved cell and the changed grid.
 - The slice's grid shares M1, M2, M5 and M6 with signals, so sign-off's
   `frozen` check holds only the top's grid layers (V7, M8, V8, M9); the
   slice's grid, and the top's below M8, are held by the ECO round's own
@@ -277,8 +282,9 @@ views of both bins (`make views`, with the sign-off's extraction of each
 level and the stand-alone constraints timed against the originals),
 sign-off's early constraint check on each placed level, the floorplan and
 scan check, the placement and supply check, the check of the slice's feed
-points and the routed-layout gate (router markers and negative slack must be
-listed in `signoff/pending`), each with its self-test, and equivalence of
+points and the routed-layout gate (router markers and negative slack of
+each routed level, the bin's ECO rounds too, must be listed in
+`signoff/pending`), each with its self-test, and equivalence of
 the routed netlists with the RTL. The function checks of both levels run
 side by side and beside the flow, and the checks after the flow run side by
 side, with the self-tests of the hand-off manifest and of the DRC window
@@ -334,7 +340,14 @@ minutes). On the layouts of release 1.1 at `-j 12`, s36 took 65 minutes, s37
 65 minutes, t45 62 minutes and t47 67 minutes. On the layouts of aa04606 at `-j 10` with patience 4, s44 took 84 minutes
 and t54 67 minutes, each with nothing else running for most of its time;
 two earlier slice runs beside layout and bench runs (s40, s43) ran out of
-time in the gate-level builds. A slice run needs about 20 GB of memory.
+time in the gate-level builds. A slice run needs about 20 GB of memory,
+and a top run's driver alone took 11 GB: t59's first start was stopped by
+the kernel for want of memory while the ECO self-test's five rounds ran
+beside it, so run nothing large beside a sign-off.
 `make own-checks CHECK_BIN=eco` runs the own checks on the bin alone, and
 `make standalone-sdc-selftest` and `make own-checks-selftest` their
-self-tests.
+self-tests. `make eco-selftest` runs the ECO round on the slice's base with
+a 0.2% budget, a budget of 0, an SLVT cap of 1%, two untouched cells that
+trade places and one more grid shape; on commit e608b9f, on s45, every case
+failed as it must (the round needs 635 cells there, timed on the flow's
+SPEF; 508 s).
