@@ -400,14 +400,16 @@ module reorder_buffer (
     end
 
     // the next read is cleared a cycle ahead once the bank holds its columns,
-    // pair by pair in a band read behind its writes, else when the band is whole
+    // pair by pair in a band read behind its writes, else when the band is
+    // whole; a half that is freed at this edge holds no band of its own yet,
+    // so its old written flag clears nothing
     always_ff @(posedge core_clk) begin
       read_half <= read_half_next;
       read_pair <= read_pair_next;
       if (!rst_n || layer_start) begin
         read_clear <= 1'b0;
       end else begin
-        read_clear <= written[read_half_next][s] || written_set[read_half_next][s]
+        read_clear <= written[read_half_next][s] && !free_half[read_half_next] || written_set[read_half_next][s]
                       || info_behind[read_half_next] && write_half_next == read_half_next
                          && write_col_next[8:1] > {1'b0, read_pair_next};
       end
