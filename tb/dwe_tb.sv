@@ -1151,6 +1151,30 @@ module dwe_tb;
     wait_done(20000, "short band layers");
   endtask
 
+  // Layers of narrow strips and short bands, each the first after a reset of
+  // both clocks, with the ports open. The first layer's multiplier and zero
+  // points are those of the case that mismatched, so it is not scaled.
+  task automatic test_first_layers();
+    desc_t layers [$];
+    scramble = 1'b0;
+    layers.push_back(desc_make(3, 1, 7, 4, 2, 2, 2, 19, 0, 0, 77));
+    layers.push_back(scaled_layer(21, 8, 14, 7, 2, 1));
+    layers.push_back(scaled_layer(61, 13, 4, 3, 2, 1));
+    layers.push_back(scaled_layer(2, 19, 18, 6, 32, 2));
+    layers.push_back(scaled_layer(4, 3, 3, 2, 2, 2));
+    layers.push_back(scaled_layer(6, 4, 3, 3, 2, 1));
+    foreach (layers[i]) begin
+      if (i > 0) begin
+        @(posedge fab_clk);
+        #(rng_range(1, 999));
+        pulse_reset(1'b1, 1'b1, rng_range(16000, 20000));
+      end
+      $display("first layer %0d: %s", i + 1, desc_text(layers[i]));
+      send_layer(layers[i], 100);
+      wait_done(40000, $sformatf("first layer %0d", i + 1));
+    end
+  endtask
+
   // run
   initial begin : main
     int release_skew;
@@ -1219,6 +1243,7 @@ module dwe_tb;
       "zeropoint":   test_zeropoint();
       "ring_fold":   test_ring_fold();
       "short_bands": test_short_bands();
+      "first_layers": test_first_layers();
       "rate_k8_b1":  test_rate(scaled_layer(80, 24, 8, 1, 40, 1));
       "rate_k31_b1": test_rate(scaled_layer(2 * strip_limit(31, 1), 24, 31, 1, strip_limit(31, 1), 1));
       "rate_k17_b2": test_rate(scaled_layer(2 * strip_limit(17, 2), 24, 17, 2, strip_limit(17, 2), 1));
