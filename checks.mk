@@ -37,9 +37,9 @@ ifneq ($(CHECK_SUFFIX),)
 endif
 
 .PHONY: own-checks scan-shift xcheck slvt-share clock-slew flat-timing clock-skew rate-checks rate-table \
-        slice-rate-checks slice-rate-sweep band-rate-checks slice-lanes-checks
+        slice-rate-checks slice-rate-sweep band-rate-checks slice-lanes-checks bench-checks
 .PHONY: own-checks-selftest scan-shift-selftest xcheck-selftest slvt-share-selftest clock-slew-selftest \
-        flat-timing-selftest clock-skew-selftest rate-checks-selftest
+        flat-timing-selftest clock-skew-selftest rate-checks-selftest bench-checks-selftest
 
 # Every check runs, and the target fails at the end if any of them failed.
 own-checks:
@@ -81,6 +81,20 @@ xcheck:
 
 xcheck-selftest:
 	@bash tests/cases/xcheck/run.sh
+
+# Tests of the top's bench that sign-off's list of 12 runs has no room for,
+# each to BENCH PASS with every beat as the reference model gives it
+BENCH_CHECK_TESTS   ?= first_layers
+BENCH_CHECK_REPLACE ?=
+BENCH_CHECK_OUT     ?= $(BUILD)/checks/bench
+BENCH_CHECK_JOBS    ?= 2
+bench-checks:
+	@python3 scripts/bench_checks.py --files $(BENCH_CHECK_OUT)/files.f $(BENCH_CHECK_REPLACE) \
+	  --work $(BENCH_CHECK_OUT) --tests "$(BENCH_CHECK_TESTS)" --jobs $(BENCH_CHECK_JOBS) \
+	  --run "$(call BENCH_SIM,$(BENCH_CHECK_OUT)/files.f,dwe_tb,$(CHECK_SEED),{plusargs})"
+
+bench-checks-selftest:
+	@bash tests/cases/bench-checks/run.sh
 
 # steady rate of low and short bands at the top's ports, one bench run a test;
 # a miss passes only while signoff/pending lists its open:rate- row

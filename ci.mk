@@ -79,6 +79,7 @@ ci-checks:
 	$(MAKE) --no-print-directory check-supply-points check-supply-points-selftest
 	$(MAKE) --no-print-directory handoff-manifest-selftest drc-windows-selftest
 	$(MAKE) --no-print-directory rate-checks rate-checks-selftest
+	$(MAKE) --no-print-directory bench-checks bench-checks-selftest
 
 # router markers and negative slack of each routed level, the bin's ECO
 # rounds too, must be listed in signoff/pending
