@@ -39,6 +39,11 @@ TESTS = {
     "slice_k24_h3": (24, 1, 20, 40, 3, 1),
     "slice_k3_g2_s10": (3, 1, 10, 10, 3, 2),
     "slice_k3_s4": (3, 1, 4, 8, 24, 1),
+    # two or three tall bands a strip, the last one short
+    "slice_k3_b4_h9": (3, 4, 12, 24, 9, 1),
+    "slice_k3_b6_h9": (3, 6, 12, 24, 9, 1),
+    "slice_k3_b6_h13": (3, 6, 12, 24, 13, 1),
+    "slice_k5_b6_h13": (5, 6, 20, 40, 13, 1),
 }
 
 # layers of 'finish', named k7_b1_s10_w9_h17_g1

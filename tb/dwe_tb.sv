@@ -1269,6 +1269,13 @@ module dwe_tb;
       "rate_k8_h5":  test_rate(scaled_layer(80, 5, 8, 1, 40, 1));
       "rate_k16_h5": test_rate(scaled_layer(80, 5, 16, 1, 40, 1));
       "rate_k3_g2":  test_rate(scaled_layer(10, 3, 3, 1, 10, 2));
+
+      // two or three tall bands a strip, the last one short
+      "rate_k3_b4_h9":  test_rate(scaled_layer(24, 9, 3, 4, 12, 1));
+      "rate_k3_b6_h9":  test_rate(scaled_layer(24, 9, 3, 6, 12, 1));
+      "rate_k3_b6_h13": test_rate(scaled_layer(24, 13, 3, 6, 12, 1));
+      "rate_k5_b6_h13": test_rate(scaled_layer(40, 13, 5, 6, 20, 1));
+
       "rate_layer":  test_rate(plusarg_layer());
       default:       fail({"unknown test ", test_name});
     endcase
