@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Rate runs of the slice's testbench with an input word offered every cycle and the output always ready.
 'check' holds each listed layer to 95% of the ideal between its first and last band, and fails on a miss, a
-mismatch, a crash, a time-out or a missing figure. 'finish' holds each layer only to finishing with every word
+mismatch, a crash, a time-out or a missing figure; with --pending, a miss passes while that list holds the
+row of its test and LANES. 'finish' holds each layer only to finishing with every word
 right, its share given as a figure. 'sweep' prints figures only, over K, B and strip width."""
 
 import argparse
@@ -11,7 +12,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from rate_checks import run_test, write_files  # noqa: E402
+from rate_checks import pending_keys, pending_row, run_test, write_files  # noqa: E402
 
 GOAL = 0.95
 
@@ -123,8 +124,12 @@ def read_run(name, text, code):
     return share, passed, bool(miss), ""
 
 
-def judge(name, text, code):
-    """(state PASS or FAIL, message) of one check run."""
+def slice_row(test, lanes):
+    return pending_row(f"{test}_lanes{lanes}")
+
+
+def judge(name, text, code, keys=None, row=""):
+    """(state PASS, MISS or FAIL, message) of one check run; a miss passes only with row among keys."""
     share, passed, miss, problem = read_run(name, text, code)
     if problem:
         return "FAIL", problem
@@ -135,7 +140,11 @@ def judge(name, text, code):
         return "FAIL", f"{shown}, but the bench failed with exit {code}"
     if passed or not miss:
         return "FAIL", f"{shown}, but the bench reported no miss"
-    return "FAIL", f"{shown}, below the goal"
+    if keys is None:
+        return "FAIL", f"{shown}, below the goal"
+    if row in keys:
+        return "MISS", f"{shown}, row {row}"
+    return "FAIL", f"{shown}, below the goal, no row {row}"
 
 
 def judge_finish(name, text, code):
@@ -172,28 +181,41 @@ def check(args):
         print(f"slice rate checks: FAIL (unknown tests: {' '.join(unknown)})" if unknown
               else "slice rate checks: FAIL (no tests)")
         return 1
+    if args.pending and not os.path.isfile(args.pending):
+        print(f"slice rate checks: FAIL (no pending list {args.pending})")
+        return 1
+    try:
+        keys = pending_keys(args.pending) if args.pending else None
+    except OSError as error:
+        print(f"slice rate checks: FAIL (cannot read the pending list: {error})")
+        return 1
 
     def one(test):
         code, text, log = run_one(args, test, layer_plusargs(test, *TESTS[test]))
         if code is None:
             return "FAIL", text, log
-        state, message = judge(test, text, code)
+        state, message = judge(test, text, code, keys, slice_row(test, args.lanes))
         return state, message, log
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(one, tests))
 
     failed = []
+    misses = []
     for test, (state, message, log) in zip(tests, results):
         klen, band, strip, width, height, groups = TESTS[test]
+        label = {"PASS": "PASS", "MISS": "listed miss", "FAIL": "FAIL"}[state]
         print(f"{test} (K = {klen}, B = {band}, S = {strip}, W = {width}, H = {height}, G = {groups}): "
-              f"{state} {message} (log {log})")
-        if state != "PASS":
+              f"{label} {message} (log {log})")
+        if state == "FAIL":
             failed.append(test)
+        elif state == "MISS":
+            misses.append(test)
     if failed:
         print(f"slice rate checks: FAIL ({len(failed)} of {len(tests)}: {' '.join(failed)})")
         return 1
-    print(f"slice rate checks: PASS ({len(tests)} of {len(tests)} reach their goal)")
+    extra = f", listed misses at LANES {args.lanes}: {' '.join(misses)}" if misses else ""
+    print(f"slice rate checks: PASS ({len(tests) - len(misses)} of {len(tests)} reach their goal{extra})")
     return 0
 
 
@@ -297,6 +319,7 @@ def main():
     parser.add_argument("--steps", type=int, default=3, help="strip widths a K and B, narrowest to widest")
     parser.add_argument("--lanes", default="4", help="LANES of the runs, for the table's heading and the verdicts")
     parser.add_argument("--table", help="file that the sweep's table is also written to")
+    parser.add_argument("--pending", help="pending list whose open:rate- rows let a check's miss pass")
     parser.add_argument("--timeout", type=int, default=300, help="seconds a run")
     parser.add_argument("--jobs", type=int, default=MAX_JOBS)
     args = parser.parse_args()

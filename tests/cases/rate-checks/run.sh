@@ -63,6 +63,22 @@ expect slice_timeout fail "timed out after 1 s" \
 expect slice_unknown fail "unknown tests: slice_k99" slice check slice_good --tests "slice_k3_b6 slice_k99"
 expect slice_jobs fail "allowed 1 to 4" slice check slice_good --tests slice_k3_b6 --jobs 5
 
+# With --pending, a slice's miss passes only while its row for that LANES is
+# listed; a broken run fails all the same.
+printf 'open:rate-slice-k3-b6-long-lanes4 the long layer at LANES 4\nopen:rate-slice-k3-b6-lanes4 the short one\n' \
+  > "$work/slice_listed"
+printf 'open:rate-slice-k3-b6-long-lanes3 the long layer at LANES 3\n' > "$work/slice_other_lanes"
+expect slice_listed_miss pass "slice_k3_b6_long .*: listed miss 93.9% of the ideal, goal 95%, row open:rate-slice-k3-b6-long-lanes4" \
+  slice check slice_below_goal --tests slice_k3_b6_long --lanes 4 --pending "$work/slice_listed"
+expect slice_unlisted fail "below the goal, no row open:rate-slice-k3-b6-long-lanes4" \
+  slice check slice_below_goal --tests slice_k3_b6_long --lanes 4 --pending "$work/other_rows"
+expect slice_other_lanes fail "no row open:rate-slice-k3-b6-long-lanes4" \
+  slice check slice_below_goal --tests slice_k3_b6_long --lanes 4 --pending "$work/slice_other_lanes"
+expect slice_listed_mismatch fail "FAIL result mismatch: output mismatch at word 0" \
+  slice check slice_mismatch --tests slice_k3_b6 --lanes 4 --pending "$work/slice_listed"
+expect slice_no_pending fail "no pending list $work/none" \
+  slice check slice_below_goal --tests slice_k3_b6_long --lanes 4 --pending "$work/none"
+
 # A layer of 'finish' passes only when it ends with every word right: a stop,
 # a rate miss that the bench was told to report, and a name that is no layer
 # all fail.
