@@ -448,9 +448,15 @@ columns by four channels. A holding register keeps one column of the band
 (``B x 32`` bits), and a word is written when the matching pair of rows of the
 next column arrives.
 
-The bank holds two bands, one in each half. A half is filled with the next
-band's geometry once its band has been read. The port load of a bank at the
-peak rate of 16 channel-pixels a cycle is:
+The bands follow each other around the bank as a ring of 256 words. A table
+of four entries holds the geometry of up to four bands, and an entry is
+filled with the next band as soon as it is free. Each band starts at the
+ring's word after the band before and takes ``ceil(b/2) x ceil(w/2)`` words
+for ``b`` rows of ``w`` columns. An entry is freed once all four banks have
+read its band. A bank's writer takes the words of a column pair only when
+they end before the first word of the oldest band still held, so it may write
+the next band while the oldest one still drains to the egress. The port load
+of a bank at the peak rate of 16 channel-pixels a cycle is:
 
 .. list-table::
    :header-rows: 1
@@ -477,8 +483,19 @@ leaves the port no spare cycle, so its reads follow the writes: a pair of
 columns is read as soon as the bank has written it, and the band turn costs
 no port cycle. The band before a one-row band, such as the last band of a
 strip of five rows in bands of two, is read the same way from the cycle the
-one-row band's half is filled. Otherwise the writer would need that band's
-half before the port had found the cycles to read it.
+one-row band's entry is filled. Otherwise the writer would need that band's
+words before the port had found the cycles to read it.
+
+The egress drains a band at most at one beat a ``fab_clk`` cycle, 0.70 beats
+a core cycle at 703 ps and 0.68 at 680 ps, while the lanes fill it at 0.5 at
+the peak. A band of ``B`` rows is read only once it is whole, so it drains in
+about 0.7 times its own fill time after it. A short last band of a strip fills
+in fewer cycles than that, and the writer then moves on to the next strip's
+first band while the tall band still drains. It writes that band into the
+ring's free words behind the short band. At the largest band of 128 words
+(B = 15, K = 3, S = 32) with a one-row last band of 16 words, 112 words are
+free, which the lanes fill in about 450 cycles, while the 128-word band drains
+in about 365.
 
 The write side places each word by its own count of the band's rows and
 columns. The slice's ``out_last`` is captured at the slice edge with its word
@@ -494,8 +511,8 @@ then 16 x 32 = 512 bits in each slice's bank. The bank capacity follows from
 the ring rule. A band of a strip of width ``w <= S`` takes
 ``ceil(B/2) x S/2 <= S (B + 1) / 4`` words, and since ``R >= 2B + 2`` for
 every K of 3 or more, ``S (B + 1) <= S x R / 2 <= 512``. A band therefore
-needs at most 128 words of 128 bits (reached at B = 15, K = 3, S = 32), and
-two bands fit in the 256-word bank.
+needs at most 128 words of 128 bits (reached at B = 15, K = 3, S = 32), so
+the ring always holds the band being read and the band being written.
 
 Ingress load
 ~~~~~~~~~~~~

@@ -29,26 +29,38 @@ module reorder_buffer (
   output logic [258:0] beat_data
 );
 
-  // band table, one entry for each half of the banks
-  logic [1:0]  info_valid;
-  logic [4:0]  info_last_row [2];
-  logic [8:0]  info_last_col [2];
-  logic [8:0]  info_last_col_next [2];
-  logic [3:0]  info_row_pairs [2];
-  logic [6:0]  info_last_pair [2];
-  logic [1:0]  info_last;
-  logic [1:0]  info_behind;
-  logic [3:0]  written [2];
-  logic [3:0]  read_done [2];
+  // band table, one entry for each slot of the banks
+  localparam int SLOTS = 4;
 
-  logic [1:0]  fill_half;
-  logic [1:0]  free_half;
+  logic [SLOTS-1:0] info_valid;
+  logic [4:0]       info_last_row [SLOTS];
+  logic [8:0]       info_last_col [SLOTS];
+  logic [8:0]       info_last_col_next [SLOTS];
+  logic [3:0]       info_row_pairs [SLOTS];
+  logic [3:0]       info_row_pairs_next [SLOTS];
+  logic [7:0]       info_base [SLOTS];
+  logic [7:0]       info_base_next [SLOTS];
+  logic [6:0]       info_last_pair [SLOTS];
+  logic [SLOTS-1:0] info_last;
+  logic [SLOTS-1:0] info_behind;
+  logic [3:0]       written [SLOTS];
+  logic [3:0]       read_done [SLOTS];
+
+  logic [SLOTS-1:0] fill_slot;
+  logic [SLOTS-1:0] free_slot;
+
+  // The bands follow each other around each bank as a ring of 256 words. A
+  // writer may start the next band while the oldest band still drains to the
+  // egress, and it waits only for words that the oldest band still holds.
+  logic [7:0]  next_base;
+  logic [1:0]  oldest;
+  logic [1:0]  oldest_next;
 
   // band walker
   logic        walk_active;
   logic        walk_ready;
   logic        walk_sized;
-  logic        walk_half;
+  logic [1:0]  walk_slot;
   logic [4:0]  walk_group;
   logic [10:0] walk_strip;
   logic [11:0] walk_x0;
@@ -71,14 +83,31 @@ module reorder_buffer (
   logic [7:0]  pairs;
   logic [10:0] wide;
 
-  assign fill = walk_active && walk_ready && !info_valid[walk_half];
+  assign fill = walk_active && walk_ready && !info_valid[walk_slot];
+
+  // ring bookkeeping: the next band's first word and the oldest band
+  logic [3:0] band_row_pairs;
+  logic [7:0] band_col_pairs;
+
+  assign band_row_pairs = band_rows[4:1] + {3'd0, band_rows[0]};
+  assign band_col_pairs = band_cols[8:1] + {7'd0, band_cols[0]};
+  assign oldest_next = (!rst_n || layer_start) ? 2'd0 : oldest + {1'b0, free_slot[oldest]};
+
+  always_ff @(posedge core_clk) begin
+    oldest <= oldest_next;
+    if (!rst_n || layer_start) begin
+      next_base <= '0;
+    end else if (fill) begin
+      next_base <= next_base + 8'(band_row_pairs * band_col_pairs);
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       walk_active <= 1'b0;
       walk_ready <= 1'b0;
       walk_sized <= 1'b0;
-      walk_half <= 1'b0;
+      walk_slot <= '0;
       walk_group <= '0;
       walk_strip <= '0;
       walk_x0 <= '0;
@@ -109,13 +138,13 @@ module reorder_buffer (
       walk_active <= 1'b1;
       walk_ready <= 1'b0;
       walk_sized <= 1'b0;
-      walk_half <= 1'b0;
+      walk_slot <= '0;
       walk_group <= '0;
       walk_strip <= '0;
       walk_x0 <= '0;
       walk_y0 <= '0;
     end else if (walk_active) begin
-      // two steps to size the next band, then wait for a free half
+      // two steps to size the next band, then wait for a free slot
       if (!walk_sized) begin
         walk_span <= {({1'b0, pairs} + {8'd0, walk_strip < wide}), 1'b0};
         width_left <= width - walk_x0;
@@ -131,7 +160,7 @@ module reorder_buffer (
       end else if (fill) begin
         walk_ready <= 1'b0;
         walk_sized <= 1'b0;
-        walk_half <= !walk_half;
+        walk_slot <= walk_slot + 2'd1;
         if (!last_band_row) begin
           walk_y0 <= walk_y0 + {7'd0, band};
         end else begin
@@ -153,11 +182,13 @@ module reorder_buffer (
     end
   end
 
-  // half states
-  for (genvar h = 0; h < 2; h++) begin : g_half
-    assign fill_half[h] = fill && walk_half == h;
-    assign free_half[h] = info_valid[h] && &read_done[h];
-    assign info_last_col_next[h] = !rst_n ? 9'd0 : fill_half[h] ? band_cols - 9'd1 : info_last_col[h];
+  // slot states
+  for (genvar h = 0; h < SLOTS; h++) begin : g_slot
+    assign fill_slot[h] = fill && walk_slot == h;
+    assign free_slot[h] = info_valid[h] && &read_done[h];
+    assign info_last_col_next[h] = !rst_n ? 9'd0 : fill_slot[h] ? band_cols - 9'd1 : info_last_col[h];
+    assign info_row_pairs_next[h] = fill_slot[h] ? band_row_pairs : info_row_pairs[h];
+    assign info_base_next[h] = fill_slot[h] ? next_base : info_base[h];
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
@@ -166,40 +197,41 @@ module reorder_buffer (
         info_row_pairs[h] <= '0;
         info_last_pair[h] <= '0;
         info_last[h] <= 1'b0;
-      end else if (fill_half[h]) begin
+      end else if (fill_slot[h]) begin
         info_valid[h] <= 1'b1;
         info_last_row[h] <= band_rows - 5'd1;
-        info_row_pairs[h] <= band_rows[4:1] + {3'd0, band_rows[0]};
+        info_row_pairs[h] <= band_row_pairs;
         info_last_pair[h] <= band_cols[7:1] + {6'd0, band_cols[0]} - 7'd1;
         info_last[h] <= last_band_row && last_strip && last_group;
-      end else if (free_half[h]) begin
+      end else if (free_slot[h]) begin
         info_valid[h] <= 1'b0;
       end
     end
 
     // a one-row band is read behind its writes, and so is the band before it,
     // because the one-row band's writes leave too few port cycles to read a
-    // whole band before the writer needs its half
+    // whole band before the writer needs its slot
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
         info_behind[h] <= 1'b0;
-      end else if (fill && band_rows == 5'd1) begin
+      end else if (fill && band_rows == 5'd1 && (walk_slot == 2'(h) || walk_slot - 2'd1 == 2'(h))) begin
         info_behind[h] <= 1'b1;
-      end else if (fill_half[h]) begin
+      end else if (fill_slot[h]) begin
         info_behind[h] <= 1'b0;
       end
     end
 
     always_ff @(posedge core_clk) begin
       info_last_col[h] <= info_last_col_next[h];
+      info_base[h] <= info_base_next[h];
     end
   end
 
   // one bank per slice
   logic [3:0]   write_valid;
   logic [3:0]   read_issue;
-  logic [3:0]   read_done_set [2];
-  logic [3:0]   written_set [2];
+  logic [3:0]   read_done_set [SLOTS];
+  logic [3:0]   written_set [SLOTS];
   logic [3:0]   queue_nonempty;
   logic [63:0]  queue_head [4];
   logic [3:0]   queue_tag;
@@ -228,14 +260,19 @@ module reorder_buffer (
     );
 
     // write side, column by column
-    logic         write_half;
-    logic         write_half_next;
+    logic [1:0]   write_slot;
+    logic [1:0]   write_slot_next;
     logic [8:0]   write_col;
     logic [8:0]   write_col_next;
     logic [4:0]   write_row;
     logic [6:0]   col_base;
+    logic [6:0]   col_base_next;
+    logic [7:0]   room_need;
+    logic [7:0]   room_span;
+    logic         room_ok;
     logic [31:0]  hold [16];
     logic [31:0]  previous;
+    logic [6:0]   write_offset;
     logic [7:0]   write_addr;
     logic [127:0] write_data;
     logic         take_word;
@@ -246,16 +283,16 @@ module reorder_buffer (
     logic [2:0]   row_pair;
     logic [63:0]  held;
 
-    assign word_ready = info_valid[write_half] && !written[write_half][s];
+    assign word_ready = info_valid[write_slot] && !written[write_slot][s] && room_ok;
     assign take_word = word_valid && word_ready;
-    assign last_row = write_row == info_last_row[write_half];
+    assign last_row = write_row == info_last_row[write_slot];
     assign alone_col = !write_col[0] && last_col;
     assign pair_col = write_col[0] || alone_col;
     assign row_pair = write_row[3:1];
     assign held = {hold[{row_pair, 1'b1}], hold[{row_pair, 1'b0}]};
 
-    for (genvar h = 0; h < 2; h++) begin : g_written
-      assign written_set[h][s] = take_word && last_col && last_row && write_half == h;
+    for (genvar h = 0; h < SLOTS; h++) begin : g_written
+      assign written_set[h][s] = take_word && last_col && last_row && write_slot == h;
     end
 
     // holding register, one clock gate for each row
@@ -299,8 +336,10 @@ module reorder_buffer (
       previous <= word;
     end
 
+    assign write_offset = col_base + {4'd0, row_pair};
+
     always_ff @(posedge write_clk) begin
-      write_addr <= {write_half, col_base + {4'd0, row_pair}};
+      write_addr <= info_base[write_slot] + {1'b0, write_offset};
       if (write_row[0]) begin
         write_data <= alone_col ? {32'd0, word, 32'd0, previous} : {word, held[63:32], previous, held[31:0]};
       end else begin
@@ -308,28 +347,49 @@ module reorder_buffer (
       end
     end
 
-    // the column compare is registered from the next column and half,
+    // the column compare is registered from the next column and slot,
     // because a live compare reaches the 128-bit write select too late
     always_comb begin
       write_col_next = write_col;
-      write_half_next = write_half;
+      write_slot_next = write_slot;
       if (!rst_n || layer_start) begin
         write_col_next = '0;
-        write_half_next = 1'b0;
+        write_slot_next = '0;
       end else if (take_word && last_row) begin
         if (last_col) begin
           write_col_next = '0;
-          write_half_next = !write_half;
+          write_slot_next = write_slot + 2'd1;
         end else begin
           write_col_next = write_col + 9'd1;
         end
       end
     end
 
+    always_comb begin
+      col_base_next = col_base;
+      if (!rst_n || layer_start) begin
+        col_base_next = '0;
+      end else if (take_word && last_row) begin
+        if (last_col) begin
+          col_base_next = '0;
+        end else if (pair_col) begin
+          col_base_next = col_base + {3'd0, info_row_pairs[write_slot]};
+        end
+      end
+    end
+
+    // Words of a column pair are taken once the ring holds room for all of
+    // them. The room is registered from the next column pair, slot and oldest
+    // band; the writer's own band has the whole ring when it is the oldest.
+    assign room_need = {1'b0, col_base_next} + {4'd0, info_row_pairs_next[write_slot_next]};
+    assign room_span = info_base_next[oldest_next] - info_base_next[write_slot_next];
+
     always_ff @(posedge core_clk) begin
       write_col <= write_col_next;
-      write_half <= write_half_next;
-      last_col <= write_col_next == info_last_col_next[write_half_next];
+      write_slot <= write_slot_next;
+      col_base <= col_base_next;
+      last_col <= write_col_next == info_last_col_next[write_slot_next];
+      room_ok <= write_slot_next == oldest_next || room_need <= room_span;
     end
 
     always_ff @(posedge core_clk) begin
@@ -337,7 +397,6 @@ module reorder_buffer (
         write_valid[s] <= 1'b0;
         end_mismatch[s] <= 1'b0;
         write_row <= '0;
-        col_base <= '0;
       end else begin
         write_valid[s] <= take_word && pair_col && (write_row[0] || last_row);
         end_mismatch[s] <= take_word && word_last != (last_col && last_row);
@@ -346,24 +405,19 @@ module reorder_buffer (
             write_row <= write_row + 5'd1;
           end else begin
             write_row <= '0;
-            if (last_col) begin
-              col_base <= '0;
-            end else if (pair_col) begin
-              col_base <= col_base + {3'd0, info_row_pairs[write_half]};
-            end
           end
         end
       end
     end
 
     // read side, row by row, waiting for the bank's own writes
-    logic         read_half;
-    logic         read_half_next;
+    logic [1:0]   read_slot;
+    logic [1:0]   read_slot_next;
     logic [4:0]   read_row;
     logic [6:0]   read_pair;
     logic [6:0]   read_pair_next;
     logic         read_clear;
-    logic [6:0]   read_addr;
+    logic [7:0]   read_addr;
     logic         read_open;
     logic         read_last_pair;
     logic         read_last_row;
@@ -378,39 +432,41 @@ module reorder_buffer (
     logic [127:0] bank_rdata;
 
     // at most three entries and one read in flight fill the four-entry queue
-    assign read_open = read_clear && !read_done[read_half][s];
-    assign read_last_pair = read_pair == info_last_pair[read_half];
-    assign read_last_row = read_row == info_last_row[read_half];
+    assign read_open = read_clear && !read_done[read_slot][s];
+    assign read_last_pair = read_pair == info_last_pair[read_slot];
+    assign read_last_row = read_row == info_last_row[read_slot];
     assign read_issue[s] = read_open && !write_valid[s] && queue_count < 3'd3;
 
-    for (genvar h = 0; h < 2; h++) begin : g_read_done
-      assign read_done_set[h][s] = read_issue[s] && read_last_pair && read_last_row && read_half == h;
+    for (genvar h = 0; h < SLOTS; h++) begin : g_read_done
+      assign read_done_set[h][s] = read_issue[s] && read_last_pair && read_last_row && read_slot == h;
     end
 
     always_comb begin
       read_pair_next = read_pair;
-      read_half_next = read_half;
+      read_slot_next = read_slot;
       if (!rst_n || layer_start) begin
         read_pair_next = '0;
-        read_half_next = 1'b0;
+        read_slot_next = '0;
       end else if (read_issue[s]) begin
         read_pair_next = read_last_pair ? 7'd0 : read_pair + 7'd1;
-        read_half_next = read_half ^ (read_last_pair && read_last_row);
+        if (read_last_pair && read_last_row) begin
+          read_slot_next = read_slot + 2'd1;
+        end
       end
     end
 
     // the next read is cleared a cycle ahead once the bank holds its columns,
     // pair by pair in a band read behind its writes, else when the band is
-    // whole; a half that is freed at this edge holds no band of its own yet,
+    // whole; a slot that is freed at this edge holds no band of its own yet,
     // so its old written flag clears nothing
     always_ff @(posedge core_clk) begin
-      read_half <= read_half_next;
+      read_slot <= read_slot_next;
       read_pair <= read_pair_next;
       if (!rst_n || layer_start) begin
         read_clear <= 1'b0;
       end else begin
-        read_clear <= written[read_half_next][s] && !free_half[read_half_next] || written_set[read_half_next][s]
-                      || info_behind[read_half_next] && write_half_next == read_half_next
+        read_clear <= written[read_slot_next][s] && !free_slot[read_slot_next] || written_set[read_slot_next][s]
+                      || info_behind[read_slot_next] && write_slot_next == read_slot_next
                          && write_col_next[8:1] > {1'b0, read_pair_next};
       end
     end
@@ -425,17 +481,20 @@ module reorder_buffer (
       end else begin
         in_flight <= read_issue[s];
         flight_odd <= read_row[0];
-        flight_tag <= info_last[read_half] && read_last_pair && read_last_row;
+        flight_tag <= info_last[read_slot] && read_last_pair && read_last_row;
         if (read_issue[s]) begin
           if (!read_last_pair) begin
-            read_addr <= read_addr + {3'd0, info_row_pairs[read_half]};
+            read_addr <= read_addr + {4'd0, info_row_pairs[read_slot]};
           end else if (!read_last_row) begin
             read_row <= read_row + 5'd1;
-            read_addr <= {3'd0, read_row[4:1] + {3'd0, read_row[0]}};
+            read_addr <= info_base[read_slot] + {4'd0, read_row[4:1] + {3'd0, read_row[0]}};
           end else begin
             read_row <= '0;
-            read_addr <= '0;
+            read_addr <= info_base_next[read_slot_next];
           end
+        end else if (read_row == 5'd0 && read_pair == 7'd0) begin
+          // a band's first word, again each cycle until its slot is filled
+          read_addr <= info_base_next[read_slot];
         end
       end
     end
@@ -444,7 +503,7 @@ module reorder_buffer (
       .clk   (core_clk),
       .ce    ((write_valid[s] || read_issue[s]) && !test_mode),
       .we    (write_valid[s]),
-      .addr  (write_valid[s] ? write_addr : {read_half, read_addr}),
+      .addr  (write_valid[s] ? write_addr : read_addr),
       .wdata (write_data),
       .rdata (bank_rdata)
     );
@@ -500,9 +559,9 @@ module reorder_buffer (
   end
 
   // band bookkeeping shared by the banks
-  for (genvar h = 0; h < 2; h++) begin : g_progress
+  for (genvar h = 0; h < SLOTS; h++) begin : g_progress
     always_ff @(posedge core_clk) begin
-      if (!rst_n || layer_start || free_half[h]) begin
+      if (!rst_n || layer_start || free_slot[h]) begin
         written[h] <= '0;
         read_done[h] <= '0;
       end else begin
