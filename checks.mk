@@ -159,29 +159,29 @@ slice_finish_check = python3 scripts/slice_rate.py finish --files $(SLICE_FINISH
 SLICE_FINISH_CHECKS = $(call slice_finish_check,2,$(SLICE_FINISH_TESTS_2)) || status=1; \
   $(call slice_finish_check,3,$(SLICE_FINISH_TESTS_3)) || status=1
 
-# Layers of few bands: a group change of three one-row bands, and two or three
-# tall bands a strip whose last one is short, at the top at both clocks and at
-# a slice. Until the RTL holds their goal, each miss passes while
-# signoff/pending lists its row; FEW_BAND_RATE_STRICT = yes allows no row.
-# The group change at 680 ps stays in the band set above.
-FEW_BAND_RATE_STRICT    ?= no
-FEW_BAND_RATE_TESTS_703 ?= rate_k3_g2 rate_k3_b4_h9 rate_k3_b6_h9 rate_k3_b6_h13 rate_k5_b6_h13
-FEW_BAND_RATE_TESTS_680 ?= rate_k3_b4_h9 rate_k3_b6_h9 rate_k3_b6_h13 rate_k5_b6_h13
-FEW_BAND_SLICE_TESTS_3  ?= slice_k3_g2_s10
-FEW_BAND_SLICE_TESTS_4  ?= slice_k3_g2_s10 slice_k3_b4_h9 slice_k3_b6_h9 slice_k3_b6_h13 slice_k5_b6_h13
+# Layers of few bands: two or three tall bands a strip whose last one is
+# short, and bands of up to 128 words of the reorder ring, at the top at both
+# clocks and at a slice, each held to its goal with no listed miss; and the
+# group change of three one-row bands, whose misses pass while signoff/pending
+# lists their rows (the group change at 680 ps stays in the band set above)
+SHORT_BAND_RATE_TESTS   ?= rate_k3_b4_h9 rate_k3_b6_h9 rate_k3_b6_h13 rate_k5_b6_h13 rate_k3_b8_h9 \
+                           rate_k3_b12_h13 rate_k3_b15_h16 rate_k3_b4_h5
+GROUP_RATE_TESTS_703    ?= rate_k3_g2
+FEW_BAND_SLICE_TESTS_4  ?= slice_k3_b4_h9 slice_k3_b6_h9 slice_k3_b6_h13 slice_k5_b6_h13
+GROUP_SLICE_TESTS       ?= slice_k3_g2_s10
 FEW_BAND_RATE_OUT       ?= $(RATE_OUT)/few_band
-few_band_strict = $(if $(filter yes,$(FEW_BAND_RATE_STRICT)),$(1),$(2))
-few_band_top_check = python3 scripts/rate_checks.py --files $(FEW_BAND_RATE_OUT)/top_$(1)ns/files.f $(RATE_REPLACE) \
-  --work $(FEW_BAND_RATE_OUT)/top_$(1)ns --tests "$(2)" --periods $(1) --jobs $(RATE_JOBS) \
-  $(call few_band_strict,--strict,) \
-  --run "$(call BENCH_SIM,$(FEW_BAND_RATE_OUT)/top_$(1)ns/files.f,dwe_tb,$(CHECK_SEED),{plusargs})"
-few_band_slice_check = python3 scripts/slice_rate.py check --files $(FEW_BAND_RATE_OUT)/lanes$(1)/files.f \
-  $(SLICE_RATE_REPLACE) --work $(FEW_BAND_RATE_OUT)/lanes$(1) --tests "$(2)" --lanes $(1) --jobs $(RATE_JOBS) \
-  $(call few_band_strict,,--pending signoff/pending) $(call slice_run,$(FEW_BAND_RATE_OUT)/lanes$(1),$(1))
-FEW_BAND_RATE_CHECKS = $(call few_band_top_check,0.703,$(FEW_BAND_RATE_TESTS_703)) || status=1; \
-  $(call few_band_top_check,0.680,$(FEW_BAND_RATE_TESTS_680)) || status=1; \
-  $(call few_band_slice_check,3,$(FEW_BAND_SLICE_TESTS_3)) || status=1; \
-  $(call few_band_slice_check,4,$(FEW_BAND_SLICE_TESTS_4)) || status=1
+few_band_top_check = python3 scripts/rate_checks.py --files $(FEW_BAND_RATE_OUT)/$(3)_$(1)ns/files.f $(RATE_REPLACE) \
+  --work $(FEW_BAND_RATE_OUT)/$(3)_$(1)ns --tests "$(2)" --periods $(1) --jobs $(RATE_JOBS) $(4) \
+  --run "$(call BENCH_SIM,$(FEW_BAND_RATE_OUT)/$(3)_$(1)ns/files.f,dwe_tb,$(CHECK_SEED),{plusargs})"
+few_band_slice_check = python3 scripts/slice_rate.py check --files $(FEW_BAND_RATE_OUT)/$(3)_lanes$(1)/files.f \
+  $(SLICE_RATE_REPLACE) --work $(FEW_BAND_RATE_OUT)/$(3)_lanes$(1) --tests "$(2)" --lanes $(1) --jobs $(RATE_JOBS) \
+  $(4) $(call slice_run,$(FEW_BAND_RATE_OUT)/$(3)_lanes$(1),$(1))
+FEW_BAND_RATE_CHECKS = $(call few_band_top_check,0.703,$(SHORT_BAND_RATE_TESTS),short,--strict) || status=1; \
+  $(call few_band_top_check,0.680,$(SHORT_BAND_RATE_TESTS),short,--strict) || status=1; \
+  $(call few_band_slice_check,4,$(FEW_BAND_SLICE_TESTS_4),short,) || status=1; \
+  $(call few_band_top_check,0.703,$(GROUP_RATE_TESTS_703),group,) || status=1; \
+  $(call few_band_slice_check,3,$(GROUP_SLICE_TESTS),group,--pending signoff/pending) || status=1; \
+  $(call few_band_slice_check,4,$(GROUP_SLICE_TESTS),group,--pending signoff/pending) || status=1
 
 # every part runs, and the target fails at the end if any failed
 rate-checks:

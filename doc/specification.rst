@@ -97,13 +97,13 @@ figure is below its goal.
 Between a layer's first and last band, the lanes sustain at least 95% of the
 peak on every accepted K, B and strip width wherever the inner strip rows need
 at most 90% of the input rate, one beat a ``fab_clk`` cycle at the top (see
-Ingress load) and one input word a cycle at a slice, with the two exceptions
+Ingress load) and one input word a cycle at a slice, with the one exception
 listed below. ``make rate-checks`` measures the top's testbench and the
 slice's own rate bench (``slice_rate_tb``: one input word offered every
 cycle, the output always ready, every output word checked against the
 reference model), each from the first output of the second band to the first
-output of the last band, and fails below 95% of the peak. Figures of commit
-1d00f7f, channel-pixels a cycle at the top:
+output of the last band, and fails below 95% of the peak. Figures of the RTL
+of commit c20448f, channel-pixels a cycle at the top:
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +181,7 @@ output of the last band, and fails below 95% of the peak. Figures of commit
    * - ``rate_k8_h5``
      - K = 8, B = 1, H = 5, S = 40, W = 80
      - 16
-     - 17.06
+     - 17.39
      -
    * - ``rate_k16_h5``
      - K = 16, B = 1, H = 5, S = 40, W = 80
@@ -191,11 +191,58 @@ output of the last band, and fails below 95% of the peak. Figures of commit
    * - ``rate_k3_g2``
      - K = 3, B = 1, H = 3, S = 10, W = 10, G = 2
      - 16
-     -
      - 14.51 (listed miss)
+     - 14.51 (listed miss)
+   * - ``rate_k3_b4_h9``
+     - K = 3, B = 4, H = 9, S = 12, W = 24
+     - 16
+     - 16.40
+     - 16.48
+   * - ``rate_k3_b6_h9``
+     - K = 3, B = 6, H = 9, S = 12, W = 24
+     - 16
+     - 15.98
+     - 16.10
+   * - ``rate_k3_b6_h13``
+     - K = 3, B = 6, H = 13, S = 12, W = 24
+     - 16
+     - 16.23
+     - 16.32
+   * - ``rate_k5_b6_h13``
+     - K = 5, B = 6, H = 13, S = 20, W = 40
+     - 16
+     - 16.25
+     - 16.28
+   * - ``rate_k3_b8_h9``
+     - K = 3, B = 8, H = 9, S = 40, W = 80
+     - 16
+     - 15.94
+     - 15.99
+   * - ``rate_k3_b12_h13``
+     - K = 3, B = 12, H = 13, S = 24, W = 48
+     - 16
+     - 15.95
+     - 15.94
+   * - ``rate_k3_b15_h16``
+     - K = 3, B = 15, H = 16, S = 32, W = 64
+     - 16
+     - 15.95
+     - 15.96
+   * - ``rate_k3_b4_h5``
+     - K = 3, B = 4, H = 5, S = 84, W = 168
+     - 16
+     - 15.96
+     - 15.98
 
 On layers of few bands the window can hold more than a band's share of
-cycles saved, so ``rate_k8_h5`` and ``rate_k16_h5`` read above the peak. At
+cycles saved, so ``rate_k8_h5``, ``rate_k16_h5`` and several of the short last
+bands read above the peak. The last eight runs of the table are layers of two
+or three tall bands a strip whose last band is short, with bands of 12 to 128
+words of the reorder ring. Their last band fills in fewer cycles than the tall
+band before it drains to the egress, and the rate holds because the reorder
+buffer's writer moves on into the ring's free words (see Reorder buffer and
+egress). ``make few-band-rate-checks`` holds them to 95% at both clocks with
+no listed miss, and the first four also at a slice. At
 the slice, with ``LANES`` = 4, the 15 layers of ``make slice-rate-checks``
 reach 100% of one output a lane a cycle but K = 3 and B = 6 with a group
 change on strips of four columns (98.0%). With ``LANES`` = 2, one-row bands
@@ -205,18 +252,11 @@ strips of four columns 99.5%, and K = 3, B = 1, S = 10, G = 2 on three rows
 cycles, also a strip's or group's first and last band, but for the cycles of
 a group change below.
 
-Two kinds of layer stay below 95% of the peak:
-
-- Layers of short groups. A group change costs the vertical pass ``LANES``
-  cycles (see Vertical pass), so W = 10, H = 3, G = 2, K = 3, B = 1, S = 10
-  reaches 14.51 at the top at 680 ps (90.7%), and at a slice 95.2% with
-  ``LANES`` = 2, 93.0% with 3 and 90.9% with 4.
-- Layers of two or three bands of four or more rows whose last band is
-  short. The reorder buffer reads such a band only once it is whole (see
-  Reorder buffer and egress), and with so few bands the turn is not made up.
-  At 703 ps, W = 24, H = 9, K = 3, B = 4, S = 12 reaches 14.87, W = 24, H = 9,
-  K = 3, B = 6, S = 12 14.13, W = 24, H = 13, K = 3, B = 6, S = 12 14.33 and
-  W = 40, H = 13, K = 5, B = 6, S = 20 14.30.
+One kind of layer stays below 95% of the peak. In layers of short groups a
+group change costs the vertical pass ``LANES`` cycles (see Vertical pass), so
+W = 10, H = 3, G = 2, K = 3, B = 1, S = 10 reaches 14.51 at the top at 703 and
+at 680 ps (90.7%), and at a slice 95.2% with ``LANES`` = 2, 93.0% with 3 and
+90.9% with 4. These misses are listed in the pending list.
 
 ``make rate-table`` measures a grid of K from 3 to 31 and B from 1 to 4 at the
 top (W = 2S, H = 24), and ``make slice-rate-sweep`` measures 13 kernel

@@ -1276,6 +1276,12 @@ module dwe_tb;
       "rate_k3_b6_h13": test_rate(scaled_layer(24, 13, 3, 6, 12, 1));
       "rate_k5_b6_h13": test_rate(scaled_layer(40, 13, 5, 6, 20, 1));
 
+      // bands of 80 to 128 words of the reorder ring, the last one short
+      "rate_k3_b8_h9":   test_rate(scaled_layer(80, 9, 3, 8, 40, 1));
+      "rate_k3_b12_h13": test_rate(scaled_layer(48, 13, 3, 12, 24, 1));
+      "rate_k3_b15_h16": test_rate(scaled_layer(64, 16, 3, 15, 32, 1));
+      "rate_k3_b4_h5":   test_rate(scaled_layer(168, 5, 3, 4, 84, 1));
+
       "rate_layer":  test_rate(plusarg_layer());
       default:       fail({"unknown test ", test_name});
     endcase
