@@ -131,9 +131,10 @@ keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placeme
 # V7 and V8 carry the power grid alone.
 layers = ["V7", "M8", "V8", "M9"]
 # The round moves no start cell that it does not resize (eco/eco_round.tcl
-# puts such a cell back and fails on one that stands elsewhere), and on the
-# layouts of commit 1d00f7f its legalization moved none that it resized.
-except = []
+# puts such a cell back and fails on one that stands elsewhere). These 10
+# it resized, and the legalization set each on the nearest free site (the
+# round's moved_resized list on the layouts of commit c20448f).
+except = ["_30811_", "_38635_", "_38639_", "_41800_", "rebuffer4098", "rebuffer5132", "u_cfg_decoder.descriptor[1]$_DFFE_PP_", "u_reorder_buffer.g_bank[1].read_slot[1]$_DFF_P_", "u_reorder_buffer.walk_active$_DFFE_PP_", "u_reorder_buffer.walk_slot[1]$_DFFE_PP_"]
 reason = "cells that the ECO round resized, legalized on the nearest free site; the round moves no other start cell and removes none"
 
 # One round may touch 4% of the start's standard cells. placed_cells counts
