@@ -223,6 +223,7 @@ slice-rate-sweep:
 
 # figures only: the steady rate of a grid of K and B
 rate-table:
+	@mkdir -p $(RATE_OUT)
 	@python3 scripts/rate_table.py --files $(RATE_OUT)/table/files.f --work $(RATE_OUT)/table --period $(RATE_PERIOD) \
 	  --jobs $(RATE_JOBS) --run "$(call BENCH_SIM,$(RATE_OUT)/table/files.f,dwe_tb,$(CHECK_SEED),{plusargs})" | tee $(RATE_OUT)/table.txt
 
