@@ -264,12 +264,11 @@ flip-flops and chains 36 and 37 its ``fab_clk`` flip-flops. For shift,
 functional use both are held at 0. With ``test_mode`` at 1 the enable of every
 memory (band-row, kernel, corner-turn and reorder memories) is held off, so
 the memories' outputs are unknown to pattern generation and results are not
-valid in test mode. In the layouts of runs s45 and t55 the slice chains hold
-2,804 flops each but the last, which holds 2,805, chains 32 to 35 hold 2,283
-or 2,284 and chains 36 and 37 hold 1,745, so a full load takes 2,805 shift
-cycles; the bin's ECO adds no flop and keeps the chains (``make own-checks``
-with ``CHECK_BIN=base`` on s45 and t55 and with ``CHECK_BIN=eco`` on s48 and
-t58, commits e608b9f and c711f98). The kit's scan
+valid in test mode. In the layouts of runs s45 and t60 the slice chains hold
+2,804 flops each but the last, which holds 2,805, chains 32 to 35 hold 2,316
+and chains 36 and 37 hold 1,745, so a full load takes 2,805 shift cycles
+(``make scan-shift`` on s45 and t60, commit 2aa5e38). The bin's ECO rounds add buffers and resize cells but add no flop;
+``make scan-shift`` has not run on t61. The kit's scan
 flip-flops have an inverted output only, so a chain may return its load
 inverted; the scan-shift check writes each chain's length and parity to
 ``build/checks/scan_shift/chains.json``.
@@ -288,10 +287,10 @@ bin and level:
      - Layouts
    * - ``build/handoff/base/dwe_slice/``, ``build/handoff/base/dwe_top/``
      - 1.42 GHz base
-     - the flow's routed levels (runs s45 and t55)
+     - the flow's routed levels (runs s45 and t60)
    * - ``build/handoff/eco/dwe_slice/``, ``build/handoff/eco/dwe_top/``
      - 1.47 GHz bin
-     - the base's levels after one ECO round each (runs s48 and t58)
+     - the base's levels after one ECO round each (runs s48 and t61)
 
 Each bin's folder has a ``MANIFEST.txt`` (written by
 ``scripts/handoff_manifest.py``) with every file's size and SHA-256, the run
@@ -351,14 +350,14 @@ Databases and reports by bin:
      - s45
      - s47, commit a557450
    * - base, ``dwe_top``
-     - t55, with s45 in each slice
-     - t57, commit 0bbef61
+     - t60, with s45 in each slice
+     - t57, commit 0bbef61, of the earlier layout t55 (listed, see below)
    * - bin, ``dwe_slice``
      - s48
      - s49, commit e608b9f
    * - bin, ``dwe_top``
-     - t58, with s48 in each slice
-     - t59, commit c711f98
+     - t61, with s48 in each slice
+     - t59, commit c711f98, of the earlier layout t58 (listed, see below)
 
 ``signoff/reports/index.csv`` holds the same table for ``make views``,
 with the digests of each run's GDS; ``scripts/report_index.py`` writes a
@@ -391,9 +390,14 @@ figures below rest on them and are estimates:
 Status of the views
 -------------------
 
-The base's views come from the layouts of runs s45 and t55 and the bin's
-from s48 and t58 (``runs/runs.csv``), built from the RTL of commit 1d00f7f.
-The base's reports are s47 and t57 of these layouts, and the bin's s49 and
-t59. Which of them are signed off, by which whole run, is stated in the
-README's Status section and in ``runs/signoff.csv``; the items still open
-stand in ``signoff/pending``.
+The base's views come from the layouts of runs s45 and t60 and the bin's
+from s48 and t61 (``runs/runs.csv``). The slices are built from the RTL of
+commit 1d00f7f and the tops from that of commit c20448f, which changes only
+the top's reorder buffer. The slices' reports are s47 and s49. The new tops
+are not signed off yet, so the manifests carry t57 and t59, the reports of
+the earlier tops t55 and t58, as reports of another layout, which
+``signoff/pending`` lists as ``open:handoff-signoff``. The last hand-off
+signed off in both bins is that of commit c55c483, whose RTL sends a wrong
+egress beat on layers whose strips are one column pair wide. Which runs
+sign off which layout is stated in the README's section on main's layouts and in
+``runs/signoff.csv``; the items still open stand in ``signoff/pending``.

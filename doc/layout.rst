@@ -748,30 +748,31 @@ goal on ``period_core_clk_ns`` of at most 0.680. The functional constraints
 are the variable ``func_sdc``, so that a run can put the base's file in
 their place; such a run fails that goal (``runs/s30_t37_release_1_0_1.rst``).
 
-Rounds on main's base, s48 and t58
+Rounds on main's base, s48 and t61
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make ci-flow`` on commit e608b9f with an empty build folder, on the base's
-layouts s45 and t55 (RTL of commit 1d00f7f, which the same call laid out
-again with the figures of the landing check of 1d00f7f), 8 threads, each
-round taking the base's hand-off extraction. Slack in ps; the start on sign-off's extraction and on the
-flow's, the result on the flow's, then on sign-off's whole run.
+``make ci-flow`` on commit e608b9f with an empty build folder made s48 on
+the base slice s45 (RTL of commit 1d00f7f), and ``make ci-flow`` on the RTL of
+commit c20448f in the same folder made t61 on the base top t60, with s48 in
+each slice; 8 threads, each round taking the base's hand-off extraction. Slack
+in ps; the start on sign-off's extraction and on the flow's, the result on the
+flow's, then on sign-off's whole run.
 
 =============================== ============== ==============
-Figure                          slice, s48     top, t58
+Figure                          slice, s48     top, t61
 =============================== ============== ==============
-start, setup at SS (sign-off)   -10.0          +18.7
-start, setup at SS (flow)       -14.6          +10.1
-after, setup at SS (flow)       +0.5           +15.0
-after, hold at FF (flow)        +11.3          +18.1
+start, setup at SS (sign-off)   -10.0          +4.7
+start, setup at SS (flow)       -14.6          -0.3
+after, setup at SS (flow)       +0.5           +12.3
+after, hold at FF (flow)        +11.3          +13.5
 further routed passes           0              0
-cells added, resized, moved     600, 1208, 85  220, 49, 0
-touched share                   1.56%          0.61%
-SLVT share                      10.9%          9.8%
+cells added, resized, moved     600, 1208, 85  227, 94, 10
+touched share                   1.56%          0.74%
+SLVT share                      10.9%          9.6%
 router markers                  0              0
-stage time (round, GDS, report) 116 s          101 s
-whole sign-off, setup at SS     +8.0 (s49)     +20.5 (t59)
-whole sign-off, hold            +11.1 (s49)    +17.7 (t59)
+stage time (round, GDS, report) 116 s          133 s
+whole sign-off, setup at SS     +8.0 (s49)     (t63 open)
+whole sign-off, hold            +11.1 (s49)    (t63 open)
 =============================== ============== ==============
 
 The slice's worst path, ``u_arbiter.held_bank`` to the write-clearance flag

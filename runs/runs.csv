@@ -106,3 +106,6 @@ s48,2026-12-30,dwe_slice,ECO round of the 1.47 GHz bin on s45 (at 680 ps; commit
 t58,2026-12-30,dwe_top,ECO round of the 1.47 GHz bin on t55 with s48 (at 680 ps; commit e608b9f; 0.61% touched),+15.0,0.0,+18.1,0,0,7755,44434
 s49,2026-12-30,dwe_slice,sign-off of the 1.47 GHz bin (s48 layout; commit e608b9f; patience 4; --record; SIGNOFF PASS),+8.0,0.0,+11.1,0,0,18639,122094
 t59,2026-12-30,dwe_top,sign-off of the 1.47 GHz bin (t58 layout with s48; levels on s49; commit c711f98; patience 4; --record; SIGNOFF PASS),+20.5,0.0,+17.7,0,0,7755,44434
+t60,2026-12-31,dwe_top,GDS of the 1.42 GHz base (with s45; RTL of commit c20448f; make ci-flow; slice up to date),+22.7,0.0,+12.2,0,0,7896,45013
+t61,2026-12-31,dwe_top,ECO round of the 1.47 GHz bin on t60 with s48 (at 680 ps; 0.74% touched; no further pass needed),+12.3,0.0,+13.5,0,0,7914,45240
+t62,2026-12-31,dwe_top,sign-off of the 1.42 GHz base (t60 layout with s45; commit 7777618; patience 4; SIGNOFF FAIL on levels alone: no run of the slice in the build folder on its rebuilt GDS),+27.8,0.0,+12.8,0,0,7896,45013

@@ -16,7 +16,7 @@ The routed top of run t43 (610.2 x 406.89 um): four slices, the spine with
 the reorder banks at its ends and the thermal keep-out, the south strip with
 every pin, and the M9 supply straps. Drawn by `make images`
 (`flow/common/save_image.tcl`); `doc/images` also holds the placed top and
-the placed and routed slice (s34). The bin's ECO rounds (s48, t58) change 1.6% of the slice's and 0.6% of the top's
+the placed and routed slice (s34). The bin's ECO rounds (s48, t61) change 1.6% of the slice's and 0.7% of the top's
 cells and none of what the picture shows.
 
 ## Release 1.1
@@ -69,50 +69,62 @@ reorder buffer reads a one-row band, and the band before one, behind its
 writes, a column is read only down to the image's last row, a new group's
 vertical taps are asked for in the old group's last issue with its reads
 going ahead of them, and a band loads four cycles after the one before
-(merged in commit 1d00f7f). Every bench run passes bit for bit, and `make
-rate-checks` passes with one listed miss (`rate_k3_g2`, below). The record
-is `runs/s45_t55_lane_start_and_band_turns.rst`, after
-`runs/s41_t53_narrow_strips.rst`.
+(merged in commit 1d00f7f).
 
-The layouts of this RTL are s45 (slice) and t55 (top), from the landing
-check of commit 1d00f7f (`make ci`, 46 minutes, passed), and the bin's ECO
-rounds s48 and t58 on them, from `make ci-flow` on commit e608b9f with an
-empty build folder (52 minutes; the same call laid s45 and t55 out again
-with the same figures and GDS content). The bin's round sets the layout
-tool's price of speed and repairs again on the extraction of its routed
-result while it misses (`doc/layout.rst`, Timing ECO of the 1.47 GHz bin; the record is
-`runs/s48_t59_bin_round_at_reach.rst`). Sign-off state:
+The reorder buffer's bands follow each other around a ring of 256 words in
+each bank, so its writers move on while a tall band drains to the egress,
+and a bank reads no slot that is freed at the same edge (commits 083080c and
+c20448f; specification, Reorder buffer and egress). The RTL of 1d00f7f, from
+which the layouts s45 to t59 are built, sends a wrong egress beat on layers
+whose strips are one column pair wide (the first beat after a band of one
+row) and holds short last bands after tall bands below 95% of the peak. The
+slice's RTL is unchanged since 1d00f7f. Every bench run passes bit for bit,
+and `make rate-checks` passes with one kind of listed miss, the group change
+(below). The records are `runs/t60_t63_reorder_ring.rst`, after
+`runs/s48_t59_bin_round_at_reach.rst` and
+`runs/s45_t55_lane_start_and_band_turns.rst`.
+
+Main's layouts are the slice's s45 (RTL of 1d00f7f) and the bin's round s48
+on it, from `make ci-flow` on commit e608b9f, and the top's t60 (RTL of
+c20448f, with s45) and the bin's round t61 on it, from `make ci-flow` on the
+RTL of c20448f in the same build folder, which found the slice up to date.
+The bin's round sets the layout tool's price of speed and repairs again on
+the extraction of its routed result while it misses (`doc/layout.rst`,
+Timing ECO of the 1.47 GHz bin). Sign-off state:
 
 | level and bin | layout | whole sign-off | result |
 | --- | --- | --- | --- |
 | slice, base | s45 | s47 (commit a557450) | SIGNOFF PASS, 28 checks, setup +13.1 ps, hold +6.9 ps, 88 minutes at `-j 10` |
-| top, base | t55 | t57 (commit 0bbef61) | SIGNOFF PASS, 29 checks, setup +43.6 ps, hold +15.1 ps, 70 minutes at `-j 10` |
+| top, base | t60, with s45 | t62 (commit 7777618) | SIGNOFF FAIL on `levels` alone (28 checks passed, setup +27.8 ps, hold +12.8 ps, 104 minutes at `-j 10`): no whole run of the slice in the build folder had judged the slice's GDS, which `make ci-flow` had rebuilt with new time stamps. t57 (commit 0bbef61, SIGNOFF PASS) signed off the earlier top t55 |
 | slice, bin | s48 | s49 (commit e608b9f) | SIGNOFF PASS, 29 checks, setup +8.0 ps, hold +11.1 ps, 98 minutes at `-j 10` |
-| top, bin | t58, with s48 | t59 (commit c711f98) | SIGNOFF PASS, 30 checks, setup +20.5 ps, hold +17.7 ps, the slices' minimum period +0.5 ps, 118 minutes at `-j 10` |
+| top, bin | t61, with s48 | t63 (commit 2aa5e38) had not ended when this was committed; t59 (commit c711f98, SIGNOFF PASS) signed off the earlier top t58 |
 
-Both bins of main's layouts are signed off: the base by s47 and t57, the
-bin by s49 and t59 (`make signoff-eco SIGNOFF_ARGS=--record`, whose figures
-stand in `runs/signoff.csv`), and the hand-off of `make views` carries these
-four reports, each a SIGNOFF PASS of the DEF and GDS that it hands off. The
-bin's ECO scripts are the same round on the new layouts; no ECO script or
-metal patch of an earlier layout is needed.
+Neither top of main's RTL is signed off yet, so `signoff/pending` lists
+`open:handoff-signoff` and `make views` hands off t60 and t61 with the
+reports of the earlier tops t55 and t58 (t57 and t59) as reports of another
+layout. The last hand-off signed off in both bins is that of commit c55c483
+(s45, t55, s48 and t58, reports s47, t57, s49 and t59), and it stays the
+hand-off until the new tops are signed off. Its RTL (commit 1d00f7f) sends a
+wrong egress beat on layers whose strips are one column pair wide. t62 shows
+that the base's top sign-off needs the slice's whole run on the same GDS
+bytes in the build folder, which `make signoff-base` gives by running the
+slice first, and a top run at `-j 10` alone takes up to 45 of the machine's
+47 GB, so nothing else may run beside it.
 
 | figure (flow's extraction) | base, 703 ps | run | bin, 680 ps | run |
 | --- | --- | --- | --- | --- |
 | setup at SS, slice | +8.4 ps | s45 | +0.5 ps | s48 |
-| setup at SS, top | +33.1 ps | t55 | +15.0 ps | t58 |
-| hold at FF, slice and top | +8.8 ps, +17.3 ps | s45, t55 | +11.3 ps, +18.1 ps | s48, t58 |
+| setup at SS, top | +22.7 ps | t60 | +12.3 ps | t61 |
+| hold at FF, slice and top | +8.8 ps, +12.2 ps | s45, t60 | +11.3 ps, +13.5 ps | s48, t61 |
 | slice's minimum period in its SS view | | | 679.5 ps | s48 |
-| vertical read path, setup (`make reader-timing`, commit e608b9f) | +21.1 ps into the scheduler, +10.8 ps from it to the write clearance, +74.6 ps banks to crossbar, +77.5 ps crossbar to windows | s45 | +9.8, +5.4, +51.6 and +54.5 ps | s48 |
-| router markers | 0, 0 | s45, t55 | 0, 0 | s48, t58 |
-| cells, slice and top | 121,494 and 44,214 | s45, t55 | 122,094 and 44,434 | s48, t58 |
-| cells touched by the ECO round | | | 1.56% and 0.61% | s48, t58 |
-| SLVT share, slice and top | 10.5%, 9.9% | s45, t55 | 10.9%, 9.8% | s48, t58 |
+| vertical read path, setup (`make reader-timing`, commit e608b9f; the slice's layouts are unchanged) | +21.1 ps into the scheduler, +10.8 ps from it to the write clearance, +74.6 ps banks to crossbar, +77.5 ps crossbar to windows | s45 | +9.8, +5.4, +51.6 and +54.5 ps | s48 |
+| router markers | 0, 0 | s45, t60 | 0, 0 | s48, t61 |
+| cells, slice and top | 121,494 and 45,013 | s45, t60 | 122,094 and 45,240 | s48, t61 |
+| cells touched by the ECO round | | | 1.56% and 0.74% | s48, t61 |
+| SLVT share, slice and top | 10.5%, 9.6% | s45, t60 | 10.9%, 9.6% | s48, t61 |
 | slice utilization after placement | 66.2% (63% target, listed miss) | s45 (`make check-floorplan`) | the same | |
-| own checks (`make own-checks`; base on commit e608b9f, bin on c711f98) | passed: 8 slice chains of up to 2,805 flops and 38 top chains, clock slew at TT 53.2 and 53.3 ps, flat timing and clock skew met | s45, t55 | passed: the same chains, clock slew at TT 53.2 and 53.3 ps, flat timing and clock skew met | s48, t58 |
-| sign-off: workload power at TT, slice and top (estimate) | 187.3 mW, 795.2 mW | s47, t57 | 193.2 mW, 819.8 mW | s49, t59 |
-| sign-off: static drop, slice and top share | 0.66% and 0.61%; 0.84% and 0.89% | s47, t57 | 0.68% and 0.63%; 0.86% and 0.92% | s49, t59 |
-| sign-off: DRC windows drawn, no judged marker | 84 of 420; 509 of 2,542 | s47, t57 | 84 of 420; 509 of 2,542 | s49, t59 |
+| own checks (`make own-checks CHECK_BIN=base`, commit 2aa5e38) | scan shift (8 slice and 38 top chains), four-state reset, SLVT share and clock-path slew at TT (53.2 and 54.9 ps) passed; flat timing and clock skew were stopped, since they ran beside t62 and took its memory | s45, t60 | not run | |
+| sign-off: DRC windows drawn, no judged marker | 84 of 420; 509 of 2,542 | s47, t62 | 84 of 420 | s49 |
 
 ## Targets and results
 
@@ -141,7 +153,7 @@ on the kit's abstract, typical-only SRAM views are estimates (see
 | routing | no overflow, no router marker | 0 markers | s36, t45 | 0 markers | s37, t47 |
 | K = 8 rate, workload | >= 15.2 channel-pixels a cycle (stall-free 16) | 15.28 | s36, t45 (`bench`) | 15.26 (fabric at 1 GHz against 680 ps) | s37, t47 |
 | K = 31 rate, workload | >= 3.8 (stall-free 4) | 3.95 | s36, t45 | 3.95 | s37, t47 |
-| rate of low and short bands | 95% of the peak | K = 31, B = 1: 3.99; K = 17, B = 2: 5.32; K = 3, B = 6: 15.34; K = 8, B = 1: 6.40 (miss) | `make rate-checks` on the RTL of release 1.1 | on main (commit 1d00f7f): every one of the 18 runs at 703 and 680 ps, the 15 slice runs and the 12 one-row, last and group-change runs at 95% or more but `rate_k3_g2` (14.51, listed), K = 8, B = 1: 15.99 | `make rate-checks` |
+| rate of low and short bands | 95% of the peak | K = 31, B = 1: 3.99; K = 17, B = 2: 5.32; K = 3, B = 6: 15.34; K = 8, B = 1: 6.40 (miss) | `make rate-checks` on the RTL of release 1.1 | on main (RTL of c20448f): every one of the 18 runs at 703 and 680 ps, the 15 slice runs, the 12 one-row, last and group-change runs and the 20 runs of short last bands at 95% or more but the group change (`rate_k3_g2` 14.51 at both clocks, the slice 93.0% and 90.9% at `LANES` 3 and 4; listed), K = 8, B = 1: 15.99 | `make rate-checks` |
 | cells, slice | about 72,000; sign-off fits 110,000 synthesized | 105,147 synthesized, 115,602 routed | s36 | 116,179 routed | s37 |
 | cells, top | about 30,000 | 28,167 synthesized, 42,611 routed | t45 | 42,824 routed | t47 |
 | die area | slice at most 40,817 um2, top 248,285 um2 | 297.0 x 137.43 um, 610.2 x 406.89 um | s36, t45 (`goals`) | the same (frozen) | s37, t47 (`frozen`) |
@@ -164,10 +176,13 @@ on the kit's abstract, typical-only SRAM views are estimates (see
 database (`.odb` and DEF), LEF, Liberty at SS, TT and FF, the routed netlist,
 SPEF for each corner (the sign-off's extraction), stand-alone constraints of
 the `func` and `shift` modes, and the summary and `report.json` of the whole
-sign-off that signed the layout off: s47 and t57 for the base, s49 and t59 for
-the bin. Each bin's manifest names every file's run and commit, and `make
-views` fails unless each report is a SIGNOFF PASS of the handed-off DEF and,
-but for the stream's time stamps, of its GDS. `doc/integration.rst` tells
+sign-off that signed the layout off: s47 and s49 for the slices; for the
+tops t60 and t61, t57 and t59 of the earlier tops stand as reports of
+another layout until the new tops are signed off (`open:handoff-signoff`).
+Each bin's manifest names every file's run and commit, and `make views`
+fails unless each report is a SIGNOFF PASS of the handed-off DEF and, but
+for the stream's time stamps, of its GDS, or the pending list holds
+`open:handoff-signoff`. `doc/integration.rst` tells
 chip integration how to place, feed, clock, reset, constrain and test the
 engine, and which views, database and report belong to which bin.
 
@@ -197,20 +212,20 @@ fails) and what else is not done:
   of read-ahead. No bench run at the top makes a write wait for its slot, and
   only the rate checks see the read-ahead; sign-off's bench takes at most 12
   runs, and a thirteenth (`rate_k4_b1`) failed its design check in s43.
-- Two kinds of legal layer stay below 95% of the peak (specification,
-  Throughput). Layers of short groups: `rate_k3_g2` (W = 10, H = 3, G = 2,
-  K = 3, B = 1, S = 10) reaches 14.51 channel-pixels a cycle at 680 ps
-  against 15.20, since a group change costs the slices `LANES` cycles of tap
-  loading (`open:rate-k3-g2`, a listed miss of `make band-rate-checks`).
-  Layers of two or three bands of B = 4 or 6 whose last band is short, found
-  by a probe of 72 top layers and not among the rate checks: W = 24, H = 9,
-  K = 3, B = 4, S = 12 reaches 14.87 at 703 ps, and three more stand in
-  `open:rate-short-tall-bands`; the reorder buffer reads a band of two or
-  more rows only once it is whole.
+- One kind of legal layer stays below 95% of the peak (specification,
+  Throughput). In layers of short groups a group change costs the slices
+  `LANES` cycles of vertical tap loading: `rate_k3_g2` (W = 10, H = 3, G = 2,
+  K = 3, B = 1, S = 10) reaches 14.51 channel-pixels a cycle at 703 and at
+  680 ps against 15.20, and the slice alone 93.0% and 90.9% of its ideal at
+  `LANES` 3 and 4 (`open:rate-k3-g2` and the two `open:rate-slice-k3-g2-s10`
+  rows, listed misses of `make few-band-rate-checks` and `make
+  band-rate-checks`). Its mend changes the slice's RTL, and so needs new
+  layouts of both levels and four whole sign-offs.
 - The top's drop is judged with its supplies held along its whole M9 pins,
-  since no bump map has been given: 0.84% and 0.89% in main's base (t57),
-  0.86% and 0.92% in main's bin (t59), against 2%. The chip's bumps must give the
-  same or a lower drop.
+  since no bump map has been given: 0.84% and 0.89% in the base's t57 (top
+  t55), 0.86% and 0.92% in the bin's t59 (top t58), against 2%; t62 counted
+  no slice's power, so the top t60's drop is not judged yet. The chip's bumps
+  must give the same or a lower drop.
 - The slices' registers are clocked 23.3 ps after the top's own on average
   at SS (t52, the layouts of aa04606: mean latency 520.5 ps against 497.2 ps), because the slice
   view's clock-tree path is shorter than the flat latency; the skew, 67.2 ps
@@ -224,15 +239,14 @@ fails) and what else is not done:
   layouts of aa04606 (s41, t52), each whole run drew its default windows (84
   of the slice's 420, 509 of the top's 2,542), and two further draws on the
   slice's base GDS (`make drc-draws`, seeds 1 and 2) brought the slice to 197
-  of 420 windows (46.9%); no draw has run on main's layouts s45 to t58.
-- `make signoff` has not run as one command on main: the base's runs s47
-  and t57 ran one at a time (commits a557450 and 0bbef61) on s45 and t55,
-  which `make ci-flow` on commit e608b9f rebuilt with the same GDS content.
-  The bin's part (`make signoff-eco SIGNOFF_ARGS=--record`) ran s49 on
-  commit e608b9f, in the build folder that `make ci-flow` had just filled;
-  its top run was stopped for want of memory, and t59 and the own checks on
-  s48 and t58 then ran with the commands that it gives, on commit c711f98,
-  which adds only s49's report. No part has run from a clean clone.
+  of 420 windows (46.9%); no draw has run on main's layouts s45 to t61.
+- `make signoff` has not run as one command on main, nor from a clean
+  clone. Its four whole runs and two own-check sets take about seven hours
+  one after another (t62's DRC alone 115 minutes), more than a working
+  session holds beside a layout. On main's layouts the top's runs t62 and
+  t63 ran by themselves, with `signoff run` at `-j 10`, on the slice's runs
+  s47 and s49 of the earlier session, which is why t62's `levels` check
+  failed.
 - The slice's runs s36 and s37 used the bench of commit b0f50c0, whose strips
   run lacks the fold and short-band layers that t45 and t47 ran.
 - The slice's grid shares M1, M2, M5 and M6 with signals, so sign-off's
@@ -290,8 +304,12 @@ side by side and beside the flow, and the checks after the flow run side by
 side, with the self-tests of the hand-off manifest and of the DRC window
 union, and the rate checks of low and short bands at 703 and 680 ps (`make
 rate-checks`, about 20 s with `BENCH_THREADS=1`, the top's runs and the
-slice's own rate bench) with their self-test. `build/ci/times.txt` gives
-each part's time. `make rate-checks` runs four sets, and fails if any fails:
+slice's own rate bench) with their self-test, and the bench runs that
+sign-off's list of 12 has no room for (`make bench-checks`: `first_layers`,
+six layers of strips one column pair wide, each the first after a reset of
+both clocks, every beat against the reference model) with theirs.
+`build/ci/times.txt` gives each part's time. `make rate-checks` runs five
+sets, and fails if any fails:
 
 | Set | Target | Runs | Rule |
 | --- | --- | --- | --- |
@@ -299,6 +317,7 @@ each part's time. `make rate-checks` runs four sets, and fails if any fails:
 | low and short bands at a slice | `slice-rate-checks` | 15 layers, `LANES` 4 | 95% of the peak |
 | one-row, last and group-change bands | `band-rate-checks` | 6 top layers at 703 ps, 1 at 680 ps, 5 slice layers at `LANES` 2 | 95% of the peak with no pending row, but the 680 ps layer, a listed miss (`open:rate-k3-g2`) |
 | one-row bands at K = 6 and 7 | `slice-lanes-checks` | 16 layers at `LANES` 2, 6 at `LANES` 3 | every word right, within the bench's time-out |
+| short last bands and a short group | `few-band-rate-checks` | 8 top layers of tall bands with a short last band at 703 and 680 ps, 4 of them at a slice at `LANES` 4; the group change at the top at 703 ps and at a slice at `LANES` 3 and 4 | 95% of the peak with no pending row, but the group change, a listed miss (`open:rate-k3-g2`, `open:rate-slice-k3-g2-s10-lanes3` and `-lanes4`) |
 
 The ECO rounds take the base's hand-off extraction, so each base level is
 extracted once, and the flow runs as three make calls, the middle two side
