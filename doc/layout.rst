@@ -771,8 +771,8 @@ touched share                   1.56%          0.74%
 SLVT share                      10.9%          9.6%
 router markers                  0              0
 stage time (round, GDS, report) 116 s          133 s
-whole sign-off, setup at SS     +8.0 (s49)     (t63 open)
-whole sign-off, hold            +11.1 (s49)    (t63 open)
+whole sign-off, setup at SS     +8.0 (s49)     +3.7 (t63)
+whole sign-off, hold            +11.1 (s49)    +14.4 (t63)
 =============================== ============== ==============
 
 The slice's worst path, ``u_arbiter.held_bank`` to the write-clearance flag

@@ -109,3 +109,4 @@ t59,2026-12-30,dwe_top,sign-off of the 1.47 GHz bin (t58 layout with s48; levels
 t60,2026-12-31,dwe_top,GDS of the 1.42 GHz base (with s45; RTL of commit c20448f; make ci-flow; slice up to date),+22.7,0.0,+12.2,0,0,7896,45013
 t61,2026-12-31,dwe_top,ECO round of the 1.47 GHz bin on t60 with s48 (at 680 ps; 0.74% touched; no further pass needed),+12.3,0.0,+13.5,0,0,7914,45240
 t62,2026-12-31,dwe_top,sign-off of the 1.42 GHz base (t60 layout with s45; commit 7777618; patience 4; SIGNOFF FAIL on levels alone: no run of the slice in the build folder on its rebuilt GDS),+27.8,0.0,+12.8,0,0,7896,45013
+t63,2026-12-31,dwe_top,sign-off of the 1.47 GHz bin (t61 layout with s48; commit 2aa5e38; patience 4; SIGNOFF FAIL on levels alone: s49 judged the reorder buffer of 1d00f7f in the top's bench),+3.7,0.0,+14.4,0,0,7914,45240

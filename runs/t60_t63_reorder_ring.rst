@@ -117,7 +117,12 @@ Each whole run ran alone on the layouts above, at ``-j 10`` with
   t28.
 - A first start of t62 was stopped by the kernel for want of memory when
   the own checks' flat timing ran beside it.
-- t63 (``signoff/dwe_top_eco.toml``, commit 2aa5e38) had passed every
-  check but DRC, which was still running, when this record was committed.
-  Its ``frozen`` check passed with the 10 excepted cells, and its mutants
-  left the listed survivors t19, t27 and t28.
+- t63 (``signoff/dwe_top_eco.toml``, commit 2aa5e38, 117 minutes): SIGNOFF
+  FAIL, 29 checks passed and ``levels`` failed: "build/signoff/
+  dwe_slice_eco/report.json says PASS, but changed since:
+  rtl/reorder_buffer.sv". The slice is tested where it stands by the top's
+  bench, so s49 judged the reorder buffer of 1d00f7f, and both slices' whole
+  runs must run again on this RTL before the tops (``make signoff``). Its
+  other checks: setup +3.7 ps at SS, hold +14.4 ps, ``frozen`` with the 10
+  excepted cells, touched 0.74%, and the mutants with the listed survivors.
+  Its figures were not kept in ``runs/signoff.csv``.

@@ -97,9 +97,9 @@ Timing ECO of the 1.47 GHz bin). Sign-off state:
 | slice, base | s45 | s47 (commit a557450) | SIGNOFF PASS, 28 checks, setup +13.1 ps, hold +6.9 ps, 88 minutes at `-j 10` |
 | top, base | t60, with s45 | t62 (commit 7777618) | SIGNOFF FAIL on `levels` alone (28 checks passed, setup +27.8 ps, hold +12.8 ps, 104 minutes at `-j 10`): no whole run of the slice in the build folder had judged the slice's GDS, which `make ci-flow` had rebuilt with new time stamps. t57 (commit 0bbef61, SIGNOFF PASS) signed off the earlier top t55 |
 | slice, bin | s48 | s49 (commit e608b9f) | SIGNOFF PASS, 29 checks, setup +8.0 ps, hold +11.1 ps, 98 minutes at `-j 10` |
-| top, bin | t61, with s48 | t63 (commit 2aa5e38) had not ended when this was committed; t59 (commit c711f98, SIGNOFF PASS) signed off the earlier top t58 |
+| top, bin | t61, with s48 | t63 (commit 2aa5e38) | SIGNOFF FAIL on `levels` alone (29 checks passed, setup +3.7 ps, hold +14.4 ps, 117 minutes at `-j 10`): s49 judged the top's bench with the reorder buffer of 1d00f7f, so the slice's runs must run again on this RTL. t59 (commit c711f98, SIGNOFF PASS) signed off the earlier top t58 |
 
-Neither top of main's RTL is signed off yet, so `signoff/pending` lists
+Neither top of main's RTL is signed off yet. Since the slice is tested by the top's bench, a change of the top's RTL also needs both slices' whole runs again, so `make signoff` (slice, then top, in each bin) is the next step, so `signoff/pending` lists
 `open:handoff-signoff` and `make views` hands off t60 and t61 with the
 reports of the earlier tops t55 and t58 (t57 and t59) as reports of another
 layout. The last hand-off signed off in both bins is that of commit c55c483
